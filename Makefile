@@ -1,0 +1,28 @@
+# Sharjah-CLA build
+SHELL := /bin/bash
+TRACKER_DEPTH ?= 16
+THREADS ?= 8
+SIGNOFF_OUT ?= build/signoff
+
+RTL_FILES := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: all lint bench mutants early signoff ci clean
+all: gds
+
+-include flow/Makefile.inc
+-include model/Makefile.inc
+-include scripts/Makefile.inc
+
+# RTL lint
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module cla -Irtl $(RTL_FILES) models/*.v
+
+# Bench on RTL through the sign-off command
+bench:
+	signoff run signoff/cla.toml --only lock,design,bench
+
+mutants:
+	signoff run signoff/cla.toml --only lock,design,bench,mutants
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,327 @@
+Sharjah-CLA specification
+=========================
+
+Sharjah-CLA is the compressed-line allocator for one DDR5-8000 channel of the CXL memory expander. It takes compressed
+host lines from the compressor, packs the two lines of a pair into one 64-byte bin where they fit, and issues bin reads
+and masked bin writes to the memory controller. Reads come back through the block, which cuts the line out of its bin and
+hands it to the decompressor. The block is one flat ASAP7 design of about 50,000 cells and 18 SRAM macros at 1.0 GHz, so
+one 64-byte line per cycle carries the channel's 64 GB/s.
+
+The ports and registers are specified in the Sharjah-CLA interface specification. This document describes the function
+and the implementation plan that the RTL follows.
+
+Data layout
+-----------
+
+Host lines
+~~~~~~~~~~
+
+A host request carries a 46-bit line address (``cmp_addr``, host address bits 51:6). We split it as follows.
+
+============  ==============  ==========================================
+field         bits            meaning
+============  ==============  ==========================================
+line index    ``[5:0]``       line within the 4 KiB page (64 lines)
+set index     ``[13:6]``      metadata cache set (256 sets)
+tag           ``[45:14]``     metadata cache tag (32 bits)
+page number   ``[45:6]``      set index and tag together (40 bits)
+============  ==============  ==========================================
+
+A line's compressed size is its class, counted in 8-byte granules from 0 to 8. Class 0 is an all-zero line and needs no
+memory access. Classes 9 to 15 are illegal on a write. A compressed line of class ``c`` occupies granules 0 to ``c-1``
+(bytes 0 to ``8c-1``) of ``cmp_line``. Bytes above it are ignored on a write and returned as zero on a read.
+
+Pairs and bins
+~~~~~~~~~~~~~~
+
+Lines ``2i`` and ``2i+1`` form pair ``i`` (32 pairs a page). Every pair owns at least one 64-byte bin from the moment
+software sets the page up, so the first write to a line never needs a rewrite of the page. A pair is in one of two states.
+
+=========  =====  ====  ================================================================
+state      code   bins  placement
+=========  =====  ====  ================================================================
+shared     2'b00  1     even line at granules 0 to ``ce-1``, odd line at ``8-co`` to 7
+split      2'b01  2     even line in the first bin at granules 0 to ``ce-1``,
+                        odd line in the second bin at granules ``8-co`` to 7
+=========  =====  ====  ================================================================
+
+``ce`` and ``co`` are the classes of the even and odd line. The even line always starts at granule 0 and the odd line
+always ends at granule 7, in either state, so neither line moves when its buddy grows. A write therefore never needs the
+buddy's data and goes to memory as a masked write with one enable per byte.
+
+A page's bins lie densely from its bin base in pair order. The bin index of line ``j`` in pair ``i = j/2`` is
+
+    ``index(j) = i + (number of split pairs below i) + (j odd and pair i split ? 1 : 0)``
+
+and its bin address is ``bin base + index(j)``. A page with ``s`` split pairs uses ``32 + s`` bins, so never more than
+64. The codes 2'b10 and 2'b11 are reserved. Software writes only the two codes above, and the block treats a reserved
+code as split.
+
+The fit function
+~~~~~~~~~~~~~~~~
+
+One function decides whether the two lines of a pair fit in one bin. Both the buddy-fit stage (FT) and the repack layout
+call it, so a change of the rule changes both places at once.
+
+    ``pair_fits(a, b) = (a + b <= 8)``
+
+A write of class ``c`` to line ``j`` overflows when its pair is shared and ``pair_fits(c, buddy class)`` is false. A
+write to a split pair never overflows, and a class 0 write never overflows because ``pair_fits(0, b)`` holds for every
+legal ``b``. An overflow starts a repack of the page.
+
+Example: pair 5 is shared with classes 3 (line 10) and 4 (line 11). A write of class 5 to line 10 gives 5 + 4 = 9 > 8 and
+starts a repack, which splits pair 5. A later write of class 2 to line 10 does not repack again, but the next repack of
+the page merges pair 5 back into one bin because 2 + 4 fits.
+
+Metadata records
+~~~~~~~~~~~~~~~~
+
+Each resident page has a tag, a packing state and a class vector, held in the metadata cache and, for every page, in a
+64-byte record in memory at bin address ``META_BASE + page number`` (modulo 2^34). Software writes every record before
+the page is first used.
+
+=================  =============  =============================================================
+record             bits           fields
+=================  =============  =============================================================
+tag                ``[33]``       valid
+                   ``[32]``       dirty (the cached record differs from memory)
+                   ``[31:0]``     tag
+packing state      ``[33:0]``     bin base (64-byte units)
+                   ``[40:34]``    bin capacity (bins reserved at the base, 32 to 64)
+                   ``[47:41]``    bin count (32 plus the number of split pairs)
+                   ``[111:48]``   pair state, pair ``i`` at ``[49+2i:48+2i]``
+                   ``[127:112]``  reserved, written as 0
+class vector       ``[255:0]``    class of line ``j`` at ``[4j+3:4j]``
+=================  =============  =============================================================
+
+In memory the record is one bin: packing state in bits 127:0, class vector in bits 383:128 and zeros above. A fresh page
+has every class 0, every pair shared, a bin count of 32 and a capacity of 32 to 64. Software keeps every shared pair's
+classes within ``pair_fits``.
+
+Operation
+---------
+
+Writes
+~~~~~~
+
+A write of class ``c`` to line ``j`` of a resident page updates the class vector and, when ``c`` is not 0, sends one
+masked bin write to the memory port. The line is shifted to its offset (0 for an even line, ``8-c`` granules for an odd
+line) and the byte enables cover exactly its ``8c`` bytes. A class 0 write updates the class vector only. A write with a
+class above 8 is a class error. It is dropped, counted in ``CLASS_ERRORS``, and raises interrupt status bit
+``class_error``.
+
+Reads
+~~~~~
+
+A read of line ``j`` takes the line's class from the class vector. For class 0 it returns an all-zero line with
+``dcp_class`` 0 and needs no memory access. Otherwise it reads the line's bin, and the return path cuts out granules
+``0..c-1`` (even line) or ``8-c..7`` (odd line), shifts them to granule 0 and clears the rest. ``cmp_class`` is ignored
+on a read. Returns carry the request's ``cmp_tag`` and come back in any order. The compressor must not reuse a tag while a
+read with that tag is outstanding.
+
+Every read returns the data of the youngest write to the same line that the block accepted before it, and a write never
+changes the data that an older read returns. Requests to different lines are independent.
+
+Pipeline
+--------
+
+Cycle 0 is the clock edge at which ``cmp_valid`` and ``cmp_ready`` are both high.
+
+=====  =====  ====================================================================================
+cycle  stage  work
+=====  =====  ====================================================================================
+0      IN     ingress register at the west edge, class range check, entry into the request queue
+1      RD     request issued from the queue; all 16 metadata macros read at the set index
+2      TS     tag compare, hit vector, way select of 384 bits, page compares against the record
+              registers, hit or miss
+3      FT     record select (open page, write-back register, repack record or own record), buddy fit
+              for writes, class vector update, overflow decision
+4      AD     bin index (prefix count over pair states) and bin address, shifted line and byte enables
+5      MQ     memory request register at the east edge (``mem_req_valid`` high in cycle 5)
+=====  =====  ====================================================================================
+
+A metadata hit therefore reaches the memory port in 6 cycles, against a bound of 7. A memory response taken at edge 0 is
+registered, shifted back in cycle 1 and registered at the egress at edge 2, so ``dcp_valid`` rises in cycle 2, against a
+bound of 4.
+
+Request queue and replay
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end keeps every request, line data included, in an in-order request queue from ingress until the request
+leaves FT for good. Requests issue from the queue into RD one per cycle. A request in FT that cannot complete replays:
+it changes no state, it and every younger request in the pipeline are dropped, and issue restarts from it once the cause
+has cleared. The causes are:
+
+- a metadata miss (found in TS),
+- a write to the page under repack (found by a page compare in TS),
+- a read to the page under repack while the tracker is full,
+- an overflow while the repack engine is busy with another page (found by the fit in FT, so the replay is signalled one
+  cycle later from a register, and the request that entered FT in that cycle commits nothing).
+
+Every kill and stall that reaches beyond FT's own registers comes from a register, so the buddy-fit loop stays a loop of
+one cycle. Issue is also held while the memory request queue lacks room for every request in flight (credits), during
+the macro write of a closing page, and during a miss, a sweep or a core reset.
+
+Record sources and bypasses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request's metadata in FT must include the effect of every older request. Writes change a page's record only in the open
+page register. Three registers can hold a page's record newer than the macros:
+
+- the open page register, the page that the last run of writes is modifying (at most one page);
+- the write-back register, which holds a closing page from the cycle after its last write until its macro write is done;
+- the repack record, which holds the page under repack until its new record is handed to the write-back register.
+
+TS compares the request's page with all three and with the page of the request in FT. A record that matches in the
+write-back register or the repack record is copied into the request's own record register at the end of TS, so it
+survives when that register is later reloaded. In FT a registered one-hot select takes the open page register (same-page
+bypass), the repack record, or the request's own record. A request that arrives in FT right behind a write to the same
+page uses the open page register, which already holds that write's update. Requests that were held in the pipeline keep
+comparing, so a record that changed while they waited is taken from its register and never from a stale macro read.
+
+A run of writes to one page ends when a write to another page reaches FT. The closing page moves to the write-back
+register and is written to its three macro groups in the next cycle, which takes one issue slot (the one cycle of
+throughput that a run end costs). The tag macro's dirty bit is set by that write. A read never opens a page and never
+dirties one.
+
+Metadata miss
+~~~~~~~~~~~~~
+
+A miss is blocking. The missing request replays, the open page is closed first, and the miss handler then
+
+1. chooses a victim by tree-PLRU over the set's four ways, never the way of the page under repack,
+2. writes the victim's record back to memory at ``META_BASE + victim page`` if its dirty bit is set,
+3. reads the missing page's record from memory (request kind fill),
+4. writes tag (valid, clean), packing state and class vector into the victim's way,
+5. releases issue, so the missing request and every younger one read the macros again from RD.
+
+Every request behind the miss reads its tags after the fill, so none keeps a hit or miss from before it. The PLRU bits
+(three per set, in flops) are updated by every hit in FT and by each fill.
+
+Repack
+------
+
+An overflowing write starts a repack of its page, and is retired inside it rather than replayed. Only one repack runs at a
+time. The engine works through these steps.
+
+1. Start. FT hands the page's record, with the overflowing write's class already in the class vector, to the repack
+   record. The write's shifted line and byte enables are captured from AD into the engine's held-write register.
+2. Drain. The engine waits until every host request that was in the memory request queue at the start has been sent, so
+   its reads see all older writes.
+3. Read. It reads the page's old bins 0 to ``count-1`` (request kind repack, ID carries the old bin index) and writes each
+   response into the one-page buffer (two 64x256 macros, one per half bin) at that index. Responses may arrive in any
+   order.
+4. Layout. Pair ``i`` is split exactly when ``pair_fits(ce, co)`` is false. The new count is 32 plus the number of split
+   pairs. If it exceeds the capacity, the page moves to a 64-bin region taken from the free-region queue, with capacity
+   64. While that queue is empty the engine waits with status bit ``free_empty`` raised.
+5. Write. It writes the new bins in order, each with all 64 byte enables. A new bin takes, granule by granule, the even
+   line's granules from the even line's old bin and the odd line's granules from the odd line's old bin, which costs two
+   buffer reads a bin. The held write's bytes are merged on the way out, because the buffer macros have no write mask.
+   Each bin written is announced to the read tracker with its pair and half.
+6. Update. The new packing state and the class vector go to the write-back register, and the page's tag turns dirty. A
+   relocated page's old region goes to the released-region queue (the engine waits while that queue is full).
+7. Release. Parked reads are released or reissued (see the read tracker). Writes to the page stay held, and its way stays
+   protected from eviction, until the memory port has accepted the last reissued read of the page. Then the repack ends.
+
+Read tracker
+------------
+
+A read to the page under repack with a nonzero class is parked in a tracker entry (``TRACKER_DEPTH`` entries). A class 0
+read is answered at once, because writes to the page are held and its class cannot change. An entry holds the tag, class,
+line parity, pair index, a written-back flag and a 512-bit bin. Entries are kept in arrival order.
+
+When the engine writes the bin that holds an entry's line, the entry captures that bin and sets its written-back flag, so
+a parked read sees the overflowing write. A read that is parked after its line's bin has already been written is marked
+late. After the metadata update, entries are handled one per cycle in arrival order: a captured entry sends its bin to the
+return path, and a late entry is reissued to memory at its line's new address, computed from the engine's new layout.
+Same-address order at the memory side then returns the repacked bin.
+
+The second late change (early release) replaces only the enable of this release step: the oldest entry is released or
+reissued as soon as its line has been written back, instead of after the metadata update. Both kinds of entry are already
+handled by the base design, so the change touches one condition.
+
+Memory port
+-----------
+
+The memory port arbitrates with fixed priority among the miss handler (fill reads and victim write-backs), the repack
+engine, tracker reissues and the host request queue, and drives one registered request a cycle while ``mem_req_ready`` is
+high. ``mem_req_id`` carries the request kind in bits 14:13.
+
+=====  =============  ==================================================
+kind   use            bits 12:0
+=====  =============  ==================================================
+2'b00  host read      ``[12:5]`` host tag, ``[4]`` line parity, ``[3:0]`` class
+2'b01  metadata fill  0
+2'b10  repack read    ``[5:0]`` old bin index
+2'b11  reissued read  as for a host read
+=====  =============  ==================================================
+
+Writes carry ID 0 and get no response. The memory side must echo the ID on ``mem_rsp_id`` and keep requests to one bin
+address in order. Host requests to different pages never overlap in memory, because software gives each page its own
+region. A count of outstanding reads (cleared only at power-up) lets the block drop the responses to requests issued
+before a core reset.
+
+Return path
+-----------
+
+The return path registers a memory response, finds parity and class in its ID, shifts the line back to granule 0, clears
+the granules above its class and registers it at the egress. Tracker releases pass through the same shifter. Class 0
+returns and tracker releases share the egress with memory data. A full egress holds ``mem_rsp_ready`` low, from a
+register.
+
+Register file
+-------------
+
+The AXI4-Lite slave in the AXI domain carries only the handshake. Configuration (``META_BASE``, ``CONTROL``), the free and
+released region queues (8 entries each), the counters and the interrupt state are core-domain registers, on ``clk`` under
+``rst_n``. The register map is in the interface specification.
+
+Clocks, resets and test
+-----------------------
+
+==========  ==================================================  ========  ============
+clock       source                                              period    mode
+==========  ==================================================  ========  ============
+clk         port ``clk``                                        1.0 ns    func
+clk         port ``clk``                                        10 ns     shift
+axi_clk     divide-by-2 in cla_clock_divider, on the buffer      2.0 ns    func
+            after the divider flop
+axi_aclk    axi_clk forwarded to output port ``axi_aclk``       2.0 ns    func
+==========  ==================================================  ========  ============
+
+The two domains are synchronous, since axi_clk is divided from clk, and paths between them are timed as ordinary paths.
+In shift mode ``test_mode`` is 1 and the divider's bypass presents clk to the AXI domain, so shift mode has one clock.
+
+``rst_n`` (core domain) and ``axi_aresetn`` (AXI domain) are asynchronous inputs, synchronized on clk in cla_reset_sync.
+All other flops have a synchronous reset. Power-up is both resets asserted together. The divider flop and the
+outstanding-read count are reset only while both resets are asserted, so a reset of one domain alone never stops the
+other domain's clock. The AXI domain leaves reset two axi_clk periods after the divider starts.
+
+While the core domain is in reset, ``cmp_ready``, ``mem_rsp_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready``
+are low and ``mem_req_valid`` and ``dcp_valid`` are low. A core reset alone loses the metadata cache, dirty records, a
+repack in progress and parked reads, and software must set the configuration again. After it, the tag macros are cleared
+by a 256-cycle sweep, responses to requests issued before the reset are accepted and dropped, and ``cmp_ready`` stays low
+until the sweep is done, no such response is outstanding and ``CONTROL.enable`` is set again. An AXI transfer in progress
+when a core reset starts completes with SLVERR.
+
+An AXI reset alone drops only a transfer in progress. The AXI readies are low and ``axi_bvalid`` and ``axi_rvalid`` are
+low during it. The core keeps running.
+
+Full scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``), stitched after placement.
+Clock gates are ICGs behind cla_clock_gate with their test enable on ``scan_en``. The tracker entries, the request queue,
+the data staging registers and the open-page registers are clock gated.
+
+Sizes
+-----
+
+``TRACKER_DEPTH`` (8 to 32, planned 16) is the sizing parameter, about 900 cells an entry. It is set after the first
+synthesis to the depth that comes nearest 50,000 cells.
+
+Throughput
+----------
+
+Outside a repack the block takes one request per cycle. A run of writes to one page costs one more cycle when it ends,
+for the macro write of the closing page. Write runs of 16 lines to resident pages, with the memory port and the
+decompressor always ready, therefore give 16 lines in 17 cycles, or 941 lines per 1,000 cycles. A stream of metadata
+misses is far slower, at one memory round trip (and a victim write-back when the victim is dirty) per page, and is
+reported separately.

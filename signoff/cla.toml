@@ -1,0 +1,44 @@
+include = "signoff/cla.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cla_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cla_shift.sdc"]
+
+# Macros and their behavioural models
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, synchronized on clk in cla_reset_sync"
+
+# Scan added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
