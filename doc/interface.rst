@@ -63,15 +63,14 @@ read returns the data of the last write to its address accepted before it. ``mem
 (host read 2'b00, metadata fill 2'b01, repack read 2'b10, reissued read 2'b11). The other bits are the block's own and
 only need to be echoed.
 
-``mem_req_write`` is an output. During a core reset ``mem_req_valid`` falls even if the request was not accepted, and
-that request is lost.
+During a core reset ``mem_req_valid`` falls even if the request was not accepted, and that request is lost.
 
 Latency
 ~~~~~~~
 
 Without contention (memory port and decompressor ready, page resident, no repack), a request accepted at edge 0 drives
 ``mem_req_valid`` in cycle 5 (bound 7), and a response accepted at edge 0 drives ``dcp_valid`` in cycle 2 (bound 4). A
-class 0 read returns without a memory access, in cycle 5.
+class 0 read returns without a memory access, with ``dcp_valid`` in cycle 6.
 
 AXI4-Lite (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -92,7 +91,7 @@ port               dir    width   meaning
 ``clk``            in     1       core clock, 1.0 GHz (100 MHz in scan shift)
 ``rst_n``          in     1       core-domain reset, asynchronous, active low
 ``axi_aresetn``    in     1       AXI-domain reset, asynchronous, active low
-``test_mode``      in     1       1 in scan test: bypasses the clock divider and holds resets off
+``test_mode``      in     1       1 in scan test: bypasses the clock divider and the reset synchronizers
 ``scan_en``        in     1       scan shift enable
 ``scan_in``        in     16      scan chain inputs
 ``scan_out``       out    16      scan chain outputs
@@ -157,6 +156,11 @@ Resets
 
 Power-up is ``rst_n`` and ``axi_aresetn`` asserted together. Each may also be asserted alone.
 
+Both resets are asynchronous at the pin, and their synchronizers assert at once, but every other flop has a synchronous
+reset. A reset therefore takes effect at the first rising clk edge at which the synchronized reset is seen, and the
+readies are low from the cycle after it. A transfer at that first edge is lost (``cmp``, ``mem_rsp``) or answered with
+SLVERR (AXI). Release is synchronous. In ``test_mode`` the raw reset pins bypass the synchronizers.
+
 ============================  ========================================================================================
 event                         outcome
 ============================  ========================================================================================
@@ -170,6 +174,6 @@ after ``rst_n`` deasserts     the tag sweep takes 256 cycles. Responses to reads
                               is served normally (its ready may rise a few cycles later).
 ``axi_aresetn`` alone         the AXI readies, ``axi_bvalid`` and ``axi_rvalid`` are low. A transfer in progress is
 asserted                      dropped. Core traffic and all registers are unaffected.
-after ``axi_aresetn``         the slave accepts transfers two axi_clk periods after the reset ends.
+after ``axi_aresetn``         the slave accepts transfers two to four axi_clk periods after the reset ends.
 deasserts
 ============================  ========================================================================================

@@ -205,7 +205,8 @@ An overflowing write starts a repack of its page, and is retired inside it rathe
 time. The engine works through these steps.
 
 1. Start. FT hands the page's record, with the overflowing write's class already in the class vector, to the repack
-   record. The write's shifted line and byte enables are captured from AD into the engine's held-write register.
+   record. One cycle later the write's shifted line arrives from AD and is written into word 63 of the buffer. An
+   overflowing page has at least one shared pair, so it uses at most 63 bins and word 63 is always free.
 2. Drain. The engine waits until every host request that was in the memory request queue at the start has been sent, so
    its reads see all older writes.
 3. Read. It reads the page's old bins 0 to ``count-1`` (request kind repack, ID carries the old bin index) and writes each
@@ -216,8 +217,10 @@ time. The engine works through these steps.
    64. While that queue is empty the engine waits with status bit ``free_empty`` raised.
 5. Write. It writes the new bins in order, each with all 64 byte enables. A new bin takes, granule by granule, the even
    line's granules from the even line's old bin and the odd line's granules from the odd line's old bin, which costs two
-   buffer reads a bin. The held write's bytes are merged on the way out, because the buffer macros have no write mask.
-   Each bin written is announced to the read tracker with its pair and half.
+   buffer reads a bin. For the overflowing write's line the source is word 63 instead, so its new data is merged on the
+   way to memory and the buffer macros need no write mask. Granules that neither line uses are left as they were read.
+   Each bin written is announced to the read tracker with its pair and half in the cycle after the memory port
+   accepts it.
 6. Update. The new packing state and the class vector go to the write-back register, and the page's tag turns dirty. A
    relocated page's old region goes to the released-region queue (the engine waits while that queue is full).
 7. Release. Parked reads are released or reissued (see the read tracker). Writes to the page stay held, and its way stays
