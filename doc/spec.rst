@@ -172,12 +172,17 @@ page register. Three registers can hold a page's record newer than the macros:
 - the write-back register, which holds a closing page from the cycle after its last write until its macro write is done;
 - the repack record, which holds the page under repack until its new record is handed to the write-back register.
 
-TS compares the request's page with all three and with the page of the request in FT. A record that matches in the
-write-back register or the repack record is copied into the request's own record register at the end of TS, so it
-survives when that register is later reloaded. In FT a registered one-hot select takes the open page register (same-page
-bypass), the repack record, or the request's own record. A request that arrives in FT right behind a write to the same
-page uses the open page register, which already holds that write's update. Requests that were held in the pipeline keep
-comparing, so a record that changed while they waited is taken from its register and never from a stale macro read.
+TS compares the request's page with all three and with the page of the request in FT, and loads the request's own
+record register at the end of TS from the newest source: the write in FT to the same page, else the write-back
+register, else the open page register, else the hit way of the macros. A copy survives when its source is later
+reloaded or emptied. FT then has only two sources. A request that arrives in FT right behind a write to the same page
+takes the open page register (the same-page bypass), which already holds that write's update. Every other request
+uses its own record. The repack record serves only for the class of a read to the page under repack.
+
+The open page register is emptied, with no write-back, when its own page overflows and is handed to the repack engine.
+Every request younger than an overflowing write replays, from a register one cycle later, because none of them could
+see the repack in TS. A read whose TS compare found the page under repack acts on it in FT only while the engine's
+registered busy flag is still set, and replays otherwise, so no read is parked after the repack has let the page go.
 
 A run of writes to one page ends when a write to another page reaches FT. The closing page moves to the write-back
 register and is written to its three macro groups in the next cycle, which takes one issue slot (the one cycle of
@@ -207,8 +212,8 @@ time. The engine works through these steps.
 1. Start. FT hands the page's record, with the overflowing write's class already in the class vector, to the repack
    record. One cycle later the write's shifted line arrives from AD and is written into word 63 of the buffer. An
    overflowing page has at least one shared pair, so it uses at most 63 bins and word 63 is always free.
-2. Drain. The engine waits until every host request that was in the memory request queue at the start has been sent, so
-   its reads see all older writes.
+2. Drain. The engine waits until every host request older than the overflowing write, including the one in AD at the
+   start, has been taken by the memory side, so its reads see all older writes.
 3. Read. It reads the page's old bins 0 to ``count-1`` (request kind repack, ID carries the old bin index) and writes each
    response into the one-page buffer (two 64x256 macros, one per half bin) at that index. Responses may arrive in any
    order.
@@ -221,7 +226,8 @@ time. The engine works through these steps.
    way to memory and the buffer macros need no write mask. Granules that neither line uses are left as they were read.
    Each bin written is announced to the read tracker with its pair and half in the cycle after the memory port
    accepts it.
-6. Update. The new packing state and the class vector go to the write-back register, and the page's tag turns dirty. A
+6. Update. The new packing state and the class vector go to the write-back register, and the page's tag turns dirty.
+   The hand-off takes a free macro-write slot and gives way to a page closed in FT or by the miss handler. A
    relocated page's old region goes to the released-region queue (the engine waits while that queue is full).
 7. Release. Parked reads are released or reissued (see the read tracker). Writes to the page stay held, and its way stays
    protected from eviction, until the memory port has accepted the last reissued read of the page. Then the repack ends.
