@@ -40,7 +40,37 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "cla_tb",
+    "files": [
+      "tb/cla_tb_memory.sv",
+      "tb/cla_tb_axi.sv",
+      "tb/cla_tb_scoreboard.sv",
+      "tb/cla_tb_stimulus.sv",
+      "tb/cla_tb_software.sv",
+      "tb/cla_tb_traffic.sv",
+      "tb/cla_tb_resets.sv",
+      "tb/cla_tb_repack.sv",
+      "tb/cla_tb_directed.sv",
+      "tb/cla_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +pages=3 +hot_lines=6 +requests=800",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=repack",
+      "+test=miss",
+      "+test=review",
+      "+test=axi"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/spec.rst",
   "model": "model/cla_model.py",
   "macros": [

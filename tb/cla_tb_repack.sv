@@ -1,0 +1,375 @@
+// Repack and metadata miss runs of the Sharjah-CLA testbench
+`timescale 1ns/1ps
+
+module cla_tb_repack;
+
+  function automatic void error(string text);
+    cla_tb.error(text);
+  endfunction
+
+  function automatic logic [45:0] at(logic [39:0] page, int line);
+    return cla_tb.u_software.line_address(page, line);
+  endfunction
+
+  function automatic logic [33:0] base_of(logic [39:0] page);
+    return cla_tb.u_software.layouts[page].base;
+  endfunction
+
+  // the even line of a shared pair, at or above first_pair, whose odd buddy is not empty
+  function automatic int overflow_line(logic [39:0] page, int first_pair = 0);
+    /*verilator unroll_disable*/
+    for (int i = first_pair; i < 32; i++) begin
+      if (!cla_tb.u_software.layouts[page].split[i] && cla_tb.u_software.planned_class(at(page, 2 * i + 1)) > 0)
+        return 2 * i;
+    end
+    return -1;
+  endfunction
+
+  function automatic void send_overflow(logic [39:0] page, int line);
+    int line_class;
+    line_class = cla_tb.u_software.overflowing_class(at(page, line));
+    if (line < 0 || line_class < 0) error($sformatf("page %h has no pair to overflow", page));
+    else cla_tb.u_software.send_write(at(page, line), line_class);
+  endfunction
+
+  task automatic touch(logic [39:0] page);
+    cla_tb.u_software.send_read(at(page, 0));
+    cla_tb.u_host.wait_done();
+  endtask
+
+  // waits for the repack's full-bin write of one bin address
+  task automatic wait_bin_written(logic [33:0] address, int earlier, string what, int timeout = 5000);
+    int waited;
+    waited = 0;
+    while (cla_tb.u_memory.full_writes_at(address) == earlier && waited < timeout) begin
+      @(posedge cla_tb.clk);
+      waited++;
+    end
+    if (waited >= timeout) error($sformatf("%s: bin %h never rewritten", what, address));
+  endtask
+
+  task automatic expect_irq_status(int bit_index, bit expected, string what);
+    logic [31:0] value;
+    cla_tb.u_software.read_register(cla_tb.u_software.REG_IRQ_STATUS, value);
+    if (value[bit_index] !== expected)
+      error($sformatf("IRQ_STATUS bit %0d is %b %s, expected %b", bit_index, value[bit_index], what, expected));
+  endtask
+
+  task automatic repack();
+    logic [39:0] page_a;
+    logic [39:0] page_b;
+    logic [39:0] page_c;
+    logic [39:0] page_d;
+    logic [39:0] pages_e [9];
+    int          old_region_c;
+    int          old_regions_e [9];
+    int          line;
+    int          earlier;
+    int          reissues;
+    int          parked;
+    bit          valid;
+    int          region;
+    logic [31:0] value;
+
+    cla_tb.u_software.configure();
+    cla_tb.u_memory.ready_percent = 100;
+    cla_tb.u_memory.latency_min = 20;
+    cla_tb.u_memory.latency_max = 40;
+    cla_tb.u_host.gap_percent = 0;
+    cla_tb.u_host.ready_percent = 100;
+
+    // overflow, then a read and a write to the same line in the next cycles, and more reads than the tracker holds
+    page_a = cla_tb.u_software.page_number(32'h600, 'h70);
+    cla_tb.u_software.install_random(page_a, 30);
+    touch(page_a);
+    line = overflow_line(page_a);
+    send_overflow(page_a, line);
+    cla_tb.u_software.send_read(at(page_a, line));
+    cla_tb.u_software.send_write(at(page_a, line), cla_tb.u_software.fitting_class(at(page_a, line)));
+    cla_tb.u_software.send_read(at(page_a, line));
+    cla_tb.u_software.send_read(at(page_a, line ^ 1));
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 40; j++) cla_tb.u_software.send_read(at(page_a, (line + 2 * j + 1) % 64));
+    cla_tb.u_software.send_read(at(page_a, line));
+    cla_tb.u_host.wait_done();
+    cla_tb.u_software.expect_register(cla_tb.u_software.REG_REPACKS, 32'h1, '1, "after one overflow");
+
+    // a long repack: one read parked early and captured, one parked late and reissued
+    cla_tb.u_memory.latency_min = 50;
+    cla_tb.u_memory.latency_max = 90;
+    page_b = cla_tb.u_software.page_number(32'h601, 'h70);
+    cla_tb.u_software.install_split(page_b, 28);
+    touch(page_b);
+    line = overflow_line(page_b, 29);
+    earlier = cla_tb.u_memory.full_writes_at(base_of(page_b));
+    reissues = cla_tb.u_memory.reads_by_kind[3];
+    send_overflow(page_b, line);
+    cla_tb.u_software.send_read(at(page_b, 62));
+    cla_tb.u_software.send_read(at(page_b, line));
+    wait_bin_written(base_of(page_b), earlier, "long repack");
+    cla_tb.u_software.send_read(at(page_b, 0));
+    cla_tb.u_software.send_read(at(page_b, 1));
+    wait_bin_written(base_of(page_b) + 34'd40, cla_tb.u_memory.full_writes_at(base_of(page_b) + 34'd40), "long repack");
+    cla_tb.u_software.send_read(at(page_b, 0));
+    cla_tb.u_software.send_read(at(page_b, 2));
+    cla_tb.u_host.wait_done();
+    if (cla_tb.u_memory.reads_by_kind[3] == reissues) error("no read parked late in the long repack was reissued");
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 64; j++) cla_tb.u_software.send_read(at(page_b, j));
+    cla_tb.u_host.wait_done();
+
+    // relocation with an empty free-region queue, filled later; another page keeps flowing meanwhile
+    cla_tb.u_memory.latency_min = 5;
+    cla_tb.u_memory.latency_max = 30;
+    page_c = cla_tb.u_software.page_number(32'h602, 'h71);
+    page_d = cla_tb.u_software.page_number(32'h603, 'h72);
+    cla_tb.u_software.install_split(page_c, 6, 0);
+    cla_tb.u_software.install_random(page_d, 20);
+    old_region_c = int'(base_of(page_c) >> 6);
+    touch(page_c);
+    touch(page_d);
+    send_overflow(page_c, overflow_line(page_c, 6));
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 6; j++) cla_tb.u_software.send_read(at(page_c, j));
+    cla_tb.u_host.wait_accepted();
+    cla_tb.wait_cycles(300);
+    parked = cla_tb.u_scoreboard.outstanding_reads();
+    if (parked != 6) error($sformatf("%0d reads of the page waiting for a free region are outstanding, expected 6", parked));
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 64; j += 5) cla_tb.u_software.send_read(at(page_d, j));
+    cla_tb.wait_cycles(200);
+    if (cla_tb.u_scoreboard.outstanding_reads() != parked)
+      error("reads of another page did not flow while a relocation waited for a free region");
+    expect_irq_status(1, 1'b1, "while a relocation waits for a free region");
+    cla_tb.u_software.push_free(1);
+    cla_tb.u_host.wait_done();
+    cla_tb.u_software.write_register(cla_tb.u_software.REG_IRQ_STATUS, 32'h2);
+    expect_irq_status(1, 1'b0, "after its clear");
+    cla_tb.u_software.expect_register(cla_tb.u_software.REG_RELOCATIONS, 32'h1, '1, "after one relocation");
+    cla_tb.u_software.pop_released(valid, region);
+    if (!valid || region != old_region_c)
+      error($sformatf("RELEASED_POP gave valid %b region %h, expected the old region %h", valid, region, old_region_c));
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 64; j++) cla_tb.u_software.send_read(at(page_c, j));
+    cla_tb.u_software.send_write(at(page_c, 5), cla_tb.u_software.fitting_class(at(page_c, 5)));
+    cla_tb.u_software.send_read(at(page_c, 5));
+    cla_tb.u_host.wait_done();
+
+    // relocation with a full released-region queue: eight relocations fill it, the ninth waits for a pop
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 9; k++) begin
+      pages_e[k] = cla_tb.u_software.page_number(32'h610 + k, 'h73 + k % 3);
+      cla_tb.u_software.install_split(pages_e[k], 4, 0);
+      old_regions_e[k] = int'(base_of(pages_e[k]) >> 6);
+    end
+    cla_tb.u_software.push_free(8);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++) begin
+      touch(pages_e[k]);
+      send_overflow(pages_e[k], overflow_line(pages_e[k], 4));
+      cla_tb.u_software.send_read(at(pages_e[k], 9));
+      cla_tb.u_host.wait_done();
+    end
+    cla_tb.u_software.expect_register(cla_tb.u_software.REG_QUEUE_STATUS, 32'h0800, 32'h0F0F, "with eight released regions");
+    cla_tb.u_software.push_free(1);
+    touch(pages_e[8]);
+    send_overflow(pages_e[8], overflow_line(pages_e[8], 4));
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 4; j++) cla_tb.u_software.send_read(at(pages_e[8], 16 * j + 3));
+    cla_tb.u_host.wait_accepted();
+    cla_tb.wait_cycles(300);
+    if (cla_tb.u_scoreboard.outstanding_reads() != 4)
+      error($sformatf("%0d reads of the page waiting for the released queue outstanding, expected 4",
+                      cla_tb.u_scoreboard.outstanding_reads()));
+    expect_irq_status(3, 1'b1, "while a relocation waits for the released queue");
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 9; k++) begin
+      cla_tb.u_software.pop_released(valid, region);
+      if (!valid || region != old_regions_e[k])
+        error($sformatf("RELEASED_POP %0d gave valid %b region %h, expected %h", k, valid, region, old_regions_e[k]));
+      if (k == 0) cla_tb.u_host.wait_done();
+    end
+    cla_tb.u_software.pop_released(valid, region);
+    if (valid) error("RELEASED_POP of an empty queue gave a valid region");
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 9; k++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 64; j += 3) cla_tb.u_software.send_read(at(pages_e[k], j));
+    end
+    cla_tb.u_host.wait_done();
+    cla_tb.u_software.expect_register(cla_tb.u_software.REG_RELOCATIONS, 32'd10, '1, "after ten relocations");
+  endtask
+
+  // true while reads to the page are still outstanding
+  function automatic bit reads_waiting(logic [39:0] page);
+    foreach (cla_tb.u_scoreboard.outstanding[tag]) begin
+      if (cla_tb.u_scoreboard.outstanding[tag].addr[45:6] == page) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic miss();
+    logic [39:0] set_a [5];
+    logic [39:0] page_r;
+    logic [39:0] set_t [6];
+    logic [39:0] page_n;
+    logic [39:0] set_v [4];
+    logic [39:0] page_x;
+    logic [39:0] set_y [4];
+    int          earlier;
+    int          fills_r;
+    int          writes_r;
+    int          during;
+
+    cla_tb.u_software.configure();
+    cla_tb.u_software.push_free(4);
+    cla_tb.u_memory.ready_percent = 100;
+    cla_tb.u_memory.latency_min = 10;
+    cla_tb.u_memory.latency_max = 40;
+    cla_tb.u_host.gap_percent = 0;
+    cla_tb.u_host.ready_percent = 100;
+
+    // miss with a dirty victim
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 5; k++) begin
+      set_a[k] = cla_tb.u_software.page_number(32'h700 + k, 'h80);
+      cla_tb.u_software.install_random(set_a[k], 20);
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) touch(set_a[k]);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 8; j++) cla_tb.u_software.send_write(at(set_a[k], 8 * j + k),
+                                                                cla_tb.u_software.fitting_class(at(set_a[k], 8 * j + k)));
+    end
+    cla_tb.u_host.wait_done();
+    earlier = cla_tb.u_memory.meta_writes;
+    touch(set_a[4]);
+    if (cla_tb.u_memory.meta_writes == earlier) error("a miss in a set of four dirty pages wrote no record back");
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      if (cla_tb.u_memory.writes_at(cla_tb.u_software.record_address(set_a[k])) > 0)
+        cla_tb.u_software.check_written_record(set_a[k]);
+    end
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 64; j++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 5; k++) cla_tb.u_software.send_read(at(set_a[k], j));
+    end
+    cla_tb.u_host.wait_done();
+
+    // misses to the same set during a long repack never take the repacking page's way
+    cla_tb.u_memory.latency_min = 60;
+    cla_tb.u_memory.latency_max = 90;
+    page_r = cla_tb.u_software.page_number(32'h710, 'h81);
+    cla_tb.u_software.install_split(page_r, 28);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 6; k++) begin
+      set_t[k] = cla_tb.u_software.page_number(32'h711 + k, 'h81);
+      cla_tb.u_software.install_random(set_t[k], 20);
+    end
+    touch(page_r);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 3; k++) touch(set_t[k]);
+    fills_r = cla_tb.u_memory.fills_at(cla_tb.u_software.record_address(page_r));
+    writes_r = cla_tb.u_memory.writes_at(cla_tb.u_software.record_address(page_r));
+    send_overflow(page_r, overflow_line(page_r, 29));
+    cla_tb.u_software.send_read(at(page_r, 63));
+    /*verilator unroll_disable*/
+    for (int k = 3; k < 6; k++) begin
+      cla_tb.u_software.send_write(at(set_t[k], 4), cla_tb.u_software.fitting_class(at(set_t[k], 4)));
+      cla_tb.u_software.send_read(at(set_t[k], 5));
+    end
+    cla_tb.u_software.send_read(at(page_r, 60));
+    during = 0;
+    while (!cla_tb.u_host.idle() || cla_tb.u_host.tags_in_use() != 0) begin
+      @(posedge cla_tb.clk);
+      if (reads_waiting(page_r)) begin
+        during = 0;
+        /*verilator unroll_disable*/
+        for (int k = 3; k < 6; k++) during += cla_tb.u_memory.fills_at(cla_tb.u_software.record_address(set_t[k]));
+        if (cla_tb.u_memory.fills_at(cla_tb.u_software.record_address(page_r)) != fills_r
+            || cla_tb.u_memory.writes_at(cla_tb.u_software.record_address(page_r)) != writes_r)
+          error("the page under repack was evicted by a miss to its set");
+      end
+    end
+    $display("miss: %0d of 3 fills to the repacking page's set went out during its repack", during);
+    if (during < 2) error("too few misses to the set happened during the repack to test it");
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 64; j++) cla_tb.u_software.send_read(at(page_r, j));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 6; k++) cla_tb.u_software.send_read(at(set_t[k], 4));
+    cla_tb.u_host.wait_done();
+
+    // two requests to one absent page back to back fill it once
+    cla_tb.u_memory.latency_min = 10;
+    cla_tb.u_memory.latency_max = 40;
+    page_n = cla_tb.u_software.page_number(32'h720, 'h82);
+    cla_tb.u_software.install_random(page_n, 20);
+    cla_tb.u_software.send_read(at(page_n, 3));
+    cla_tb.u_software.send_write(at(page_n, 4), cla_tb.u_software.fitting_class(at(page_n, 4), 1));
+    cla_tb.u_software.send_read(at(page_n, 4));
+    cla_tb.u_host.wait_done();
+    if (cla_tb.u_memory.fills_at(cla_tb.u_software.record_address(page_n)) != 1)
+      error($sformatf("two requests to one absent page filled it %0d times",
+                      cla_tb.u_memory.fills_at(cla_tb.u_software.record_address(page_n))));
+
+    // a miss followed by requests to every page of the set, the victim among them
+    page_x = cla_tb.u_software.page_number(32'h730, 'h83);
+    cla_tb.u_software.install_split(page_x, 10);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      set_v[k] = cla_tb.u_software.page_number(32'h731 + k, 'h83);
+      set_y[k] = cla_tb.u_software.page_number(32'h740 + k, 'h83);
+      cla_tb.u_software.install_random(set_v[k], 20);
+      cla_tb.u_software.install_random(set_y[k], 20);
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) touch(set_v[k]);
+    cla_tb.u_software.send_write(at(page_x, 21), cla_tb.u_software.fitting_class(at(page_x, 21), 1));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) cla_tb.u_software.send_write(at(set_v[k], 1), cla_tb.u_software.fitting_class(at(set_v[k], 1), 1));
+    cla_tb.u_software.send_write(at(page_x, 40), cla_tb.u_software.fitting_class(at(page_x, 40), 1));
+    cla_tb.u_host.wait_done();
+    cla_tb.u_software.send_read(at(page_x, 21));
+    cla_tb.u_software.send_read(at(page_x, 40));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) cla_tb.u_software.send_read(at(set_v[k], 1));
+    cla_tb.u_host.wait_done();
+
+    // push them all out, then check their written-back records and read them back
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) cla_tb.u_software.send_write(at(set_y[k], 0), cla_tb.u_software.fitting_class(at(set_y[k], 0)));
+    cla_tb.u_host.wait_done();
+    cla_tb.u_software.check_written_record(page_x);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) cla_tb.u_software.check_written_record(set_v[k]);
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 64; j += 3) begin
+      cla_tb.u_software.send_read(at(page_x, j));
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) cla_tb.u_software.send_read(at(set_v[k], j));
+    end
+    cla_tb.u_software.send_read(at(page_x, 21));
+    cla_tb.u_software.send_read(at(page_x, 40));
+    cla_tb.u_host.wait_done();
+  endtask
+
+  initial begin : run_repack
+    @(cla_tb.start_test);
+    if (cla_tb.test_name == "repack") begin
+      repack();
+      cla_tb.test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_miss
+    @(cla_tb.start_test);
+    if (cla_tb.test_name == "miss") begin
+      miss();
+      cla_tb.test_done = 1'b1;
+    end
+  end
+
+endmodule

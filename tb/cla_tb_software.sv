@@ -1,0 +1,468 @@
+// Page set-up and register software for the Sharjah-CLA testbench
+`timescale 1ns/1ps
+
+module cla_tb_software;
+
+  localparam logic [33:0] META_BASE = 34'h3_0000_0000;
+
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CONTROL      = 12'h004;
+  localparam logic [11:0] REG_META_BASE_LO = 12'h008;
+  localparam logic [11:0] REG_META_BASE_HI = 12'h00C;
+  localparam logic [11:0] REG_FREE_PUSH    = 12'h010;
+  localparam logic [11:0] REG_RELEASED_POP = 12'h014;
+  localparam logic [11:0] REG_QUEUE_STATUS = 12'h018;
+  localparam logic [11:0] REG_IRQ_STATUS   = 12'h01C;
+  localparam logic [11:0] REG_IRQ_ENABLE   = 12'h020;
+  localparam logic [11:0] REG_CLASS_ERRORS = 12'h024;
+  localparam logic [11:0] REG_WRITES       = 12'h028;
+  localparam logic [11:0] REG_READS        = 12'h02C;
+  localparam logic [11:0] REG_REPACKS      = 12'h030;
+  localparam logic [11:0] REG_MISSES       = 12'h034;
+  localparam logic [11:0] REG_RELOCATIONS  = 12'h038;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  typedef struct packed {
+    logic [33:0]  base;
+    logic [6:0]   capacity;
+    logic [31:0]  split;
+    logic [255:0] classes;
+  } layout_t;
+
+  layout_t layouts [logic [39:0]];
+  int      next_region = 32'h0001_0000;
+  int      recycled [$];
+  bit      service_enable = 1'b0;
+  bit      service_running = 1'b0;
+  int      errors = 0;
+  longint unsigned random_state = 64'h5851_F42D_4C95_7F2D;
+
+  function automatic void set_seed(int seed);
+    random_state = 64'h5851_F42D_4C95_7F2D ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);
+    if (random_state == 0) random_state = 1;
+  endfunction
+
+  function automatic longint unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1) return 0;
+    return int'(next_random() % longint'(limit));
+  endfunction
+
+  function automatic void error(string text);
+    errors++;
+    if (errors <= 20) $display("ERROR cycle %0d software: %s", cla_tb.cycle, text);
+  endfunction
+
+  // addresses
+  function automatic logic [39:0] page_number(int tag, int set);
+    return {32'(tag), 8'(set)};
+  endfunction
+
+  function automatic logic [45:0] line_address(logic [39:0] page, int line);
+    return {page, 6'(line)};
+  endfunction
+
+  function automatic logic [33:0] record_address(logic [39:0] page);
+    return META_BASE + page[33:0];
+  endfunction
+
+  // layout arithmetic of pairs and bins
+  function automatic int class_of(layout_t layout, int line);
+    return int'(layout.classes[4 * line +: 4]);
+  endfunction
+
+  function automatic void set_class(inout layout_t layout, input int line, input int line_class);
+    layout.classes[4 * line +: 4] = 4'(line_class);
+  endfunction
+
+  function automatic int split_count(layout_t layout);
+    int n;
+    n = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 32; i++) n += int'(layout.split[i]);
+    return n;
+  endfunction
+
+  function automatic int bin_index(layout_t layout, int line);
+    int pair;
+    int index;
+    pair = line / 2;
+    index = pair;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < pair; i++) index += int'(layout.split[i]);
+    if (line % 2 == 1 && layout.split[pair]) index++;
+    return index;
+  endfunction
+
+  function automatic logic [33:0] bin_address(logic [39:0] page, int line);
+    return layouts[page].base + 34'(bin_index(layouts[page], line));
+  endfunction
+
+  function automatic layout_t fresh_layout();
+    layout_t layout;
+    layout = '0;
+    return layout;
+  endfunction
+
+  // random classes; split pairs with the given percentage, shared pairs always within the fit rule
+  function automatic layout_t random_layout(int split_percent, int max_class = 8);
+    layout_t layout;
+    layout = '0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 32; i++) begin
+      int even_class;
+      int odd_class;
+      if (random_below(100) < split_percent) begin
+        layout.split[i] = 1'b1;
+        even_class = random_below(max_class + 1);
+        odd_class = random_below(max_class + 1);
+      end else begin
+        even_class = random_below(max_class + 1);
+        odd_class = random_below(9 - even_class);
+        if (odd_class > max_class) odd_class = max_class;
+      end
+      set_class(layout, 2 * i, even_class);
+      set_class(layout, 2 * i + 1, odd_class);
+    end
+    return layout;
+  endfunction
+
+  // The first pairs are split with classes that never fit again, so a repack keeps every split. The other pairs
+  // are shared with a nonzero odd line, so any of them can be made to overflow.
+  function automatic layout_t split_layout(int splits);
+    layout_t layout;
+    layout = '0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 32; i++) begin
+      if (i < splits) begin
+        layout.split[i] = 1'b1;
+        set_class(layout, 2 * i, 4 + random_below(5));
+        set_class(layout, 2 * i + 1, 5 + random_below(4));
+      end else begin
+        set_class(layout, 2 * i, random_below(5));
+        set_class(layout, 2 * i + 1, 1 + random_below(4));
+      end
+    end
+    return layout;
+  endfunction
+
+  // a record written back by the block, against the set-up layout and the scoreboard's classes
+  function automatic void check_written_record(logic [39:0] page);
+    layout_t written;
+    written = decode_record(cla_tb.u_memory.read_bin(record_address(page)));
+    if (written.base != layouts[page].base || written.split != layouts[page].split)
+      error($sformatf("record of page %h holds base %h and pair states %h, expected %h and %h", page, written.base,
+                      written.split, layouts[page].base, layouts[page].split));
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 64; j++) begin
+      if (class_of(written, j) != cla_tb.u_scoreboard.class_of(line_address(page, j))) begin
+        error($sformatf("record of page %h holds class %0d for line %0d, expected %0d", page, class_of(written, j), j,
+                        cla_tb.u_scoreboard.class_of(line_address(page, j))));
+        break;
+      end
+    end
+  endfunction
+
+  function automatic logic [511:0] record_of(layout_t layout);
+    logic [511:0] record;
+    record = '0;
+    record[33:0] = layout.base;
+    record[40:34] = layout.capacity;
+    record[47:41] = 7'(32 + split_count(layout));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 32; i++) record[48 + 2 * i +: 2] = layout.split[i] ? 2'b01 : 2'b00;
+    record[383:128] = layout.classes;
+    return record;
+  endfunction
+
+  function automatic layout_t decode_record(logic [511:0] record);
+    layout_t layout;
+    layout.base = record[33:0];
+    layout.capacity = record[40:34];
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 32; i++) layout.split[i] = record[48 + 2 * i +: 2] != 2'b00;
+    layout.classes = record[383:128];
+    return layout;
+  endfunction
+
+  function automatic logic [511:0] place_line(logic [511:0] bin, logic [511:0] line, int line_class, bit odd);
+    int offset;
+    offset = odd ? 8 - line_class : 0;
+    /*verilator unroll_disable*/
+    for (int g = 0; g < line_class && g < 8; g++) bin[64 * (offset + g) +: 64] = line[64 * g +: 64];
+    return bin;
+  endfunction
+
+  function automatic logic [511:0] extract_line(logic [511:0] bin, int line_class, bit odd);
+    logic [511:0] line;
+    int offset;
+    line = '0;
+    if (line_class > 8) line_class = 8;
+    offset = odd ? 8 - line_class : 0;
+    /*verilator unroll_disable*/
+    for (int g = 0; g < line_class; g++) line[64 * g +: 64] = bin[64 * (offset + g) +: 64];
+    return line;
+  endfunction
+
+  function automatic int new_region();
+    int region;
+    region = next_region;
+    next_region++;
+    cla_tb.u_memory.region_page[28'(region)] = 0;
+    return region;
+  endfunction
+
+  // Writes the page's record and bins into the memory model and the scoreboard. capacity 0 gives a page with no
+  // spare bin, so that the next split relocates it.
+  function automatic void write_page(logic [39:0] page, layout_t layout, int capacity);
+    logic [511:0] bin_data [64];
+    int region;
+    int count;
+    count = 32 + split_count(layout);
+    region = new_region();
+    cla_tb.u_memory.region_page[28'(region)] = int'(page[23:0]);
+    layout.base = 34'(region) << 6;
+    layout.capacity = 7'(capacity == 0 ? count : capacity);
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 64; b++) bin_data[b] = cla_tb.u_memory.read_bin(layout.base + 34'(b));
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 64; j++) begin
+      logic [511:0] line;
+      int line_class;
+      int index;
+      line_class = class_of(layout, j);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 8; k++) line[64 * k +: 64] = next_random();
+      index = bin_index(layout, j);
+      bin_data[index] = place_line(bin_data[index], line, line_class, j % 2 == 1);
+      cla_tb.u_scoreboard.preload(line_address(page, j), line_class, line);
+    end
+    /*verilator unroll_disable*/
+    for (int b = 0; b < count; b++) cla_tb.u_memory.write_bin(layout.base + 34'(b), bin_data[b]);
+    cla_tb.u_memory.meta_page[record_address(page)] = int'(page[23:0]);
+    cla_tb.u_memory.write_bin(record_address(page), record_of(layout));
+    layouts[page] = layout;
+  endfunction
+
+  // Page set-up runs in one process of its own, so that its loops are compiled once rather than at every call.
+  localparam int FRESH = 0;
+  localparam int RANDOM = 1;
+  localparam int SPLIT = 2;
+
+  typedef struct packed {
+    logic [39:0] page;
+    int          kind;
+    int          amount;
+    int          capacity;
+    int          pair;
+    int          even_class;
+    int          odd_class;
+  } setup_t;
+
+  setup_t setups [$];
+  int     setups_asked = 0;
+  int     setups_done = 0;
+  event   setup_request;
+  event   setup_finished;
+
+  task automatic setup(logic [39:0] page, int kind, int amount, int capacity, int pair = -1, int even_class = 0,
+                       int odd_class = 0);
+    setup_t request;
+    int ticket;
+    request.page = page;
+    request.kind = kind;
+    request.amount = amount;
+    request.capacity = capacity;
+    request.pair = pair;
+    request.even_class = even_class;
+    request.odd_class = odd_class;
+    setups.push_back(request);
+    setups_asked++;
+    ticket = setups_asked;
+    -> setup_request;
+    while (setups_done < ticket) @(setup_finished);
+  endtask
+
+  task automatic install_fresh(logic [39:0] page, int capacity = 64);
+    setup(page, FRESH, 0, capacity);
+  endtask
+
+  task automatic install_random(logic [39:0] page, int split_percent, int capacity = 64);
+    setup(page, RANDOM, split_percent, capacity);
+  endtask
+
+  task automatic install_split(logic [39:0] page, int splits, int capacity = 64);
+    setup(page, SPLIT, splits, capacity);
+  endtask
+
+  task automatic install_with_pair(logic [39:0] page, int splits, int pair, int even_class, int odd_class,
+                                   int capacity = 64);
+    setup(page, SPLIT, splits, capacity, pair, even_class, odd_class);
+  endtask
+
+  initial begin : setup_worker
+    forever begin
+      @(setup_request);
+      while (setups.size() > 0) begin
+        setup_t request;
+        layout_t layout;
+        request = setups.pop_front();
+        if (request.kind == FRESH) layout = fresh_layout();
+        else if (request.kind == RANDOM) layout = random_layout(request.amount);
+        else layout = split_layout(request.amount);
+        if (request.pair >= 0) begin
+          layout.split[request.pair] = 1'b0;
+          set_class(layout, 2 * request.pair, request.even_class);
+          set_class(layout, 2 * request.pair + 1, request.odd_class);
+        end
+        write_page(request.page, layout, request.capacity);
+        setups_done++;
+      end
+      -> setup_finished;
+    end
+  end
+
+  // Expectations again from what memory holds, after a core reset has lost the cached records.
+  function automatic void resync_page(logic [39:0] page);
+    layout_t layout;
+    layout = decode_record(cla_tb.u_memory.read_bin(record_address(page)));
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 64; j++) begin
+      int line_class;
+      logic [511:0] bin;
+      line_class = class_of(layout, j);
+      if (line_class > 8) line_class = 8;
+      bin = cla_tb.u_memory.read_bin(layout.base + 34'(bin_index(layout, j)));
+      cla_tb.u_scoreboard.preload(line_address(page, j), line_class, extract_line(bin, line_class, j % 2 == 1));
+      planned.delete(line_address(page, j));
+    end
+    layouts[page] = layout;
+  endfunction
+
+  // requests through the driver, with the classes that they will leave behind
+  int planned [logic [45:0]];
+
+  function automatic void send_write(logic [45:0] addr, int line_class);
+    if (line_class <= 8) planned[addr] = line_class;
+    cla_tb.u_host.write(addr, line_class);
+  endfunction
+
+  function automatic void send_line(logic [45:0] addr, int line_class, logic [511:0] line);
+    if (line_class <= 8) planned[addr] = line_class;
+    cla_tb.u_host.write_line(addr, line_class, line);
+  endfunction
+
+  function automatic void send_read(logic [45:0] addr);
+    cla_tb.u_host.read(addr);
+  endfunction
+
+  function automatic int planned_class(logic [45:0] addr);
+    if (planned.exists(addr)) return planned[addr];
+    return cla_tb.u_scoreboard.class_of(addr);
+  endfunction
+
+  // a class that fits beside the buddy line as it will stand, so the write never overflows
+  function automatic int fitting_class(logic [45:0] addr, int lowest = 0);
+    int room;
+    room = 8 - planned_class(addr ^ 46'd1);
+    if (lowest > room) lowest = room;
+    return lowest + random_below(room - lowest + 1);
+  endfunction
+
+  // a class that does not fit beside the buddy line, or -1 when the buddy is empty
+  function automatic int overflowing_class(logic [45:0] addr);
+    int buddy;
+    buddy = planned_class(addr ^ 46'd1);
+    if (buddy == 0) return -1;
+    return 9 - buddy + random_below(buddy);
+  endfunction
+
+  // register access
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [1:0] expected = OKAY,
+                                logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    bit completed;
+    cla_tb.u_axi.write(address, data, strobe, response, completed);
+    if (!completed) error($sformatf("write of %h to register %h did not complete", data, address));
+    else if (response !== expected)
+      error($sformatf("write of %h to register %h answered %b, expected %b", data, address, response, expected));
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    bit completed;
+    cla_tb.u_axi.read(address, data, response, completed);
+    if (!completed) error($sformatf("read of register %h did not complete", address));
+    else if (response !== expected)
+      error($sformatf("read of register %h answered %b, expected %b", address, response, expected));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1,
+                                 string what = "");
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask))
+      error($sformatf("register %h %s reads %h, expected %h (mask %h)", address, what, data, expected, mask));
+  endtask
+
+  task automatic configure(bit enable = 1'b1);
+    write_register(REG_META_BASE_LO, META_BASE[31:0]);
+    write_register(REG_META_BASE_HI, 32'(META_BASE[33:32]));
+    write_register(REG_IRQ_ENABLE, 32'hF);
+    if (enable) write_register(REG_CONTROL, 32'h1);
+  endtask
+
+  task automatic push_region(int region);
+    cla_tb.u_memory.region_page[28'(region)] = 0;
+    write_register(REG_FREE_PUSH, 32'(region));
+  endtask
+
+  task automatic push_free(int count);
+    repeat (count) push_region(new_region());
+  endtask
+
+  task automatic pop_released(output bit valid, output int region);
+    logic [31:0] data;
+    read_register(REG_RELEASED_POP, data);
+    valid = data[31];
+    region = int'(data[27:0]);
+  endtask
+
+  // Background software: keeps the free-region queue stocked and recycles released regions.
+  task automatic service();
+    logic [31:0] status;
+    bit valid;
+    int region;
+    service_running = 1'b1;
+    while (service_enable) begin
+      read_register(REG_QUEUE_STATUS, status);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < int'(status[11:8]); k++) begin
+        pop_released(valid, region);
+        if (valid) recycled.push_back(region);
+      end
+      /*verilator unroll_disable*/
+      for (int k = int'(status[3:0]); k < 4; k++) begin
+        if (recycled.size() > 0) push_region(recycled.pop_front());
+        else push_region(new_region());
+      end
+      repeat (20 + random_below(40)) @(posedge cla_tb.clk);
+    end
+    service_running = 1'b0;
+  endtask
+
+  task automatic stop_service();
+    service_enable = 1'b0;
+    while (service_running) @(posedge cla_tb.clk);
+  endtask
+
+endmodule
