@@ -12,6 +12,7 @@ all: gds
 -include flow/Makefile.inc
 -include model/Makefile.inc
 -include scripts/Makefile.inc
+-include eco/Makefile.inc
 
 # RTL lint
 lint:

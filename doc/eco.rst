@@ -1,0 +1,150 @@
+Sharjah-CLA functional ECOs
+===========================
+
+Two functional changes come after netlist freeze, and each one is delivered beside the base revision. The base RTL,
+bench and flow scripts stay as they are, so ``make`` still rebuilds the base database. Each change is a patch in
+``eco/`` that make applies to a copy of the base sources, a physical ECO made on the base routed database, and a
+sign-off configuration of its own with the base limits.
+
+=====================  =================================  ==================================  ==========================
+change                 patch                              sign-off configuration              RTL touched
+=====================  =================================  ==================================  ==========================
+1, borrowing rule      ``eco/eco1_borrowing.patch``       ``signoff/cla_eco1.toml``           ``cla_pkg::pair_fits``
+2, early release       ``eco/eco2_early_release.patch``   ``signoff/cla_eco2.toml``           release condition of
+                                                                                              ``cla_read_tracker``
+=====================  =================================  ==================================  ==========================
+
+Borrowing rule
+--------------
+
+A line may take more than half its bin only while its buddy keeps one granule of slack, unless the buddy is empty. The
+fit function of the Sharjah-CLA specification (The fit function) becomes
+
+    ``pair_fits(a, b) = (a + b <= 7) or (a + b == 8 and (a == 4 or a == 0 or b == 0))``
+
+so the pairs that fit no longer are exactly those that fill the bin with a borrowed granule: classes 1 and 7, 2 and 6,
+3 and 5, and the same pairs the other way round. Classes 4 and 4 and a full line beside an empty buddy still share a
+bin.
+
+The rule lives only in ``cla_pkg::pair_fits``. TS evaluates it for the request's class against each of the nine legal
+buddy classes into the registered ``fit_allowed`` vector, which FT indexes with the buddy's class, and the repack engine
+calls it for each of the 32 pairs of its new layout. We searched the RTL for the function and for every comparison with
+8 (``grep -rn "pair_fits\|'d[789]" rtl/``). Besides the function and its two calls, the search finds only the class
+range check at ingress, the clamp of classes 9 to 15 in the shifters, the odd line's granule offset and the bounds check
+of the ``fit_allowed`` index, none of which is a fit rule. The overflow decision and the layout therefore cannot
+disagree. If they did, a write that overflows in FT would find its pair shared again after the repack and repack at
+every later write.
+
+Example: pair 2 holds classes 4 (line 4) and 3 (line 5). A write of class 5 to line 4 gives 5 + 3 = 8, which borrows a
+granule from line 5, so it overflows and starts a repack. The new layout splits pair 2. Writing classes 5 and 3 to the
+two lines again then goes to their own bins and starts no repack.
+
+The bench half of the patch gives the bench the same rule. The page set-up, the choice of a fitting or an overflowing
+class and the check of written-back records call one bench function ``pair_fits``. Three directed cases of the review
+run used class pairs that add up to 8 and change their classes to keep their intent (the write A, request B, write A's
+buddy case, the P, Q, R, P case and the set-up of the eight parked reads case). The review run adds the borrowing case
+above. It checks that exactly one repack happens, that reads of lines 4 and 5 then go to different bins, and that the
+second pair of writes repacks nothing.
+
+Early release
+-------------
+
+The oldest read parked on a repack is released as soon as its line has been written back, or reissued at once when it
+was parked after that, instead of after the metadata update. The base tracker already keeps the captured and late flags
+of each entry and computes the new address of a late read from the engine's new layout, so the patch changes one line:
+
+    ``release_condition = head_captured | head_late``
+
+At the ports, a read parked early in a repack now reaches ``dcp_valid`` while the engine is still writing the page's
+bins, and a late read goes out as a reissued read (kind 2'b11) in a gap between repack writes. Returns of parked reads
+can therefore pass reads to other pages that are older, which the interface specification allows (read returns with
+different tags come back in any order). Writes to the page stay held, and its way stays protected, until the repack ends
+as before.
+
+The review run adds a long repack (28 split pairs, 61 new bins). A read of line 0 is parked before the write phase, and
+a second read of line 0 is parked after bin 0 has gone out. The bench checks that the first read returns, and the second
+is reissued, before the repack's last full-bin write at the memory port, and that exactly one read is reissued. In the
+repack run, the four reads of a page whose relocation waits for the released-region queue now come back while it waits,
+and the bench waits for the memory side to go quiet before it pops a released region, because the region is pushed only
+after the last bin write.
+
+Building the ECO sources
+------------------------
+
+``make eco1-src`` and ``make eco2-src`` copy ``rtl/``, ``tb/``, ``models/`` and ``design.json`` to
+``build/ecoN/src``, apply the patch there and write ``build/ecoN/design.json`` with every RTL and bench path pointing
+into that copy. The sign-off configurations name that file. The patch is tried first with ``--dry-run`` and no fuzz, so
+a base change under a patch stops make with the message ``ecoN: ... does not apply to the base sources; rebase the
+patch`` and leaves the copy unpatched. ``ECO_BASE=DIR`` builds from another checkout of the base revision.
+``make eco1-bench`` and ``make eco2-bench`` also run ``signoff run signoff/cla_ecoN.toml --only lock,design,bench``.
+
+The physical ECO writes the changed RTL synthesised afresh (``build/ecoN/1_synth.v``), so equivalence is proved
+against the new function, and the routed database and GDS (``build/ecoN/6_final.odb`` and ``.gds``).
+
+Sign-off configuration
+----------------------
+
+Each configuration includes the locked limits of the block and keeps the modes, macros and their models, the reset
+crossings and the scan entry of the base configuration. Its own parts are these.
+
+===============  ==========================================================================================
+entry            setting
+===============  ==========================================================================================
+``[frozen]``     start ``build/flow/6_final.odb``, keep ``pins``, ``outline``, ``clock_tree`` and
+                 ``placement``
+``[[goal]]``     ``eco_cells = cells_added + cells_moved``, at most 400
+``[[fault]]``    the base file (``cla_pkg.sv`` or ``cla_read_tracker.sv``) copied over the ECO's, which must fail
+                 ``bench:run/test=review``
+===============  ==========================================================================================
+
+Neither change adds a flop, so the clock tree keeps its cells and sinks and the scan chains keep their length. The new
+logic is placed in free sites with every base cell locked, so no base cell moves. The gates of the old logic that the
+ECO sweeps are removed cells, which the ``placement`` item reports. They get anonymous names from synthesis, so the
+physical ECO lists them under ``except`` in the configuration once it has made them, with the swept cone as the
+reason.
+
+Cell budget
+-----------
+
+The budget is 400 cells added or moved for each change. The figures of the first change are estimates from a
+synthesis of the fit logic alone (Yosys and ABC on the RVT SS libraries), before buffering. The second change was not
+synthesised, and its figure is counted from the RTL.
+
+======================  ===============================  ============  ============
+change                  changed logic                    base cells    new cells
+======================  ===============================  ============  ============
+1, borrowing rule       TS fit vector (9 outputs)        9             7
+                        repack layout (32 pairs)         256           255
+2, early release        tracker release enable           a few         a few
+======================  ===============================  ============  ============
+
+The first change therefore adds about 260 cells and removes about as many, which leaves some 140 cells for buffers and
+hold repair. A patch that kept the old cones and vetoed the borrowing pairs instead would add about 240 cells and
+remove none.
+
+Results
+-------
+
+Each ECO's sources were built from the base commit and run through ``signoff run signoff/cla_ecoN.toml --only
+lock,design,bench``. The bench half of each patch was also run on the base RTL, where the change's own cases must fail.
+
+=============================  ======  ======================================================================
+run                            result  notes
+=============================  ======  ======================================================================
+ECO 1, lock, design, bench     pass    ten runs, ``lines_per_kcycle`` 941
+ECO 2, lock, design, bench     pass    ten runs, early read returned 117 cycles and the reissue went out 109
+                                       cycles before the last bin write
+ECO 1 bench on base RTL        fail    review: 0 repacks where 1 is expected, and classes 5 and 3 still
+                                       share a bin. The random runs fail on records that the new rule
+                                       rejects, and the repack and axi runs on repacks that the base rule
+                                       does not start
+ECO 2 bench on base RTL        fail    review: the early read returned and the late read was reissued 5 and 8
+                                       cycles after the last bin write. Repack: 4 reads outstanding where 0
+                                       are expected
+ECO 1 with the new rule in FT  fail    review: the pair stays shared after the repack, and two more repacks
+only                                   follow the second pair of writes
+ECO 1 and 2, bench and faults  pass    each ``[[fault]]`` is caught by ``bench:run/test=review``
+=============================  ======  ======================================================================
+
+The physical ECOs, and with them the layout, timing, equivalence and frozen checks of both configurations, have not
+been run.

@@ -1,0 +1,67 @@
+# Sign-off of the early-release ECO, made on the base routed database
+include = "signoff/cla.limits.toml"
+design = "build/eco2/design.json"
+patience = 4
+
+# Written by the physical ECO. synth is the patched RTL synthesised afresh, so equiv proves the changed
+# database against the new function.
+[files]
+synth = "build/eco2/1_synth.v"
+odb = "build/eco2/6_final.odb"
+gds = "build/eco2/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cla_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cla_shift.sdc"]
+
+# Macros and their behavioural models
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, synchronized on clk in cla_reset_sync"
+
+# Scan added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
+
+# The change adds no flop, so the clock tree keeps its sinks. The new release enable of the tracker goes into free
+# sites with every base cell locked. The old enable gates that the ECO sweeps are removed start cells, which the
+# placement item prints, and they go under except with the ECO's own list.
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["pins", "outline", "clock_tree", "placement"]
+reason = "functional ECO on the base database: new cells only in free sites"
+
+# Cell budget of the specification for each functional ECO
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 400
+
+# The base release condition in the ECO sources must fail the bench case of the change
+[[fault]]
+name = "release_condition"
+build = "cp rtl/cla_read_tracker.sv build/eco2/src/rtl/cla_read_tracker.sv"
+fails = "bench:run/test=review"
