@@ -57,10 +57,8 @@ set_output_delay {*}$core_edge -max 500 $east_outputs
 set_output_delay {*}$core_edge -min 0 $east_outputs
 
 # AXI4-Lite, south edge, against the forwarded clock at its pin
-set axi_inputs [get_ports -filter "direction == input" axi_*]
-set axi_inputs [remove_from_collection $axi_inputs [get_ports axi_aresetn]]
-set axi_outputs [get_ports -filter "direction == output" axi_*]
-set axi_outputs [remove_from_collection $axi_outputs [get_ports axi_aclk]]
+set axi_inputs [get_ports -filter "direction == input && name != axi_aresetn" axi_*]
+set axi_outputs [get_ports -filter "direction == output && name != axi_aclk" axi_*]
 set_input_delay -clock axi_aclk -max 900 $axi_inputs
 set_input_delay -clock axi_aclk -min 0 $axi_inputs
 set_output_delay -clock axi_aclk -max 900 $axi_outputs

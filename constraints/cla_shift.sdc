@@ -35,17 +35,11 @@ set_load 20 [get_ports -filter "direction == output" mem_*]
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 
-# every port at 40% of the shift period
-set reset_inputs [get_ports {rst_n axi_aresetn}]
-set data_inputs [remove_from_collection [all_inputs] [get_ports clk]]
-set data_inputs [remove_from_collection $data_inputs $reset_inputs]
-set data_outputs [remove_from_collection [all_outputs] [get_ports axi_aclk]]
+# Every port at 40% of the shift period. In scan test the tester drives both resets on the
+# shift clock and the raw pins bypass the synchronizers, so they are timed like any input.
+set data_inputs [get_ports -filter "direction == input && name != clk" *]
+set data_outputs [get_ports -filter "direction == output && name != axi_aclk" *]
 set_input_delay {*}$core_edge -max 4000 $data_inputs
 set_input_delay {*}$core_edge -min 0 $data_inputs
 set_output_delay {*}$core_edge -max 4000 $data_outputs
 set_output_delay {*}$core_edge -min 0 $data_outputs
-
-# Both resets are asynchronous in every mode, so they are bounded to one core period
-# instead of timed against the shift clock.
-set_max_delay -ignore_clock_latency 1000 -from $reset_inputs
-set_false_path -hold -from $reset_inputs

@@ -13,12 +13,13 @@ CLA_MACROS          = fakeram7_256x34 fakeram_256x128 fakeram7_64x256
 export ADDITIONAL_LEFS = $(foreach m,$(CLA_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(CLA_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
-# Map at the slow corner with LVT flops first and without the stock adder cells,
-# which left wide adders slow at 1 GHz.
+# Map at the slow corner, LVT first (flops and ties), with adders left to the logic mapper
+# instead of the stock full-adder cells. State machines keep their encoding, so that every
+# register keeps its RTL name.
 export CORNER          = WC
 export ASAP7_USE_VT    = LVT RVT SLVT
 export ADDER_MAP_FILE  =
-export SYNTH_ARGS      = -noabc
+export SYNTH_ARGS      = -noabc -nofsm
 
 # The tracker and staging registers are flops, not memories.
 export SYNTH_MEMORY_MAX_BITS = 65536

@@ -1,0 +1,54 @@
+# Electrical repair, legal placement and the placed timing report
+
+source flow/setup.tcl
+load_stage $build/3_2_chains.odb
+file mkdir $build/reports
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+check_constrained
+
+# The grid check takes minutes at this size, so it runs once, with every cell placed.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+set report $build/reports/place_timing.txt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+puts [exec head -4 $report]
+
+# failing endpoints by unit, from the first part of the instance names
+proc unit {pin} {
+  regexp {^([^.\[\\$/]+)} [get_full_name $pin] -> name
+  return $name
+}
+set summary [open $build/reports/place_paths.txt w]
+set units {}
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  set from [unit [get_property $path startpoint]]
+  set to [unit [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  if {![dict exists $units "$from -> $to"]} {
+    dict set units "$from -> $to" [list 0 $slack]
+  }
+  lassign [dict get $units "$from -> $to"] count worst
+  dict set units "$from -> $to" [list [incr count] [expr {min($worst, $slack)}]]
+}
+puts $summary [format "%-60s %8s %10s" "start unit -> end unit" endpoints "worst ps"]
+foreach {key value} [lsort -stride 2 -real -index {1 1} $units] {
+  puts $summary [format "%-60s %8d %10.1f" $key {*}$value]
+}
+close $summary
+
+save_stage $build/3_place.odb
