@@ -37,7 +37,7 @@ DR-8   Every reset choice for the divider flop stops a clock or leaves high     
        the AXI domain unreset or unknown.                                        asserted, and the AXI domain leaves reset two axi_clk     (``make xcheck``); bench
                                                                                  periods after the divider starts.                         ``test=reset_core``,
                                                                                                                                            ``test=reset_axi``
-DR-9   The borrowing-rule change in FT alone keeps the pair shared in  high      One fit function serves FT and the repack layout.         second change's bench
+DR-9   The borrowing-rule change in FT alone keeps the pair shared in  high      One fit function serves FT and the repack layout.         first change's bench
        the repack's layout, so the write repacks forever.                                                                                  (pair of classes 4 and 3,
                                                                                                                                            write 5 to the first)
 DR-10  A metadata miss can pick the way of the page under repack as    medium    That way is never a victim.                               bench ``test=miss``

@@ -76,7 +76,8 @@ AXI4-Lite (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The slave has a 12-bit byte address and 32-bit data. ``axi_aclk`` is the AXI domain's clock (clk divided by 2), forwarded
-as an output, and every other AXI port is timed against it at the pin. ``axi_irq`` is a level, high while any enabled
+as an output, and every other AXI port is timed against it at the pin. ``axi_aclk`` is low while ``rst_n`` and
+``axi_aresetn`` are both asserted, and keeps running through a reset of either one alone. ``axi_irq`` is a level, high while any enabled
 interrupt status bit is set. Addresses are word aligned (bits 1:0 are ignored). ``axi_wstrb`` is honored per byte for
 read-write registers and ignored for the push registers, which act on every write. The slave accepts one transfer at a
 time, a write when both ``axi_awvalid`` and ``axi_wvalid`` are high. An access to an unmapped address gets DECERR, a write

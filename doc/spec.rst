@@ -304,7 +304,8 @@ In shift mode ``test_mode`` is 1 and the divider's bypass presents clk to the AX
 ``rst_n`` (core domain) and ``axi_aresetn`` (AXI domain) are asynchronous inputs, synchronized on clk in cla_reset_sync.
 All other flops have a synchronous reset. Power-up is both resets asserted together. The divider flop and the
 outstanding-read count are reset only while both resets are asserted, so a reset of one domain alone never stops the
-other domain's clock. The AXI domain leaves reset two axi_clk periods after the divider starts.
+other domain's clock. While both are asserted the divider flop is held at 0, so ``axi_aclk`` stays low. The AXI domain
+leaves reset two axi_clk periods after the divider starts.
 
 While the core domain is in reset, ``cmp_ready``, ``mem_rsp_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready``
 are low and ``mem_req_valid`` and ``dcp_valid`` are low. A core reset alone loses the metadata cache, dirty records, a

@@ -1,0 +1,58 @@
+# Sharjah-CLA
+
+Sharjah-CLA is the compressed-line allocator for one DDR5-8000 channel of a CXL memory expander. It takes compressed
+64-byte host lines from the compressor, packs the two lines of each pair into one 64-byte bin where their sizes allow,
+and turns host reads and writes into masked bin reads and writes toward the memory controller. When a growing line no
+longer fits beside its buddy, the block rewrites the page through a one-page buffer. Reads come back through the block,
+which cuts the line out of its bin for the decompressor. It is one flat ASAP7 block with 18 SRAM macros, clocked at
+1.0 GHz so that one line per cycle carries the channel's 64 GB/s.
+
+![Placed layout: metadata macros along the north edge, repack buffer at the east edge](doc/images/cla_placed.png)
+
+The picture shows run P1 (placement). The design is **not signed off**: see Status.
+
+## Targets and results
+
+| target | specification | result | run |
+|---|---|---|---|
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | placed WNS -126.5 ps before timing repair | P1 |
+| write throughput | 941 lines per 1,000 cycles (bar 940) | 941 | bench `test=workload` |
+| hit to memory request | within 7 cycles | 5 | bench `test=workload` |
+| memory response to line | within 4 cycles | 2 | bench `test=workload` |
+| cells | about 50,000 (estimate) | 80,010 at TRACKER_DEPTH 16 | P1 |
+| outline | 3:2, 46% starting utilization | 341.8 x 227.9 um, 46.0% | P1 |
+| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps | not reached | |
+| static IR drop | 3% per rail | not reached | |
+| SLVT share | at most 35% of cells | 4.1% (placed) | P1 |
+| signal layers | M1 to M7 | not reached | |
+
+## Status
+
+Landed: the specification, interface and review table, protocol models, the full-size RTL, the testbench (ten runs
+passing), constraints for both modes, the flow through placement, and the two functional ECOs as RTL patches with
+their own bench cases. Open: placed timing, the clock tree, routing, GDS and a whole sign-off run. Open items stand in
+`signoff/pending` and `tb/pending`.
+
+## Using the repository
+
+| command | what it does |
+|---|---|
+| `.ci/run` | the test command: four-state check, bench and mutants through `signoff`, the flow through global placement, early sign-off, floorplan check |
+| `make lint` | Verilator lint of the RTL |
+| `make bench` | `signoff run signoff/cla.toml --only lock,design,bench` |
+| `make model` | the Murphi protocol models and the reference model's self-test (outside CI) |
+| `make -f flow/Makefile.inc place` | synthesis and the project's own stages through placement |
+| `make xcheck` | four-state Icarus run: no control output is unknown after reset |
+
+Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
+platform, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, and rumur (Debian package) for `make model`.
+
+## Documents
+
+- `doc/spec.rst`: the specification (data layout, pipeline, repack, tracker, resets, sizes)
+- `doc/interface.rst`: ports, registers and ordering
+- `doc/design_review.rst`: review cases with their tests
+- `doc/protocol_model.rst`: the protocol models
+- `doc/verification.rst`: the test plan
+- `doc/eco.rst`: the two functional ECOs
+- `runs/index.rst`: the run table and records
