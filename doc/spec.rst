@@ -321,11 +321,48 @@ Full scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``
 Clock gates are ICGs behind cla_clock_gate with their test enable on ``scan_en``. The tracker entries, the request queue,
 the data staging registers and the open-page registers are clock gated.
 
+Floorplan
+---------
+
+The core is 3:2 with west to east the long side, sized from the synthesized netlist at a starting utilization of 46%.
+The 18 macros take 21,466 um2: twelve 256x128 macros of 16.72 x 84.0 um, four 256x34 of 8.93 x 42.0 um and two 64x256
+of 33.25 x 46.8 um. Flops are counted at the area of their scan version. In run P1 (80,010 cells at TRACKER_DEPTH 16)
+the cells took 14,390 um2, so the core needs (14,390 + 21,466) / 0.46 = 77,950 um2, or 341.8 x 227.9 um.
+
+The 16 metadata macros form one row along the north edge, grouped by field rather than by way: class low halves,
+class high halves, tags and packing state, west to east. Each group is built of mirrored pairs, an MY macro west of an
+R0 one, so that both pin edges (the fakerams have every pin on their west edge, on M4) face an 8 um channel between
+them. The way select of a group sits in its own channel, and only the hit vector crosses the row. Six pairs of wide
+macros (41.4 um each) and one tag pair (25.9 um, ways 0 and 1 stacked in the west column, 2 and 3 in the east) make
+the row 274.5 um wide, centred in the core. The fit logic and the open-page registers sit under the middle of the row.
+
+The 512-bit datapath runs west to east under the row, between the stream pins on the west edge and the memory pins on
+the east edge. Line-bus pins are ordered by bit within granule (bit b of granule g at position 8b + g), with
+``cmp_line`` and ``dcp_line`` interleaved on the west edge and ``mem_req_data`` and ``mem_rsp_data`` on the east edge,
+so a granule shift moves each bit only a few tracks. Control pins sit at the north end of each range, nearest the
+metadata row. The west edge carries 1,099 pins and the east edge 1,157, about one every 0.2 um on the horizontal pin
+layers. The two repack buffer macros are stacked 20 um from the east edge with their pins facing east, which leaves a
+channel for the memory port. AXI, clock, reset and test pins take the south edge, with ``clk`` in the middle.
+
+Signals use M1 to M7. The power grid has followpins on M1 and M2, straps on M5 and M6 and a mesh on M8 and M9, which
+carries the block's supply pins. Macros are joined from their M4 supply pins.
+
+Clock tree
+----------
+
+The clock enters at the middle of the south edge. The SRAM clock pins hang on the register tree, so that macro and
+flop arrivals match. cla_clock_divider is placed beside the clock entry and driven from the first root buffer, outside
+the core skew group, so that the AXI flops land near the core flops' latency. The tree must stay within 350 ps of
+insertion delay (420 ps on axi_clk) and 80 ps of skew. Port budgets count from the mean clock arrival at the
+registers, so the tree's latency cancels, but the port registers must sit within 5% of the period of that mean.
+
 Sizes
 -----
 
-``TRACKER_DEPTH`` (8 to 32, planned 16) is the sizing parameter, about 900 cells an entry. It is set after the first
-synthesis to the depth that comes nearest 50,000 cells.
+``TRACKER_DEPTH`` (8 to 32, planned 16) is the sizing parameter. It was set after the first synthesis to the depth
+that comes nearest 50,000 cells. That synthesis (run P1) gave 80,010 cells at depth 16, and an entry costs about
+1,000 to 1,300 cells, so no allowed depth comes near the estimate and the depth is 8. The memory port, the metadata
+cache and the repack engine came out at two to five times the plan's estimates.
 
 Throughput
 ----------
