@@ -12,8 +12,8 @@ Testbench
 ==============================  =====================  ===============================================================
 file                            module                 role
 ==============================  =====================  ===============================================================
-``tb/cla_tb.sv``                ``cla_tb``             clock from ``+period_ns``, both resets, the design, run selection,
-                                                       watchdog and verdict
+``tb/cla_tb.sv``                ``cla_tb``             clock from ``+period_ns``, both resets, ``test_mode``, the
+                                                       design, run selection, ``axi_aclk`` check, watchdog and verdict
 ``tb/cla_tb_stimulus.sv``       ``cla_tb_stimulus``    compressor driver (queued requests, random valid gaps, read tags)
                                                        and decompressor sink (random or steady ``dcp_ready``)
 ``tb/cla_tb_scoreboard.sv``     ``cla_tb_scoreboard``  youngest accepted write of every line, outstanding reads by tag,
@@ -21,7 +21,8 @@ file                            module                 role
 ``tb/cla_tb_memory.sv``         ``cla_tb_memory``      memory controller: 64-byte bins in an associative array, masked
                                                        writes, reads answered out of order, memory-side checks
 ``tb/cla_tb_axi.sv``            ``cla_tb_axi``         AXI4-Lite master on ``axi_aclk`` and the AXI-side checks
-``tb/cla_tb_software.sv``       ``cla_tb_software``    page records and bins, register access, region queue service
+``tb/cla_tb_software.sv``       ``cla_tb_software``    page records and bins, register access, region queue service,
+                                                       layout model
 ``tb/cla_tb_traffic.sv``        ``cla_tb_traffic``     runs ``workload`` and ``random``, latency probe
 ``tb/cla_tb_resets.sv``         ``cla_tb_resets``      runs ``reset_core`` and ``reset_axi``
 ``tb/cla_tb_repack.sv``         ``cla_tb_repack``      runs ``repack`` and ``miss``
@@ -34,12 +35,37 @@ specification gives it. A page is either fresh (every class 0, every pair shared
 pairs split, shared pairs always within the fit rule), or built with a given number of split pairs whose classes never
 fit again, which makes a repack long and predictable. Each line gets random data in granules 0 to ``class-1`` at its
 offset in its bin, and the unused granules of every bin hold garbage, so a return that leaks a neighbour's granules is
-caught. A page can be set up with no spare bin, so that its next split relocates it. Free regions are pushed through
-``FREE_PUSH``, and in the random runs a software loop keeps that queue stocked and recycles what ``RELEASED_POP`` gives.
+caught. A page can be set up with no spare bin, so that its next split relocates it, or with its base 40 bins into an
+odd region, so that its bin addresses carry out of bit 6 and its bins run into the next region. Region numbers are
+spread over the whole range below the records by a one-to-one hash, so every bit of a bin address and of a released
+region is used. Free regions are pushed through ``FREE_PUSH``, and in the random runs a software loop keeps that queue
+stocked and recycles what ``RELEASED_POP`` gives.
 
 The memory model takes a read's data when the read is accepted, so requests to one bin address keep their order, and
 answers in random order after a random latency. ``mem_req_ready``, ``dcp_ready`` and the gaps between compressor
 requests are random with a percentage that each run sets.
+
+Layout model
+~~~~~~~~~~~~
+
+The bench keeps its own copy of every page's layout (bin base, capacity, split vector and class vector) and applies
+each write of a legal class when the compressor hands it over. The block commits writes in that order, so the copy
+always holds the layout that the next request will meet. A write that overflows its pair gives the page its new layout
+at once: a pair is split exactly where ``pair_fits`` fails, and when the new count passes the capacity the page moves
+to the next free region in push order, with capacity 64, and its old region (base / 64) joins the expected
+released-region queue. A relocation that finds no region pushed yet waits for the next push, which settles its base.
+
+From this copy the bench predicts and checks, at the memory port:
+
+- every host write: its bin address, its byte mask and the line's bytes under it, and that writes to one line arrive
+  in order (writes to different lines may arrive in any order);
+- every repack: its reads of old bins 0 to ``count-1`` at the old base, and its new bins in order at the new base,
+  each with the granules of its lines as they stood after the overflowing write;
+- the bin address of every host read and reissued read, found by its tag;
+- every region that ``RELEASED_POP`` returns, which must be the oldest released region not yet popped.
+
+A write that matches no prediction, and a prediction that has not reached memory when the run ends, are errors. A core
+reset clears the copy and the queues, and the runs that reset the core read the layouts back from the records in memory.
 
 Checks
 ------
@@ -70,7 +96,21 @@ resets                                       no transfer is accepted on any port
                                              request is accepted within 256 cycles of a core reset or while a
                                              response to a read from before it is outstanding
 counters                                     ``WRITES``, ``READS`` and ``CLASS_ERRORS`` match the scoreboard, and
-                                             directed cases check ``REPACKS``, ``MISSES`` and ``RELOCATIONS``
+                                             directed cases check ``REPACKS``, ``MISSES`` and ``RELOCATIONS``. A
+                                             counter read while its events stream in is no smaller than the read
+                                             before it and no larger than the requests accepted by its response
+layout                                       memory-side writes, repack reads and bins, read addresses and
+                                             released regions as the layout model predicts them (see above)
+clocks                                       ``axi_aclk`` is low while both resets are asserted (from the third
+                                             edge of power-up), changes at every clk edge otherwise, through
+                                             either reset alone, and is clk itself in ``test_mode``
+victim choice                                four pages fill an empty set without a record write-back, and a miss
+                                             never evicts either of its set's two most recently used pages, which
+                                             tree-PLRU never chooses whatever way each page holds (every set)
+throughput                                   64 writes in order to a fresh page reach memory in 64 successive
+                                             cycles
+AXI in core reset                            a transfer whose handshake meets a core reset, or that is past its
+                                             handshake when the reset starts, completes with SLVERR
 watchdog                                     no transfer on any port for 6,000 cycles while work is pending, or
                                              400,000 cycles in all, ends the run with a failure
 ===========================================  ==================================================================
@@ -108,7 +148,11 @@ plusargs                                             what it does
                                                      end.
                                                      Registers read back at their reset values, software sets the
                                                      configuration again, and traffic and a repack follow. A second
-                                                     core reset hits a long repack in its write phase.
+                                                     core reset hits a long repack in its write phase. A third
+                                                     comes while returns wait inside the block (``dcp_ready``
+                                                     low) and an AXI read waits for its handshake, and a fourth
+                                                     while an AXI write is past its handshake. Both AXI transfers
+                                                     must end with SLVERR, and no return may come out afterwards.
 ``+test=reset_axi``                                  AXI reset alone twice in mid-traffic, once during a register
                                                      read and once during a write. An AXI write starts in the
                                                      first cycle after each reset ends. Configuration and queues
@@ -117,18 +161,32 @@ plusargs                                             what it does
                                                      cycles and more reads than the tracker holds, a long repack
                                                      with reads parked early and late, relocation with an empty
                                                      free-region queue filled later, and relocation with a full
-                                                     released-region queue.
-``+test=miss``                                       Miss with a dirty victim, misses to one set during a long
-                                                     repack of a page in it, two requests to one absent page back
-                                                     to back, and a miss followed by writes to every page of its
-                                                     set, then eviction of all of them and a check of their
-                                                     written-back records.
-``+test=review``                                     The directed cases of the design review (see below) and the
-                                                     latency probe.
+                                                     released-region queue under random ``mem_req_ready``. Then
+                                                     eight late reads of different lines reissued while memory
+                                                     takes one request in three, overflows behind reads held up
+                                                     by a stalled memory side, pages whose base is not aligned
+                                                     to their region (writes, a repack in place, a relocation,
+                                                     carries past bits 16 and 25), 64 repacks that each park
+                                                     five reads one a cycle as the new bins go out, so that a
+                                                     read meets its bin's announcement at every tracker
+                                                     position, and 32 relocations with a ``FREE_PUSH`` and a
+                                                     ``RELEASED_POP`` swept one cycle at a time across the
+                                                     relocation's take of a region and its release.
+``+test=miss``                                       Victim choice in every set while it is still empty: four
+                                                     fills without a write-back, then twelve rounds of two writes
+                                                     in the set, a write in the set before and a miss, one round
+                                                     for every ordered pair of ways. Then a miss with a dirty
+                                                     victim, misses to one set during a long repack of a page in
+                                                     it, two requests to one absent page back to back, and a miss
+                                                     followed by writes to every page of its set, then eviction
+                                                     of all of them and a check of their written-back records.
+``+test=review``                                     The directed cases of the design review and the protocol
+                                                     models' counterexamples (see below), and the latency probe.
 ``+test=axi``                                        Every register, byte strobes, unmapped addresses, writes to
                                                      read-only registers, a write and a read in one cycle,
                                                      ``CONTROL.enable``, the region queues, class errors, interrupt
-                                                     enables and clears, and the event counters.
+                                                     enables and clears, the event counters (also read while their
+                                                     events stream in), and ``axi_aclk`` in ``test_mode``.
 ===================================================  ==========================================================
 
 Review cases
@@ -155,11 +213,32 @@ R2-1         ``review``        a write whose pair overflows while eight reads of
 R2-2         ``review``        pages P, Q, R, P single writes in successive cycles, then reads (repack count checked)
 R2-3         ``miss``          two requests to one absent page back to back (one fill), and a miss followed by a
                                request to the victim page
-R2-4         ``review``        fresh page written in order, lines 0 to 63 with class 4: no repack, 72 cycles at most
+R2-4         ``review``        fresh page written in order, lines 0 to 63 with class 4: no repack, 72 cycles at most,
+                               and its 64 writes reach memory in 64 successive cycles
 R2-5         ``reset_core``    AXI write attempted while only the core domain is in reset is not accepted
 R2-6         ``review``        read parked early in a long repack (captured) and one parked late (reissued), with
                                exactly one reissue
 ===========  ================  ===========================================================================================
+
+The counterexamples of the Sharjah-CLA protocol models are bench cases of the ``review`` run. Pages P and Q are resident
+in one set with pair 0 shared at classes 3 and 4, each case sends its requests back to back, and lines 0 to 3 of both
+pages are read afterwards, with the repack count checked (one repack, except where noted).
+
+===========================================  ==================================================================
+counterexample                               requests
+===========================================  ==================================================================
+open page matched in TS while FT closes it   W P.1 c5, W Q.1 c5, W P.0 c5; and W P.1 c5, W Q.0 c4, W P.0 c3
+                                             (no repack, P returns classes 3 and 5)
+request directly behind an overflowing       W P.0 c5, W P.1 c5, R P.0
+write
+drain too short                              W P.1 c5 (fits), W P.0 c5 (overflows) while the first is in flight
+repack record selected in FT, repack ends    W P.0 c5, then 160 reads of P's lines 0 to 3, one a cycle, across
+between TS and FT                            the repack's update and end
+writes released at the metadata update       W P.0 c5 twice, then R P.0 once the repack's last bins are written
+===========================================  ==================================================================
+
+The cases that held under the specification's rules are DR-1 (scenario 1), R2-2 (scenario 2), R2-3 (scenario 3) and
+DR-2 (scenario 4). The fit rule in FT only is a case of the borrowing rule, which is outside this bench.
 
 Build and results
 -----------------
@@ -172,30 +251,65 @@ The bench is built and run from the repository root as follows (scratch in ``bui
 
 ``+trace_from=N`` and ``+trace_to=N`` print the ports cycle by cycle, and ``+trace_axi`` prints the AXI handshakes.
 
-All ten runs pass on the RTL as it stands (CPU seconds from Verilator's report, ``+period_ns=1``):
+All ten runs pass on the RTL as it stands (CPU seconds from Verilator's report, ``+period_ns=1``), with no entry in
+``tb/pending``:
 
-===================================================  ======  ======  =======  =========================================
-run                                                  result  cycles  seconds  figures
-===================================================  ======  ======  =======  =========================================
-``test=workload``                                    pass    8,469   0.12     ``lines_per_kcycle`` 941,
-                                                                              ``miss_lines_per_kcycle`` 25, hit in
-                                                                              cycle 5, return in cycle 2
-``test=random,seed=1``                               pass    65,247  1.16     148 repacks
-``test=random,seed=2``                               pass    68,859  1.11     161 repacks
-``test=random,seed=3,pages=3,hot_lines=6,...``       pass    35,857  0.58     119 repacks
-``test=reset_core``                                  pass    4,615   0.11
-``test=reset_axi``                                   pass    5,153   0.12
-``test=repack``                                      pass    4,951   0.10
-``test=miss``                                        pass    20,864  0.43
-``test=review``                                      pass    3,919   0.08     ``fresh_page_cycles`` 64
-``test=axi``                                         pass    2,270   0.05
-===================================================  ======  ======  =======  =========================================
+===================================================  ======  =======  =======  ========================================
+run                                                  result  cycles   seconds  figures
+===================================================  ======  =======  =======  ========================================
+``test=workload``                                    pass    8,469    0.23     ``lines_per_kcycle`` 941,
+                                                                               ``miss_lines_per_kcycle`` 25, hit in
+                                                                               cycle 5, return in cycle 2
+``test=random,seed=1``                               pass    61,909   1.62     152 repacks
+``test=random,seed=2``                               pass    66,403   1.67     181 repacks
+``test=random,seed=3,pages=3,hot_lines=6,...``       pass    35,059   0.71     122 repacks
+``test=reset_core``                                  pass    5,868    0.11
+``test=reset_axi``                                   pass    4,813    0.13
+``test=repack``                                      pass    26,073   0.63     44 released regions popped in order
+``test=miss``                                        pass    123,218  3.25     3,072 victim rounds
+``test=review``                                      pass    5,885    0.09     ``fresh_page_cycles`` 64
+``test=axi``                                         pass    3,011    0.06
+===================================================  ======  =======  =======  ========================================
+
+Across the ten runs the layout model matched 17,903 host writes and 22,015 repack bins at the memory port, and
+checked the bin address of 9,629 reads.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+Both come from the sign-off command, run from the repository root::
+
+    signoff run signoff/cla.toml --only lock,design,bench,mutants --out build/signoff_tb2
+    signoff run signoff/cla.toml --only lock,design,bench,coverage --out build/signoff_tb2cov
+
+=====================================  =========  ======  ===================================================
+figure                                 result     bar     note
+=====================================  =========  ======  ===================================================
+mutants, all modules                   29 of 30   26      one more proved equivalent
+mutants, control logic                 20 of 20   14
+lines                                  99.8 %     90 %    980 of 982
+branches                               99.3 %     90 %    401 of 404
+=====================================  =========  ======  ===================================================
+
+The one surviving mutant keeps the miss handler's registered copy of the excluded way at its start value. That copy
+only keeps an invalid way from being chosen, and the way of the page under repack always holds a valid tag, so from a
+start of zeros the mutant changes no output, and no test at the ports can show it.
+
+The uncovered lines and branches cannot be reached from any input. The repack engine's step register is only loaded
+with its named codes (its ``default`` item). It leaves its hold step at the first edge, because the overflowing write's
+line reaches it from AD at the same edge as the start (the ``else`` of ``if (held_valid)``). The AXI slave never waits
+a second edge in its access phase, because the core-domain registers answer one clk edge after an access starts (the
+``else`` of ``if (core_reset || access_done)``).
 
 Not covered
 -----------
 
-Output values while their valid is low are not checked, because the interface specification leaves them open. After a
-repack the bench checks that bins stay inside known regions, not their exact addresses, which the returns check
-instead. Three same-cycle orderings of the interface specification have no directed case: a ``FREE_PUSH`` meeting a
-relocation, a ``RELEASED_POP`` meeting a release, and a counter read meeting its event. Counter wrap, scan and the two
-late changes are outside this bench.
+Output values while their valid is low are not checked, because the interface specification leaves them open. The
+metadata records that the block writes back are checked for their format everywhere, but against the layout model only
+in directed cases, because an eviction can come after younger writes to its page have been accepted. The same-cycle
+orderings of the interface specification (``FREE_PUSH`` and a relocation, ``RELEASED_POP`` and a release, a counter
+read and its event) are reached by sweeps of one cycle, since the ports cannot show in which cycle the block acts. A
+counter read is only held between the previous read and the requests accepted so far, not to the exact cycle. The
+victim choice is checked through properties that hold for every placement of pages in ways, because the
+specification does not say whether a fill prefers an invalid way, or which one it takes. Counter wrap, scan shift and
+the two late changes are outside this bench.

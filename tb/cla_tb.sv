@@ -65,11 +65,12 @@ module cla_tb;
   logic         axi_irq;
 
   logic [15:0]  scan_out;
+  logic         test_mode = 1'b0;
 
   cla dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (16'h0),
     .scan_out      (scan_out),
@@ -233,6 +234,31 @@ module cla_tb;
                mem_rsp_valid, mem_rsp_ready, mem_rsp_id);
   end
 
+  // axi_aclk is low while both resets are asserted and otherwise toggles at every clk edge. It is sampled at the
+  // falling clk edge. The divider flop takes its reset at the second rising edge of power-up (synchronizer, then
+  // divider), and restarts two to three edges after power-up ends, so those edges are not judged.
+  int   both_reset_edges = 0;
+  int   running_edges = 0;
+  logic previous_aclk = 1'b0;
+
+  always @(posedge clk) begin : reset_edges
+    both_reset_edges = (!rst_n && !axi_aresetn) ? both_reset_edges + 1 : 0;
+    running_edges = ((!rst_n && !axi_aresetn) || test_mode) ? 0 : running_edges + 1;
+  end
+
+  always @(negedge clk) begin : aclk_check
+    if (test_mode) begin
+      if (axi_aclk !== 1'b0) error("axi_aclk is not clk while test_mode is set (high at a falling clk edge)");
+    end else if (both_reset_edges >= 3) begin
+      if (axi_aclk !== 1'b0) error($sformatf("axi_aclk is %b while both resets are asserted", axi_aclk));
+    end else if (running_edges >= 4) begin
+      if ($isunknown(axi_aclk) || axi_aclk === previous_aclk)
+        error($sformatf("axi_aclk is %b for a second clk cycle (rst_n %b, axi_aresetn %b)", axi_aclk, rst_n,
+                        axi_aresetn));
+    end
+    previous_aclk = axi_aclk;
+  end
+
   // watchdog
   longint last_progress = 0;
   always @(posedge clk) begin : watchdog
@@ -279,9 +305,18 @@ module cla_tb;
       while (!test_done) @(posedge clk);
     end
 
-    // every read returns exactly once
+    // every read returns exactly once, and every predicted memory write arrives
     u_host.wait_done();
     wait_cycles(50);
+    begin
+      int waited;
+      waited = 0;
+      while (u_software.model_pending() != 0 && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    u_software.model_report();
     if (u_scoreboard.outstanding_reads() != 0) u_scoreboard.list_outstanding();
     if (u_memory.pending_reads != 0 && u_memory.stale_pending == 0)
       error($sformatf("%0d memory responses never taken", u_memory.pending_reads));

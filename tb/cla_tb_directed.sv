@@ -169,6 +169,8 @@ module cla_tb_directed;
     cla_tb.u_memory.latency_min = 5;
     cla_tb.u_memory.latency_max = 25;
 
+    counterexamples();
+
     // zero a fresh page, then write one nonzero line: no repack
     new_page(page_z, 32'h880, 'h98);
     touch(page_z);
@@ -189,6 +191,8 @@ module cla_tb_directed;
     touch(page_w);
     cla_tb.u_scoreboard.accept_edges.delete();
     cla_tb.u_scoreboard.record_edges = 1'b1;
+    cla_tb.u_memory.write_edges.delete();
+    cla_tb.u_memory.record_writes = 1'b1;
     /*verilator unroll_disable*/
     for (int j = 0; j < 64; j++) cla_tb.u_software.send_write(at(page_w, j), 4);
     cla_tb.u_host.wait_accepted();
@@ -197,6 +201,15 @@ module cla_tb_directed;
     last = cla_tb.u_scoreboard.accept_edges[63];
     $display("FIGURE fresh_page_cycles %0d", last - first + 1);
     if (last - first + 1 > 72) error($sformatf("64 writes to a fresh page took %0d cycles", last - first + 1));
+
+    // one request a cycle outside a repack: the 64 masked writes leave in 64 successive cycles
+    cla_tb.u_traffic.wait_memory_quiet();
+    cla_tb.u_memory.record_writes = 1'b0;
+    if (cla_tb.u_memory.write_edges.size() != 64)
+      error($sformatf("64 writes to a fresh page gave %0d memory writes", cla_tb.u_memory.write_edges.size()));
+    else if (cla_tb.u_memory.write_edges[63] - cla_tb.u_memory.write_edges[0] != 63)
+      error($sformatf("64 writes to a fresh page left for memory over %0d cycles, expected 64",
+                      cla_tb.u_memory.write_edges[63] - cla_tb.u_memory.write_edges[0] + 1));
     /*verilator unroll_disable*/
     for (int j = 0; j < 64; j++) cla_tb.u_software.send_read(at(page_w, j));
     cla_tb.u_host.wait_done();
@@ -204,6 +217,74 @@ module cla_tb_directed;
     if (repacks_after != repacks_before || full_writes_in(page_w) != 0)
       error($sformatf("writing a fresh page in order repacked it (%0d repacks, %0d full-bin writes)",
                       repacks_after - repacks_before, full_writes_in(page_w)));
+  endtask
+
+  // The protocol models' counterexamples at the ports. Pages P and Q are resident in one set, with pair 0 shared
+  // at classes 3 and 4, and each case sends its requests back to back. The scoreboard checks every read, and the
+  // repack count is checked after each case.
+  task automatic counterexamples();
+    logic [39:0] page_p;
+    logic [39:0] page_q;
+    int          earlier;
+
+    cla_tb.u_memory.latency_min = 5;
+    cla_tb.u_memory.latency_max = 25;
+    cla_tb.u_host.wait_done();
+    cla_tb.u_traffic.wait_memory_quiet();
+    read_counter(cla_tb.u_software.REG_REPACKS, repacks_seen);
+    /*verilator unroll_disable*/
+    for (int variant = 0; variant < 6; variant++) begin
+      page_with_pair(page_p, 32'h8A0 + 2 * variant, 'h9A, 0, 3, 4);
+      page_with_pair(page_q, 32'h8A1 + 2 * variant, 'h9A, 0, 3, 4);
+      touch(page_p);
+      touch(page_q);
+      case (variant)
+        // open page matched in TS while FT closes it, as the model found it and with Q's record unlike P's
+        0: begin
+          cla_tb.u_software.send_write(at(page_p, 1), 5);
+          cla_tb.u_software.send_write(at(page_q, 1), 5);
+          cla_tb.u_software.send_write(at(page_p, 0), 5);
+        end
+        1: begin
+          cla_tb.u_software.send_write(at(page_p, 1), 5);
+          cla_tb.u_software.send_write(at(page_q, 0), 4);
+          cla_tb.u_software.send_write(at(page_p, 0), 3);
+        end
+        // request directly behind an overflowing write
+        2: begin
+          cla_tb.u_software.send_write(at(page_p, 0), 5);
+          cla_tb.u_software.send_write(at(page_p, 1), 5);
+          cla_tb.u_software.send_read(at(page_p, 0));
+        end
+        // drain: a fitting write still on its way when the next write overflows
+        3: begin
+          cla_tb.u_software.send_write(at(page_p, 1), 5);
+          cla_tb.u_software.send_write(at(page_p, 0), 5);
+        end
+        // reads every cycle across the repack's update and end, so one meets each
+        4: begin
+          cla_tb.u_software.send_write(at(page_p, 0), 5);
+          /*verilator unroll_disable*/
+          for (int k = 0; k < 160; k++) cla_tb.u_software.send_read(at(page_p, k % 4));
+        end
+        // write held behind an overflow of its own line, and a read after the metadata update
+        default: begin
+          earlier = cla_tb.u_memory.full_writes_at(cla_tb.u_software.layouts[page_p].base + 34'd32);
+          cla_tb.u_software.send_write(at(page_p, 0), 5);
+          cla_tb.u_software.send_write(at(page_p, 0), 5);
+          cla_tb.u_host.wait_accepted();
+          while (cla_tb.u_memory.full_writes_at(cla_tb.u_software.layouts[page_p].base + 34'd32) == earlier)
+            @(posedge cla_tb.clk);
+          cla_tb.u_software.send_read(at(page_p, 0));
+        end
+      endcase
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 4; j++) begin
+        cla_tb.u_software.send_read(at(page_p, j));
+        cla_tb.u_software.send_read(at(page_q, j));
+      end
+      expect_repacks(variant == 1 ? 0 : 1, $sformatf("protocol model counterexample %0d", variant));
+    end
   endtask
 
   task automatic axi();
@@ -350,6 +431,39 @@ module cla_tb_directed;
     if (!valid || region != old_region)
       error($sformatf("RELEASED_POP gave valid %b region %h, expected %h", valid, region, old_region));
 
+    // Counter reads that meet their events: while writes and reads stream in one a cycle, every read of WRITES and
+    // READS is a snapshot no smaller than the one before and no larger than the requests accepted by its response
+    begin
+      longint last_writes;
+      longint last_reads;
+      last_writes = 0;
+      last_reads = 0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 400; k++) begin
+        logic [45:0] addr;
+        addr = at(pages[k % 8], k % 64);
+        if (k % 3 == 0) cla_tb.u_software.send_read(addr);
+        else cla_tb.u_software.send_write(addr, cla_tb.u_software.fitting_class(addr));
+      end
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 12; k++) begin
+        cla_tb.u_software.read_register(k % 2 == 0 ? cla_tb.u_software.REG_WRITES : cla_tb.u_software.REG_READS, value);
+        if (k % 2 == 0) begin
+          if (longint'(value) < last_writes || longint'(value) > cla_tb.u_scoreboard.writes)
+            error($sformatf("WRITES read %0d while writes stream in, after %0d and with %0d accepted", value,
+                            last_writes, cla_tb.u_scoreboard.writes));
+          last_writes = longint'(value);
+        end else begin
+          if (longint'(value) < last_reads || longint'(value) > cla_tb.u_scoreboard.reads)
+            error($sformatf("READS read %0d while reads stream in, after %0d and with %0d accepted", value,
+                            last_reads, cla_tb.u_scoreboard.reads));
+          last_reads = longint'(value);
+        end
+      end
+      cla_tb.u_host.wait_done();
+      cla_tb.wait_cycles(10);
+    end
+
     // reads and writes counted
     cla_tb.u_software.expect_register(cla_tb.u_software.REG_WRITES, 32'(cla_tb.u_scoreboard.writes), '1, "WRITES");
     cla_tb.u_software.expect_register(cla_tb.u_software.REG_READS, 32'(cla_tb.u_scoreboard.reads), '1, "READS");
@@ -358,6 +472,20 @@ module cla_tb_directed;
       for (int j = 0; j < 64; j += 5) cla_tb.u_software.send_read(at(pages[p], j));
     end
     cla_tb.u_host.wait_done();
+
+    // scan test mode presents clk itself at axi_aclk; the falling edges are judged by the clock check
+    @(negedge cla_tb.clk);
+    cla_tb.test_mode = 1'b1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++) begin
+      @(posedge cla_tb.clk);
+      #(cla_tb.period_ns / 4.0);
+      if (cla_tb.axi_aclk !== 1'b1) error("axi_aclk low while clk is high in test_mode");
+    end
+    @(negedge cla_tb.clk);
+    cla_tb.test_mode = 1'b0;
+    cla_tb.wait_cycles(10);
+    cla_tb.u_software.expect_register(cla_tb.u_software.REG_ID, 32'h434C_4101, '1, "after test_mode");
   endtask
 
   initial begin : run_review

@@ -63,6 +63,8 @@ module cla_tb_memory (
   bit          last_request_write = 1'b0;
   logic [63:0] last_request_mask = '0;
   logic [511:0] last_request_data = '0;
+  bit           record_writes = 1'b0;
+  longint       write_edges [$];
 
   // published with a nonblocking update, so that every reader sees the state after the previous edge
   int     stale_pending = 0;
@@ -189,7 +191,7 @@ module cla_tb_memory (
     if (count != 32 + splits) error($sformatf("%s: bin count %0d with %0d split pairs", where, count, splits));
     if (capacity < 32 || capacity > 64) error($sformatf("%s: bin capacity %0d", where, capacity));
     if (count > capacity) error($sformatf("%s: bin count %0d above capacity %0d", where, count, capacity));
-    if (!in_region(base) || base[33:6] != (base + 34'(capacity) - 34'd1) >> 6)
+    if (!in_region(base) || !in_region(base + 34'(capacity) - 34'd1))
       error($sformatf("%s: bin base %h and capacity %0d outside every known region", where, base, capacity));
   endfunction
 
@@ -204,6 +206,7 @@ module cla_tb_memory (
     last_request_mask = mem_req_mask;
     last_request_data = mem_req_data;
     if (mem_req_write) begin
+      if (record_writes) write_edges.push_back(cycle);
       if (mem_req_id != '0) error($sformatf("write to %h carries ID %h", mem_req_addr, mem_req_id));
       if (meta_page.exists(mem_req_addr)) begin
         meta_writes++;
@@ -217,6 +220,7 @@ module cla_tb_memory (
           error($sformatf("write to %h with mask %h, which is no line at its offset", mem_req_addr, mem_req_mask));
         if (mem_req_mask == '1) full_writes++;
         else partial_writes++;
+        cla_tb.u_software.model_memory_write(mem_req_addr, mem_req_mask, mem_req_data);
       end
       merged = read_bin(mem_req_addr);
       /*verilator unroll_disable*/
@@ -236,6 +240,8 @@ module cla_tb_memory (
         if (!meta_page.exists(mem_req_addr)) error($sformatf("fill read of %h, which holds no record", mem_req_addr));
       end else if (!in_region(mem_req_addr)) begin
         error($sformatf("read of kind %b at %h outside every page region", kind, mem_req_addr));
+      end else begin
+        cla_tb.u_software.model_memory_read(mem_req_addr, mem_req_id);
       end
       entry.epoch = epoch;
       entry.due = cycle + latency_min + random_below(latency_max - latency_min + 1);

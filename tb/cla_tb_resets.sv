@@ -202,6 +202,82 @@ module cla_tb_resets;
     for (int j = 0; j < 64; j++) cla_tb.u_software.send_read(cla_tb.u_software.line_address(long_page, j));
     foreach (pages[p]) cla_tb.u_software.send_read(line_of(p, 7));
     cla_tb.u_host.wait_done();
+    pages.push_back(long_page);
+
+    // a third core reset while returns wait inside the block (the decompressor takes nothing) and an AXI read waits
+    // for its handshake, and a fourth while an AXI write is past its handshake
+    stalled_returns_reset();
+    axi_access_reset();
+  endtask
+
+  // asserts rst_n at the falling edge under way, and drops the requests not yet presented
+  task automatic core_reset_now();
+    cla_tb.rst_n = 1'b0;
+    cla_tb.u_memory.epoch++;
+    cla_tb.u_host.flush();
+  endtask
+
+  task automatic restart_after_reset();
+    cla_tb.wait_cycles(20);
+    foreach (pages[p]) cla_tb.u_software.resync_page(pages[p]);
+    cla_tb.release_core_reset();
+    cla_tb.u_software.configure();
+    cla_tb.u_software.push_free(2);
+  endtask
+
+  // Responses to reads from before a core reset that were already inside the block must not come out after it:
+  // the scoreboard flags any return whose tag has no outstanding read.
+  task automatic stalled_returns_reset();
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          completed;
+    longint      responses;
+
+    cla_tb.u_memory.latency_min = 2;
+    cla_tb.u_memory.latency_max = 6;
+    cla_tb.u_host.ready_percent = 0;
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 24; j++) cla_tb.u_software.send_read(line_of(j % 5, 2 * j + 1));
+    cla_tb.wait_cycles(150);
+    responses = cla_tb.u_memory.responses;
+    if (responses == 0 || cla_tb.u_scoreboard.outstanding_reads() == 0 || !cla_tb.dcp_valid)
+      error("no return waits at the decompressor port before the third core reset");
+    fork
+      cla_tb.u_axi.read(cla_tb.u_software.REG_READS, value, response, completed);
+    join_none
+    @(negedge cla_tb.clk);
+    while (!cla_tb.axi_arready) @(negedge cla_tb.clk);
+    core_reset_now();
+    cla_tb.wait_cycles(20);
+    if (!completed || response !== cla_tb.u_software.SLVERR)
+      error($sformatf("AXI read whose handshake met the core reset: completed %b response %b, expected SLVERR",
+                      completed, response));
+    cla_tb.u_host.ready_percent = 100;
+    restart_after_reset();
+    cla_tb.wait_cycles(400);
+    foreach (pages[p]) cla_tb.u_software.send_read(line_of(p, 11));
+    cla_tb.u_host.wait_done();
+  endtask
+
+  task automatic axi_access_reset();
+    logic [1:0]  response;
+    bit          completed;
+
+    fork
+      cla_tb.u_axi.write(cla_tb.u_software.REG_IRQ_ENABLE, 32'h5, 4'hF, response, completed);
+    join_none
+    @(negedge cla_tb.clk);
+    while (!cla_tb.axi_awready) @(negedge cla_tb.clk);
+    while (cla_tb.axi_awready) @(negedge cla_tb.clk);
+    core_reset_now();
+    cla_tb.wait_cycles(20);
+    if (!completed || response !== cla_tb.u_software.SLVERR)
+      error($sformatf("AXI write past its handshake at the core reset: completed %b response %b, expected SLVERR",
+                      completed, response));
+    restart_after_reset();
+    cla_tb.u_software.expect_register(cla_tb.u_software.REG_IRQ_ENABLE, 32'hF, 32'hF, "after the reset and set-up");
+    foreach (pages[p]) cla_tb.u_software.send_read(line_of(p, 13));
+    cla_tb.u_host.wait_done();
   endtask
 
   // AXI reset alone, twice in mid-traffic: once during a register read and once during a register write.

@@ -135,6 +135,7 @@ module cla_tb_scoreboard (
     // reset state
     if (rst_n && !reset_previous) reset_end_edge = cycle;
     if (!rst_n) begin
+      cla_tb.u_software.model_reset();
       outstanding.delete();
       writes = 0;
       reads = 0;
@@ -163,6 +164,7 @@ module cla_tb_scoreboard (
           entry.data = keep_granules(cmp_line, int'(cmp_class));
           lines[cmp_addr] = entry;
           writes++;
+          cla_tb.u_software.model_write(cmp_addr, int'(cmp_class), cmp_line);
         end
       end else begin
         read_t entry;
@@ -175,6 +177,7 @@ module cla_tb_scoreboard (
         entry.accepted = 64'(cycle);
         outstanding[int'(cmp_tag)] = entry;
         reads++;
+        cla_tb.u_software.model_read(cmp_addr, int'(cmp_tag), int'(entry.line_class));
       end
     end
 

@@ -33,7 +33,8 @@ module cla_tb_software;
   } layout_t;
 
   layout_t layouts [logic [39:0]];
-  int      next_region = 32'h0001_0000;
+  int      region_count = 0;
+  bit      region_used [int];
   int      recycled [$];
   bit      service_enable = 1'b0;
   bit      service_running = 1'b0;
@@ -213,24 +214,60 @@ module cla_tb_software;
     return line;
   endfunction
 
+  // Region numbers are spread over the range below the metadata records by a one-to-one hash of a count, so that
+  // every bit of a region number and of a bin base gets exercised.
+  function automatic bit region_free(int region);
+    return region >= 32'h100 && region < 32'h0BFF_FFF0 && !region_used.exists(region);
+  endfunction
+
+  function automatic void take_region(int region);
+    region_used[region] = 1'b1;
+    cla_tb.u_memory.region_page[28'(region)] = 0;
+  endfunction
+
   function automatic int new_region();
     int region;
-    region = next_region;
-    next_region++;
-    cla_tb.u_memory.region_page[28'(region)] = 0;
+    /*verilator unroll_disable*/
+    do begin
+      region_count++;
+      region = int'((32'(region_count) * 32'h9E37_79B1) & 32'h0FFF_FFFF);
+    end while (!region_free(region));
+    take_region(region);
+    return region;
+  endfunction
+
+  // an odd region whose next region is free too, for a page based inside it
+  function automatic int new_region_pair();
+    int region;
+    /*verilator unroll_disable*/
+    do begin
+      region_count++;
+      region = int'((32'(region_count) * 32'h9E37_79B1) & 32'h0FFF_FFFF) | 1;
+    end while (!region_free(region) || !region_free(region + 1));
+    take_region(region);
+    take_region(region + 1);
     return region;
   endfunction
 
   // Writes the page's record and bins into the memory model and the scoreboard. capacity 0 gives a page with no
-  // spare bin, so that the next split relocates it.
-  function automatic void write_page(logic [39:0] page, layout_t layout, int capacity);
+  // spare bin, so that the next split relocates it. A nonzero offset places the base that many bins into an odd
+  // region, so that the page's bins cross a 128-bin boundary into the next region; that region can be given.
+  function automatic void write_page(logic [39:0] page, layout_t layout, int capacity, int offset = 0,
+                                     int given_region = -1);
     logic [511:0] bin_data [64];
     int region;
     int count;
     count = 32 + split_count(layout);
-    region = new_region();
+    if (given_region >= 0) begin
+      region = given_region;
+      take_region(region);
+      if (offset != 0) take_region(region + 1);
+    end else begin
+      region = offset != 0 ? new_region_pair() : new_region();
+    end
     cla_tb.u_memory.region_page[28'(region)] = int'(page[23:0]);
-    layout.base = 34'(region) << 6;
+    if (offset != 0) cla_tb.u_memory.region_page[28'(region + 1)] = int'(page[23:0]);
+    layout.base = (34'(region) << 6) + 34'(offset);
     layout.capacity = 7'(capacity == 0 ? count : capacity);
     /*verilator unroll_disable*/
     for (int b = 0; b < 64; b++) bin_data[b] = cla_tb.u_memory.read_bin(layout.base + 34'(b));
@@ -253,6 +290,326 @@ module cla_tb_software;
     layouts[page] = layout;
   endfunction
 
+  // Layout model. Every legal write is applied at its acceptance, in acceptance order, which is the order in which
+  // the block commits them. A write that overflows gives the page its new layout at once (split exactly where
+  // pair_fits fails, relocation to the next pushed free region when the count passes the capacity), so younger
+  // requests are predicted against the layout that they will meet. Memory-side requests are checked against the
+  // predictions: every host write's bin address, byte mask and data, every repack bin in order with the lines it
+  // holds, every repack read and every host or reissued read's bin address. A relocation whose free region has not
+  // been pushed yet gets a ticket, the region's place in push order, and its base is settled by that push.
+  typedef struct packed {
+    logic [39:0]  page;
+    int           line;
+    int           ticket;
+    logic [33:0]  addr;
+    logic [63:0]  mask;
+    logic [511:0] data;
+    longint       accepted;
+  } expected_write_t;
+
+  typedef struct packed {
+    int           number;
+    logic [39:0]  page;
+    int           ticket;
+    logic [33:0]  base;
+    int           count;
+    int           next;
+    logic [33:0]  old_base;
+    int           old_ticket;
+    int           old_count;
+    logic [31:0]  split;
+    logic [255:0] classes;
+  } expected_repack_t;
+
+  typedef struct packed {
+    int          ticket;
+    logic [33:0] addr;
+  } expected_read_t;
+
+  expected_write_t  host_writes [$];
+  expected_repack_t repacks [$];
+  expected_read_t   read_addresses [int];
+  logic [511:0]     repack_lines [int];
+  int               pushed [$];
+  int               free_taken = 0;
+  int               released [$];
+  int               page_ticket [logic [39:0]];
+  int               repack_number = 0;
+  longint           model_writes = 0;
+  longint           model_repack_bins = 0;
+  longint           model_reads = 0;
+  longint           model_pops = 0;
+
+  function automatic logic [63:0] line_mask(int line_class, bit odd);
+    logic [63:0] low;
+    low = (line_class >= 8) ? '1 : ((64'd1 << (8 * line_class)) - 64'd1);
+    return odd ? low << (64 - 8 * line_class) : low;
+  endfunction
+
+  function automatic bit same_under_mask(logic [511:0] a, logic [511:0] b, logic [63:0] mask);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 64; k++) begin
+      if (mask[k] && a[8 * k +: 8] !== b[8 * k +: 8]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit resolve(int ticket, output logic [33:0] base);
+    base = '0;
+    if (ticket < 0) return 1'b1;
+    if (ticket >= pushed.size()) return 1'b0;
+    base = 34'(pushed[ticket]) << 6;
+    return 1'b1;
+  endfunction
+
+  function automatic void model_reset();
+    host_writes.delete();
+    repacks.delete();
+    read_addresses.delete();
+    repack_lines.delete();
+    released.delete();
+    page_ticket.delete();
+    free_taken = pushed.size();
+  endfunction
+
+  // a push that the block takes (the free-region queue holds eight); returns 0 for a push that it drops
+  function automatic bit model_push(int region);
+    if (pushed.size() - free_taken >= 8) return 1'b0;
+    pushed.push_back(region);
+    foreach (page_ticket[page]) begin
+      if (page_ticket[page] == pushed.size() - 1) begin
+        layouts[page].base = 34'(region) << 6;
+        page_ticket.delete(page);
+        break;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int ticket_of(logic [39:0] page);
+    return page_ticket.exists(page) ? page_ticket[page] : -1;
+  endfunction
+
+  // called by the scoreboard for every write of a legal class, after its own update of the line
+  function automatic void model_write(logic [45:0] addr, int line_class, logic [511:0] line);
+    logic [39:0] page;
+    layout_t     layout;
+    int          line_index;
+    int          pair;
+    bit          overflow;
+    page = addr[45:6];
+    line_index = int'(addr[5:0]);
+    if (!layouts.exists(page)) return;
+    layout = layouts[page];
+    pair = line_index / 2;
+    overflow = !layout.split[pair] && line_class + class_of(layout, line_index ^ 1) > 8;
+    set_class(layout, line_index, line_class);
+    if (overflow) begin
+      expected_repack_t repack;
+      logic [31:0] new_split;
+      int new_count;
+      repack.number = repack_number;
+      repack.page = page;
+      repack.old_base = layout.base;
+      repack.old_ticket = ticket_of(page);
+      repack.old_count = 32 + split_count(layout);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 32; i++) new_split[i] = class_of(layout, 2 * i) + class_of(layout, 2 * i + 1) > 8;
+      new_count = 32;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 32; i++) new_count += int'(new_split[i]);
+      repack.ticket = repack.old_ticket;
+      if (new_count > int'(layout.capacity)) begin
+        released.push_back(int'(layout.base >> 6));
+        repack.ticket = free_taken;
+        free_taken++;
+        layout.capacity = 7'd64;
+        if (repack.ticket < pushed.size()) begin
+          layout.base = 34'(pushed[repack.ticket]) << 6;
+          repack.ticket = -1;
+        end else begin
+          layout.base = '0;
+          page_ticket[page] = repack.ticket;
+        end
+      end
+      layout.split = new_split;
+      repack.base = layout.base;
+      repack.count = new_count;
+      repack.next = 0;
+      repack.split = new_split;
+      repack.classes = layout.classes;
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 64; j++)
+        repack_lines[repack_number * 64 + j] = cla_tb.u_scoreboard.lines[line_address(page, j)].data;
+      repacks.push_back(repack);
+      repack_number++;
+    end else if (line_class != 0) begin
+      expected_write_t expected;
+      expected.page = page;
+      expected.line = line_index;
+      expected.ticket = ticket_of(page);
+      expected.addr = (expected.ticket >= 0 ? 34'd0 : layout.base) + 34'(bin_index(layout, line_index));
+      expected.mask = line_mask(line_class, line_index % 2 == 1);
+      expected.data = place_line('0, line, line_class, line_index % 2 == 1);
+      expected.accepted = cla_tb.cycle;
+      host_writes.push_back(expected);
+    end
+    layouts[page] = layout;
+  endfunction
+
+  // called by the scoreboard for every read, with the read's class as the block should see it
+  function automatic void model_read(logic [45:0] addr, int tag, int line_class);
+    logic [39:0] page;
+    expected_read_t expected;
+    page = addr[45:6];
+    read_addresses.delete(tag);
+    if (!layouts.exists(page) || line_class == 0) return;
+    expected.ticket = ticket_of(page);
+    expected.addr = (expected.ticket >= 0 ? 34'd0 : layouts[page].base)
+                    + 34'(bin_index(layouts[page], int'(addr[5:0])));
+    read_addresses[tag] = expected;
+  endfunction
+
+  // the granules of a new bin that hold lines: even line at 0..ce-1, odd line at 8-co..7
+  function automatic logic [63:0] repack_bin_mask(expected_repack_t repack, int bin, output logic [511:0] data);
+    logic [63:0] mask;
+    int index;
+    mask = '0;
+    data = '0;
+    index = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 32; i++) begin
+      int even_class;
+      int odd_class;
+      even_class = int'(repack.classes[8 * i +: 4]);
+      odd_class = int'(repack.classes[8 * i + 4 +: 4]);
+      if (index == bin) begin
+        mask |= line_mask(even_class, 1'b0);
+        data = place_line(data, repack_lines[repack.number * 64 + 2 * i], even_class, 1'b0);
+        if (!repack.split[i]) begin
+          mask |= line_mask(odd_class, 1'b1);
+          data = place_line(data, repack_lines[repack.number * 64 + 2 * i + 1], odd_class, 1'b1);
+        end
+      end
+      if (repack.split[i] && index + 1 == bin) begin
+        mask |= line_mask(odd_class, 1'b1);
+        data = place_line(data, repack_lines[repack.number * 64 + 2 * i + 1], odd_class, 1'b1);
+      end
+      index += repack.split[i] ? 2 : 1;
+    end
+    return mask;
+  endfunction
+
+  function automatic void drop_repack_lines(int number);
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 64; j++) repack_lines.delete(number * 64 + j);
+  endfunction
+
+  // a write at the memory port that is no record write-back
+  function automatic void model_memory_write(logic [33:0] addr, logic [63:0] mask, logic [511:0] data);
+    logic [33:0] base;
+    int found;
+    found = -1;
+    foreach (host_writes[k]) begin
+      if (resolve(host_writes[k].ticket, base)) begin
+        logic [33:0] expected_addr;
+        expected_addr = base + host_writes[k].addr;
+        if (expected_addr == addr && host_writes[k].mask == mask
+            && same_under_mask(host_writes[k].data, data, mask)) begin
+          found = k;
+          break;
+        end
+      end
+    end
+    if (found >= 0) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < found; k++) begin
+        if (host_writes[k].page == host_writes[found].page && host_writes[k].line == host_writes[found].line)
+          error($sformatf({"write to page %h line %0d accepted at cycle %0d reached memory ahead of an older ",
+                           "write to the line accepted at cycle %0d"}, host_writes[found].page,
+                          host_writes[found].line, host_writes[found].accepted, host_writes[k].accepted));
+      end
+      host_writes.delete(found);
+      model_writes++;
+      return;
+    end
+    if (mask == '1 && repacks.size() > 0) begin
+      logic [511:0] expected;
+      logic [63:0]  used;
+      if (!resolve(repacks[0].ticket, base)) begin
+        error($sformatf("repack write to %h before the free region of its relocation was pushed", addr));
+        return;
+      end
+      if (repacks[0].ticket < 0) base = repacks[0].base;
+      if (addr == base + 34'(repacks[0].next)) begin
+        used = repack_bin_mask(repacks[0], repacks[0].next, expected);
+        if (!same_under_mask(expected, data, used))
+          error($sformatf("repack of page %h wrote bin %0d (address %h) with data that differs from its lines",
+                          repacks[0].page, repacks[0].next, addr));
+        repacks[0].next++;
+        model_repack_bins++;
+        if (repacks[0].next == repacks[0].count) begin
+          drop_repack_lines(repacks[0].number);
+          void'(repacks.pop_front());
+        end
+        return;
+      end
+      error($sformatf("full-bin write to %h, expected repack bin %0d of page %h at %h or a host write", addr,
+                      repacks[0].next, repacks[0].page, base + 34'(repacks[0].next)));
+      return;
+    end
+    if (host_writes.size() > 0)
+      error($sformatf({"write to %h with mask %h matches no expected write (oldest expected: page %h line %0d ",
+                       "at %h mask %h, accepted at cycle %0d)"}, addr, mask, host_writes[0].page, host_writes[0].line,
+                      host_writes[0].addr, host_writes[0].mask, host_writes[0].accepted));
+    else error($sformatf("write to %h with mask %h, and no write is expected", addr, mask));
+  endfunction
+
+  // a read at the memory port; kind from bits 14:13 of its ID
+  function automatic void model_memory_read(logic [33:0] addr, logic [14:0] id);
+    logic [33:0] base;
+    if (id[14:13] == 2'b10) begin
+      if (repacks.size() == 0) error($sformatf("repack read of %h with no repack expected", addr));
+      else if (repacks[0].next != 0)
+        error($sformatf("repack read of %h after page %h's new bins started", addr, repacks[0].page));
+      else if (!resolve(repacks[0].old_ticket, base))
+        error($sformatf("repack read of %h for a page whose region was never pushed", addr));
+      else if (int'(id[5:0]) >= repacks[0].old_count
+               || addr != (repacks[0].old_ticket >= 0 ? base : repacks[0].old_base) + 34'(id[5:0]))
+        error($sformatf("repack read of %h with old bin index %0d, page %h has %0d old bins from %h", addr, id[5:0],
+                        repacks[0].page, repacks[0].old_count, repacks[0].old_base));
+    end else if (id[14:13] == 2'b00 || id[14:13] == 2'b11) begin
+      int tag;
+      tag = int'(id[12:5]);
+      if (!read_addresses.exists(tag)) begin
+        if (cla_tb.u_scoreboard.outstanding.exists(tag))
+          error($sformatf("read of %h for tag %h, whose line has class 0 or was read already", addr, tag));
+        return;
+      end
+      model_reads++;
+      if (!resolve(read_addresses[tag].ticket, base)) base = '1;
+      else base = base + read_addresses[tag].addr;
+      if (addr != base)
+        error($sformatf("read for tag %h of kind %b went to %h, expected bin %h", tag, id[14:13], addr, base));
+      read_addresses.delete(tag);
+    end
+  endfunction
+
+  function automatic int model_pending();
+    return host_writes.size() + repacks.size();
+  endfunction
+
+  function automatic void model_report();
+    if (host_writes.size() > 0)
+      error($sformatf("%0d expected writes never reached memory, the oldest to page %h line %0d accepted at cycle %0d",
+                      host_writes.size(), host_writes[0].page, host_writes[0].line, host_writes[0].accepted));
+    if (repacks.size() > 0)
+      error($sformatf("repack of page %h wrote %0d of its %0d bins", repacks[0].page, repacks[0].next,
+                      repacks[0].count));
+    $display("layout model: %0d host writes, %0d repack bins, %0d reads checked, %0d released regions popped",
+             model_writes, model_repack_bins, model_reads, model_pops);
+  endfunction
+
   // Page set-up runs in one process of its own, so that its loops are compiled once rather than at every call.
   localparam int FRESH = 0;
   localparam int RANDOM = 1;
@@ -266,6 +623,8 @@ module cla_tb_software;
     int          pair;
     int          even_class;
     int          odd_class;
+    int          offset;
+    int          region;
   } setup_t;
 
   setup_t setups [$];
@@ -275,7 +634,7 @@ module cla_tb_software;
   event   setup_finished;
 
   task automatic setup(logic [39:0] page, int kind, int amount, int capacity, int pair = -1, int even_class = 0,
-                       int odd_class = 0);
+                       int odd_class = 0, int offset = 0, int region = -1);
     setup_t request;
     int ticket;
     request.page = page;
@@ -285,6 +644,8 @@ module cla_tb_software;
     request.pair = pair;
     request.even_class = even_class;
     request.odd_class = odd_class;
+    request.offset = offset;
+    request.region = region;
     setups.push_back(request);
     setups_asked++;
     ticket = setups_asked;
@@ -296,12 +657,13 @@ module cla_tb_software;
     setup(page, FRESH, 0, capacity);
   endtask
 
-  task automatic install_random(logic [39:0] page, int split_percent, int capacity = 64);
-    setup(page, RANDOM, split_percent, capacity);
+  task automatic install_random(logic [39:0] page, int split_percent, int capacity = 64, int offset = 0,
+                                int region = -1);
+    setup(page, RANDOM, split_percent, capacity, -1, 0, 0, offset, region);
   endtask
 
-  task automatic install_split(logic [39:0] page, int splits, int capacity = 64);
-    setup(page, SPLIT, splits, capacity);
+  task automatic install_split(logic [39:0] page, int splits, int capacity = 64, int offset = 0);
+    setup(page, SPLIT, splits, capacity, -1, 0, 0, offset);
   endtask
 
   task automatic install_with_pair(logic [39:0] page, int splits, int pair, int even_class, int odd_class,
@@ -324,7 +686,7 @@ module cla_tb_software;
           set_class(layout, 2 * request.pair, request.even_class);
           set_class(layout, 2 * request.pair + 1, request.odd_class);
         end
-        write_page(request.page, layout, request.capacity);
+        write_page(request.page, layout, request.capacity, request.offset, request.region);
         setups_done++;
       end
       -> setup_finished;
@@ -421,8 +783,11 @@ module cla_tb_software;
     if (enable) write_register(REG_CONTROL, 32'h1);
   endtask
 
+  // The model takes the push before the transfer, because a waiting relocation can write its first bin before the
+  // write response comes back.
   task automatic push_region(int region);
     cla_tb.u_memory.region_page[28'(region)] = 0;
+    void'(model_push(region));
     write_register(REG_FREE_PUSH, 32'(region));
   endtask
 
@@ -435,6 +800,16 @@ module cla_tb_software;
     read_register(REG_RELEASED_POP, data);
     valid = data[31];
     region = int'(data[27:0]);
+    if (valid) begin
+      model_pops++;
+      if (released.size() == 0) error($sformatf("RELEASED_POP gave region %h, but no relocation released one", region));
+      else if (region != released[0])
+        error($sformatf("RELEASED_POP gave region %h, expected %h, the oldest released region not yet popped",
+                        region, released[0]));
+      if (released.size() > 0) void'(released.pop_front());
+    end else if (data != '0) begin
+      error($sformatf("RELEASED_POP gave %h with valid clear", data));
+    end
   endtask
 
   // Background software: keeps the free-region queue stocked and recycles released regions.
