@@ -8,10 +8,13 @@ create_clock -name clk -period 1000 [get_ports clk]
 set axi_clock_pin [get_pins -of_objects [get_cells -hierarchical *u_axi_clock_buffer] -filter "direction == output"]
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 $axi_clock_pin
 
-# forwarded AXI clock
-create_generated_clock -name axi_aclk -source $axi_clock_pin -master_clock axi_clk -divide_by 1 [get_ports axi_aclk]
-
+# Forwarded AXI clock. It shares its net with axi_clk, and the clock tree builder stops on
+# two clocks on one net (CTS-0114), so it is created once the tree is built. Until then the
+# AXI ports are timed against axi_clk, which is the same edge while clocks are ideal.
+set axi_port_clock axi_clk
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_generated_clock -name axi_aclk -source $axi_clock_pin -master_clock axi_clk -divide_by 1 [get_ports axi_aclk]
+  set axi_port_clock axi_aclk
   set_propagated_clock [all_clocks]
 }
 
@@ -59,10 +62,10 @@ set_output_delay {*}$core_edge -min 0 $east_outputs
 # AXI4-Lite, south edge, against the forwarded clock at its pin
 set axi_inputs [get_ports -filter "direction == input && name != axi_aresetn" axi_*]
 set axi_outputs [get_ports -filter "direction == output && name != axi_aclk" axi_*]
-set_input_delay -clock axi_aclk -max 900 $axi_inputs
-set_input_delay -clock axi_aclk -min 0 $axi_inputs
-set_output_delay -clock axi_aclk -max 900 $axi_outputs
-set_output_delay -clock axi_aclk -min 0 $axi_outputs
+set_input_delay -clock $axi_port_clock -max 900 $axi_inputs
+set_input_delay -clock $axi_port_clock -min 0 $axi_inputs
+set_output_delay -clock $axi_port_clock -max 900 $axi_outputs
+set_output_delay -clock $axi_port_clock -min 0 $axi_outputs
 
 # scan and test ports, 40% of the period
 set test_inputs [get_ports {scan_in* scan_en test_mode}]

@@ -6,7 +6,15 @@ file mkdir $build/reports
 
 estimate_parasitics -placement
 repair_design
+detailed_placement
 
+# setup repair
+# A margin of 10 ps covers part of what the clock tree and routing take back; a larger one
+# only spends area on paths that the RTL still has to fix.
+estimate_parasitics -placement
+report_wns -digits 1
+report_tns -digits 1
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -7,14 +7,26 @@ set signal_layers {M2 M7}
 set_thread_count $::env(THREADS)
 source $platform/liberty_suppressions.tcl
 
-# slow-corner views, standard cells first so that the SDC takes their units (ps, fF)
-foreach vt {LVT RVT SLVT} {
-  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
-    read_liberty $file
-  }
+# Views by corner: the slow one alone through placement, the fast one added for hold from
+# the clock tree on. Standard cells come first, so that the SDC takes their units (ps, fF).
+if {![info exists flow_corners]} {
+  set flow_corners slow
 }
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+}
+foreach corner $flow_corners {
+  set corner_option [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${process}_nldm_2\[12\]*.lib*]] {
+      read_liberty {*}$corner_option $file
+    }
+  }
+  # The SRAMs have one typical view, which serves every corner under a wider derate.
+  foreach macro $macro_masters {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
 }
 
 proc load_stage {odb} {
@@ -37,6 +49,12 @@ proc check_constrained {} {
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       lappend clock_sources [get_full_name $source]
+      set pin [get_pins -quiet [get_full_name $source]]
+      if {$pin ne ""} {
+        foreach port [get_ports -quiet -of_objects [get_nets -of_objects $pin]] {
+          lappend clock_sources [get_full_name $port]
+        }
+      }
     }
   }
   sta::redirect_string_begin

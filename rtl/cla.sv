@@ -123,6 +123,11 @@ module cla #(
   logic         retire;
   logic [2:0]   line_index;
   logic [511:0] line_data;
+  logic         host_write;
+  logic         line_taken;
+  logic [2:0]   line_taken_index;
+  logic [2:0]   port_index;
+  logic [511:0] port_line;
   logic         ret_valid;
   logic         ret_ready;
   logic [7:0]   ret_tag;
@@ -165,18 +170,17 @@ module cla #(
     .retire         (retire),
     .line_index     (line_index),
     .line_data      (line_data),
+    .line_hold      (host_write),
+    .line_taken     (line_taken),
+    .line_taken_index (line_taken_index),
+    .port_index     (port_index),
+    .port_line      (port_line),
     .ret_valid      (ret_valid),
     .ret_ready      (ret_ready),
     .ret_tag        (ret_tag),
     .ret_class      (ret_class),
     .ret_odd        (ret_odd),
     .ret_data       (ret_data),
-    .rel_valid      (rel_valid),
-    .rel_ready      (rel_ready),
-    .rel_tag        (rel_tag),
-    .rel_class      (rel_class),
-    .rel_odd        (rel_odd),
-    .rel_data       (rel_data),
     .dcp_valid      (dcp_valid),
     .dcp_ready      (dcp_ready),
     .dcp_class      (dcp_class),
@@ -199,7 +203,6 @@ module cla #(
   logic [255:0] repack_classes;
   logic         start_valid;
   logic [39:0]  start_page;
-  logic [7:0]   start_set;
   logic [1:0]   start_way;
   logic [127:0] start_state;
   logic [255:0] start_classes;
@@ -253,7 +256,6 @@ module cla #(
     .repack_classes (repack_classes),
     .start_valid    (start_valid),
     .start_page     (start_page),
-    .start_set      (start_set),
     .start_way      (start_way),
     .start_state    (start_state),
     .start_classes  (start_classes),
@@ -282,7 +284,6 @@ module cla #(
 
   // buddy fit and AD
   logic         host_valid;
-  logic         host_write;
   logic         host_null;
   logic [33:0]  host_addr;
   logic [12:0]  host_id;
@@ -291,8 +292,7 @@ module cla #(
   logic [3:0]   park_class;
   logic [5:0]   park_line;
   logic         held_valid;
-  logic [3:0]   shift_class;
-  logic         shift_odd;
+  logic [7:0]   granule_mask;
 
   cla_buddy_fit u_buddy_fit (
     .clk          (clk),
@@ -322,26 +322,8 @@ module cla #(
     .park_line    (park_line),
     .held_valid   (held_valid),
     .line_index   (line_index),
-    .shift_class  (shift_class),
-    .shift_odd    (shift_odd)
+    .granule_mask (granule_mask)
   );
-
-  // write data placement
-  logic [511:0] shifted_line;
-  logic [63:0]  byte_mask;
-  logic [7:0]   granule_mask;
-
-  cla_granule_shifter u_granule_shifter (
-    .line       (line_data),
-    .line_class (shift_class),
-    .odd        (shift_odd),
-    .shifted    (shifted_line),
-    .mask       (byte_mask)
-  );
-
-  for (genvar g = 0; g < 8; g++) begin : gen_granule_mask
-    assign granule_mask[g] = byte_mask[8*g];
-  end
 
   // repack engine
   logic         rp_req_valid;
@@ -380,18 +362,15 @@ module cla #(
     .scan_en          (scan_en),
     .start_valid      (start_valid),
     .start_page       (start_page),
-    .start_set        (start_set),
     .start_way        (start_way),
     .start_state      (start_state),
     .start_classes    (start_classes),
     .start_line       (start_line),
     .held_valid       (held_valid),
-    .held_data        (shifted_line),
+    .held_data        (line_data),
     .busy             (repack_busy),
     .page             (repack_page),
-    .set              (),
     .way              (repack_way),
-    .record_state     (),
     .record_classes   (repack_classes),
     .rp_req_valid     (rp_req_valid),
     .rp_req_ready     (rp_req_ready),
@@ -478,8 +457,13 @@ module cla #(
     .host_addr         (host_addr),
     .host_id           (host_id),
     .host_granule_mask (granule_mask),
-    .host_data         (shifted_line),
+    .host_index        (line_index),
+    .host_data         (line_data),
     .host_room         (host_room),
+    .port_index        (port_index),
+    .port_line         (port_line),
+    .line_taken        (line_taken),
+    .line_taken_index  (line_taken_index),
     .meta_req_valid    (meta_req_valid),
     .meta_req_ready    (meta_req_ready),
     .meta_req_write    (meta_req_write),
@@ -502,12 +486,17 @@ module cla #(
     .ri_ready          (ri_ready),
     .ri_addr           (ri_addr),
     .ri_id             (ri_id),
+    .rel_valid         (rel_valid),
+    .rel_ready         (rel_ready),
+    .rel_tag           (rel_tag),
+    .rel_class         (rel_class),
+    .rel_odd           (rel_odd),
+    .rel_data          (rel_data),
     .ret_valid         (ret_valid),
     .ret_ready         (ret_ready),
     .ret_tag           (ret_tag),
     .ret_class         (ret_class),
     .ret_odd           (ret_odd),
-    .ret_null          (),
     .ret_data          (ret_data),
     .quiet             (quiet),
     .mem_req_valid     (mem_req_valid),

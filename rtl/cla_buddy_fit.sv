@@ -41,10 +41,9 @@ module cla_buddy_fit (
   // held write of a repack
   output logic         held_valid,
 
-  // line data and its placement
+  // line data, already placed in its bin, and its granule enables
   output logic [2:0]   line_index,
-  output logic [3:0]   shift_class,
-  output logic         shift_odd
+  output logic [7:0]   granule_mask
 );
 
   // buddy class and pair state, selected by the one-hot line so that the loop sees no wide fanout
@@ -166,7 +165,6 @@ module cla_buddy_fit (
   assign held_valid = held_q;
 
   assign line_index = index_q;
-  assign shift_class = class_q;
-  assign shift_odd = line_q[0];
+  assign granule_mask = cla_pkg::line_granules(class_q, line_q[0]);
 
 endmodule

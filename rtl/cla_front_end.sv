@@ -1,8 +1,11 @@
 // Front end: ingress register, in-order request queue and the egress to the decompressor.
 // A request stays in its queue entry, line data included, until it has left FT for good and AD has read its line.
+// A write that AD hands to the memory port keeps its entry until the port has taken the line, so the port's own
+// queue holds only the request fields and reads the line here. The line enters the queue already shifted to its
+// offset in the bin.
 // Issue runs one request a cycle from the issue pointer, straight from the ingress register when the queue holds
 // nothing unissued, and a replay moves the issue pointer back to the oldest request still in the pipeline.
-// The egress takes tracker releases ahead of memory returns, cuts the line out of its bin and holds one skid entry.
+// The egress cuts the line out of its bin and holds one skid entry.
 module cla_front_end (
   input  logic         clk,
   input  logic         reset,
@@ -43,6 +46,13 @@ module cla_front_end (
   input  logic [2:0]   line_index,
   output logic [511:0] line_data,
 
+  // line data for the memory port's queue
+  input  logic         line_hold,
+  input  logic         line_taken,
+  input  logic [2:0]   line_taken_index,
+  input  logic [2:0]   port_index,
+  output logic [511:0] port_line,
+
   // memory port returns
   input  logic         ret_valid,
   output logic         ret_ready,
@@ -50,14 +60,6 @@ module cla_front_end (
   input  logic [3:0]   ret_class,
   input  logic         ret_odd,
   input  logic [511:0] ret_data,
-
-  // tracker releases
-  input  logic         rel_valid,
-  output logic         rel_ready,
-  input  logic [7:0]   rel_tag,
-  input  logic [3:0]   rel_class,
-  input  logic         rel_odd,
-  input  logic [511:0] rel_data,
 
   // decompressor returns
   output logic         dcp_valid,
@@ -106,17 +108,38 @@ module cla_front_end (
     ingress_line <= cmp_line;
   end
 
-  // class range check
+  // class range check, with the events registered for the counters
   assign ingress_legal = !(ingress_write && ingress_class > 4'd8);
-  assign class_error = ingress_valid & !ingress_legal;
-  assign write_accepted = ingress_valid & ingress_write & ingress_legal;
-  assign read_accepted = ingress_valid & !ingress_write;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      class_error <= 1'b0;
+      write_accepted <= 1'b0;
+      read_accepted <= 1'b0;
+    end else begin
+      class_error <= ingress_valid & !ingress_legal;
+      write_accepted <= ingress_valid & ingress_write & ingress_legal;
+      read_accepted <= ingress_valid & !ingress_write;
+    end
+  end
+
+  // write data placement
+  logic [511:0] placed_line;
+
+  cla_granule_shifter u_granule_shifter (
+    .line       (ingress_line),
+    .line_class (ingress_class),
+    .odd        (ingress_addr[0]),
+    .shifted    (placed_line)
+  );
 
   // queue pointers carry one wrap bit
   logic [POINTER_BITS:0] tail;
   logic [POINTER_BITS:0] head;
   logic [POINTER_BITS:0] issue_pointer;
   logic [POINTER_BITS:0] head_next;
+  logic [POINTER_BITS:0] free_pointer;
+  logic [POINTER_BITS:0] free_next;
   logic [POINTER_BITS:0] tail_next;
   logic [POINTER_BITS:0] count_next;
   logic [POINTER_BITS:0] unissued;
@@ -128,7 +151,7 @@ module cla_front_end (
   assign allocate = ingress_valid & ingress_legal;
   assign head_next = head + (POINTER_BITS+1)'(retire);
   assign tail_next = tail + (POINTER_BITS+1)'(allocate);
-  assign count_next = tail_next - head_next;
+  assign count_next = tail_next - free_next;
   assign unissued = tail - issue_pointer;
 
   // queue entries
@@ -149,7 +172,7 @@ module cla_front_end (
 
     always_ff @(posedge entry_clk) begin
       fields <= {ingress_write, ingress_addr, ingress_class, ingress_tag};
-      line <= ingress_line;
+      line <= placed_line;
     end
 
     assign entry_fields[i] = fields;
@@ -177,10 +200,12 @@ module cla_front_end (
     if (reset) begin
       tail <= '0;
       head <= '0;
+      free_pointer <= '0;
       issue_pointer <= '0;
     end else begin
       tail <= tail_next;
       head <= head_next;
+      free_pointer <= free_next;
       if (replay)
         issue_pointer <= head_next;
       else if (issue_valid)
@@ -189,48 +214,49 @@ module cla_front_end (
   end
 
   assign line_data = entry_line[line_index];
+  assign port_line = entry_line[port_index];
 
-  // The ready covers the request in the ingress register and one more, so it can come from a flop.
-  logic ready_next;
+  // Entries are freed in order behind the head, one a cycle, once the memory port holds no claim on the line.
+  logic [QUEUE_DEPTH-1:0] line_held;
 
-  always_comb begin
-    if (accept)
-      ready_next = count_next < (POINTER_BITS+1)'(QUEUE_DEPTH - 1);
-    else
-      ready_next = count_next < (POINTER_BITS+1)'(QUEUE_DEPTH);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_held <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        line_held[i] <= (line_held[i] | (line_hold && line_index == POINTER_BITS'(i))) &&
+                        !(line_taken && line_taken_index == POINTER_BITS'(i));
+      end
+    end
   end
+
+  assign free_next = free_pointer + (POINTER_BITS+1)'(free_pointer != head && !line_held[free_pointer[POINTER_BITS-1:0]]);
+
+  // The ready covers the request in the ingress register and one more, so it can come from a flop. Both room
+  // checks come from registers, and cmp_valid, which arrives late, only picks between them in the last gate.
+  logic room_for_two;
+  logic room_for_one;
+
+  assign room_for_two = count_next < (POINTER_BITS+1)'(QUEUE_DEPTH - 1);
+  assign room_for_one = count_next < (POINTER_BITS+1)'(QUEUE_DEPTH);
 
   always_ff @(posedge clk) begin
     if (reset)
       cmp_ready <= 1'b0;
     else
-      cmp_ready <= ready_next & enable & quiet & sweep_done;
+      cmp_ready <= (room_for_two | (room_for_one & !accept)) & enable & quiet & sweep_done;
   end
 
-  // egress source: tracker releases first
-  logic         release_turn;
-  logic         take_release;
-  logic         take_return;
+  // egress source
   logic         take;
-  logic [511:0] source_bin;
-  logic [3:0]   source_class;
-  logic         source_odd;
-  logic [7:0]   source_tag;
   logic [511:0] extracted;
 
-  assign take_release = rel_valid & rel_ready;
-  assign take_return = ret_valid & ret_ready;
-  assign take = take_release | take_return;
-
-  assign source_bin = release_turn ? rel_data : ret_data;
-  assign source_class = release_turn ? rel_class : ret_class;
-  assign source_odd = release_turn ? rel_odd : ret_odd;
-  assign source_tag = release_turn ? rel_tag : ret_tag;
+  assign take = ret_valid & ret_ready;
 
   cla_granule_extract u_granule_extract (
-    .bin        (source_bin),
-    .line_class (source_class),
-    .odd        (source_odd),
+    .bin        (ret_data),
+    .line_class (ret_class),
+    .odd        (ret_odd),
     .line       (extracted)
   );
 
@@ -277,15 +303,15 @@ module cla_front_end (
       dcp_tag <= skid_tag;
       dcp_line <= skid_line;
     end else begin
-      dcp_class <= source_class;
-      dcp_tag <= source_tag;
+      dcp_class <= ret_class;
+      dcp_tag <= ret_tag;
       dcp_line <= extracted;
     end
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_class <= source_class;
-    skid_tag <= source_tag;
+    skid_class <= ret_class;
+    skid_tag <= ret_tag;
     skid_line <= extracted;
   end
 
@@ -293,15 +319,11 @@ module cla_front_end (
     if (reset) begin
       dcp_valid <= 1'b0;
       skid_valid <= 1'b0;
-      release_turn <= 1'b0;
       ret_ready <= 1'b0;
-      rel_ready <= 1'b0;
     end else begin
       dcp_valid <= (dcp_valid && !dcp_ready) || skid_valid || take;
       skid_valid <= skid_valid_next;
-      release_turn <= rel_valid;
-      ret_ready <= !skid_valid_next && !rel_valid;
-      rel_ready <= !skid_valid_next && rel_valid;
+      ret_ready <= !skid_valid_next;
     end
   end
 

@@ -1,8 +1,10 @@
-// Memory port at the east edge. Host requests from AD wait in a five-entry queue behind the memory request
-// register, and the miss handler, the repack engine and tracker reissues take that register first, in this order.
-// Responses are registered on entry and routed by the kind in their ID. Host and reissued reads leave through a
-// return register with one skid entry, class 0 reads join them there from the queue, and responses to reads issued
-// before a core reset are dropped until the outstanding-read count has drained.
+// Memory port at the east edge. Host requests from AD wait in a five-entry queue, and the miss handler, the repack
+// engine and tracker reissues go ahead of them, in this order. A queued write keeps its line in the front end's
+// request queue, which the port reads at the entry's index, and releases it when the request is granted. A granted request enters the memory request register,
+// or the request skid register behind it when the register is held, so that mem_req_ready only moves the request
+// register and every source's ready comes from the skid's state. Responses are registered on entry and routed by the
+// kind in their ID. Host and reissued reads, tracker releases and class 0 reads leave through a return register,
+// and responses to reads issued before a core reset are dropped until the outstanding-read count has drained.
 module cla_memory_port (
   input  logic         clk,
   input  logic         reset,
@@ -16,8 +18,15 @@ module cla_memory_port (
   input  logic [33:0]  host_addr,
   input  logic [12:0]  host_id,
   input  logic [7:0]   host_granule_mask,
+  input  logic [2:0]   host_index,
   input  logic [511:0] host_data,
   output logic         host_room,
+
+  // lines of queued writes, in the front end's request queue
+  output logic [2:0]   port_index,
+  input  logic [511:0] port_line,
+  output logic         line_taken,
+  output logic [2:0]   line_taken_index,
 
   // miss handler
   input  logic         meta_req_valid,
@@ -47,13 +56,20 @@ module cla_memory_port (
   input  logic [33:0]  ri_addr,
   input  logic [14:0]  ri_id,
 
+  // tracker release
+  input  logic         rel_valid,
+  output logic         rel_ready,
+  input  logic [7:0]   rel_tag,
+  input  logic [3:0]   rel_class,
+  input  logic         rel_odd,
+  input  logic [511:0] rel_data,
+
   // return path
   output logic         ret_valid,
   input  logic         ret_ready,
   output logic [7:0]   ret_tag,
   output logic [3:0]   ret_class,
   output logic         ret_odd,
-  output logic         ret_null,
   output logic [511:0] ret_data,
   output logic         quiet,
 
@@ -74,19 +90,14 @@ module cla_memory_port (
 );
 
   // host_room is decided on the queue count after each edge. Requests in RD to AD (four) and the one issued next
-  // must fit while the request register holds a stalled request, hence five entries behind that register. With
-  // mem_req_ready high the register drains one request a cycle and the queue stays empty.
+  // must fit while the request registers are held, hence five entries. With mem_req_ready high the request
+  // register drains one request a cycle and the queue stays empty.
   localparam int QUEUE_DEPTH = 5;
   localparam int IN_FLIGHT = 4;
 
   // Reads outstanding at once stay below 512: 256 host tags (reissues reuse a parked read's tag), 64 repack reads
   // and one fill. After a core reset no new read is issued until the count has drained.
   localparam int OUTSTANDING_BITS = 9;
-
-  localparam logic [1:0] KIND_HOST = 2'b00;
-  localparam logic [1:0] KIND_FILL = 2'b01;
-  localparam logic [1:0] KIND_REPACK = 2'b10;
-  localparam logic [1:0] KIND_REISSUE = 2'b11;
 
   // host request queue
   logic [QUEUE_DEPTH-1:0] write_pointer;
@@ -97,7 +108,7 @@ module cla_memory_port (
   logic                   queue_push;
   logic                   queue_pop;
 
-  localparam int ENTRY_BITS = 1 + 1 + 34 + 13 + 8 + 512;
+  localparam int ENTRY_BITS = 1 + 1 + 34 + 13 + 8 + 3;
 
   logic [ENTRY_BITS-1:0]  host_entry;
   logic [ENTRY_BITS-1:0]  queue_slot [QUEUE_DEPTH];
@@ -108,9 +119,9 @@ module cla_memory_port (
   logic [33:0]            head_addr;
   logic [12:0]            head_id;
   logic [7:0]             head_granule_mask;
-  logic [511:0]           head_data;
+  logic [2:0]             head_index;
 
-  assign host_entry = {host_write, host_null, host_addr, host_id, host_granule_mask, host_data};
+  assign host_entry = {host_write, host_null, host_addr, host_id, host_granule_mask, host_index};
 
   // An entry is written whenever a host request arrives, since the slot at the write pointer is free whether or not
   // the request bypasses the queue. This keeps mem_req_ready out of the clock-gate enables.
@@ -140,7 +151,8 @@ module cla_memory_port (
     end
   end
 
-  assign {head_write, head_null, head_addr, head_id, head_granule_mask, head_data} = head_entry;
+  assign {head_write, head_null, head_addr, head_id, head_granule_mask, head_index} = head_entry;
+  assign port_index = head_index;
 
   assign queue_empty = (queue_count == 3'd0);
 
@@ -154,15 +166,15 @@ module cla_memory_port (
   assign null_id = queue_empty ? host_id : head_id;
 
   // request arbitration
-  logic request_load;
   logic select_meta;
   logic select_repack;
   logic select_reissue;
   logic select_head;
   logic select_bypass;
   logic request_any;
+  logic request_room;
+  logic grant;
 
-  assign request_load = ~mem_req_valid | mem_req_ready;
   assign select_meta = meta_req_valid;
   assign select_repack = rp_req_valid & ~meta_req_valid;
   assign select_reissue = ri_valid & ~meta_req_valid & ~rp_req_valid;
@@ -170,9 +182,11 @@ module cla_memory_port (
   assign select_bypass = host_request & queue_empty & ~meta_req_valid & ~rp_req_valid & ~ri_valid;
   assign request_any = meta_req_valid | rp_req_valid | ri_valid | host_request;
 
-  assign meta_req_ready = request_load;
-  assign rp_req_ready = request_load & ~meta_req_valid;
-  assign ri_ready = request_load & ~meta_req_valid & ~rp_req_valid;
+  // A request is granted while the skid register is empty, so it has a place whatever mem_req_ready does.
+  assign grant = request_room & request_any;
+  assign meta_req_ready = request_room;
+  assign rp_req_ready = request_room & ~meta_req_valid;
+  assign ri_ready = request_room & ~meta_req_valid & ~rp_req_valid;
 
   // next request fields
   logic         next_write;
@@ -180,6 +194,7 @@ module cla_memory_port (
   logic [14:0]  next_id;
   logic [7:0]   next_granule_mask;
   logic [511:0] next_data;
+  logic         next_host;
 
   always_comb begin
     next_write = 1'b0;
@@ -190,7 +205,7 @@ module cla_memory_port (
     if (select_meta) begin
       next_write = meta_req_write;
       next_addr = meta_req_addr;
-      next_id = meta_req_write ? 15'd0 : {KIND_FILL, 13'd0};
+      next_id = meta_req_write ? 15'd0 : {cla_pkg::KIND_FILL, 13'd0};
       next_granule_mask = {8{meta_req_write}};
       next_data = {128'd0, meta_req_data};
     end
@@ -208,43 +223,119 @@ module cla_memory_port (
     if (select_head) begin
       next_write = head_write;
       next_addr = head_addr;
-      next_id = head_write ? 15'd0 : {KIND_HOST, head_id};
+      next_id = head_write ? 15'd0 : {cla_pkg::KIND_HOST_READ, head_id};
       next_granule_mask = {8{head_write}} & head_granule_mask;
-      next_data = head_data;
+      next_data = port_line;
     end
     if (select_bypass) begin
       next_write = host_write;
       next_addr = host_addr;
-      next_id = host_write ? 15'd0 : {KIND_HOST, host_id};
+      next_id = host_write ? 15'd0 : {cla_pkg::KIND_HOST_READ, host_id};
       next_granule_mask = {8{host_write}} & host_granule_mask;
       next_data = host_data;
     end
   end
 
+  assign next_host = select_head | select_bypass;
+
+  // A granted write no longer needs its line in the request queue.
+  assign line_taken = request_room & ((select_head & head_write) | (select_bypass & host_write));
+  assign line_taken_index = select_head ? head_index : host_index;
+
+  // request skid register, filled when a granted request finds the request register held
+  logic         skid_request_valid;
+  logic         skid_request_load;
+  logic         skid_request_clk;
+  logic         skid_request_write;
+  logic [33:0]  skid_request_addr;
+  logic [14:0]  skid_request_id;
+  logic [7:0]   skid_request_granule_mask;
+  logic [511:0] skid_request_data;
+  logic         skid_request_host;
+
+  assign request_room = ~skid_request_valid;
+  assign skid_request_load = grant & mem_req_valid;
+
+  cla_clock_gate u_request_skid_gate (
+    .clk         (clk),
+    .enable      (skid_request_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_request_clk)
+  );
+
+  always_ff @(posedge skid_request_clk) begin
+    skid_request_write <= next_write;
+    skid_request_addr <= next_addr;
+    skid_request_id <= next_id;
+    skid_request_granule_mask <= next_granule_mask;
+    skid_request_data <= next_data;
+    skid_request_host <= next_host;
+  end
+
   // memory request register
-  logic request_is_host;
+  // mem_req_ready only decides whether the register loads, from the skid register or from the granted request. The
+  // skid register is chosen by its own valid flop. The load is the enable of the payload's clock gate, one gate
+  // behind the pin, instead of a hold mux on 626 flops.
+  logic         request_load;
+  logic         request_clk;
+  logic         load_write;
+  logic [33:0]  load_addr;
+  logic [14:0]  load_id;
+  logic [7:0]   load_granule_mask;
+  logic [511:0] load_data;
+  logic         load_host;
+  logic         request_is_host;
+
+  assign request_load = ~mem_req_valid | mem_req_ready;
+
+  always_comb begin
+    if (skid_request_valid) begin
+      load_write = skid_request_write;
+      load_addr = skid_request_addr;
+      load_id = skid_request_id;
+      load_granule_mask = skid_request_granule_mask;
+      load_data = skid_request_data;
+      load_host = skid_request_host;
+    end else begin
+      load_write = next_write;
+      load_addr = next_addr;
+      load_id = next_id;
+      load_granule_mask = next_granule_mask;
+      load_data = next_data;
+      load_host = next_host;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       mem_req_valid <= 1'b0;
       mem_req_write <= 1'b0;
       request_is_host <= 1'b0;
-    end else if (request_load) begin
-      mem_req_valid <= request_any;
-      mem_req_write <= next_write;
-      request_is_host <= select_head | select_bypass;
+      skid_request_valid <= 1'b0;
+    end else begin
+      if (request_load) begin
+        mem_req_valid <= skid_request_valid | request_any;
+        mem_req_write <= load_write;
+        request_is_host <= load_host;
+      end
+      skid_request_valid <= skid_request_valid ? ~mem_req_ready : (skid_request_load & ~mem_req_ready);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_load & request_any) begin
-      mem_req_addr <= next_addr;
-      mem_req_id <= next_id;
-      for (int g = 0; g < 8; g++) begin
-        mem_req_mask[8*g +: 8] <= {8{next_granule_mask[g]}};
-      end
-      mem_req_data <= next_data;
+  cla_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    mem_req_addr <= load_addr;
+    mem_req_id <= load_id;
+    for (int g = 0; g < 8; g++) begin
+      mem_req_mask[8*g +: 8] <= {8{load_granule_mask[g]}};
     end
+    mem_req_data <= load_data;
   end
 
   // response entry register
@@ -262,13 +353,15 @@ module cla_memory_port (
   logic [511:0] skid_data;
 
   logic         return_free;
+  logic         return_open;
+  logic         return_from_release;
   logic         return_from_skid;
   logic         return_from_entry;
   logic         return_from_null;
 
   assign entry_kind = entry_response_id[14:13];
-  assign entry_host = entry_valid & (entry_kind == KIND_HOST | entry_kind == KIND_REISSUE);
-  assign entry_keep = entry_host & ~return_free;
+  assign entry_host = entry_valid & (entry_kind == cla_pkg::KIND_HOST_READ | entry_kind == cla_pkg::KIND_REISSUE);
+  assign entry_keep = entry_host & ~return_open;
 
   // Stale responses are taken with mem_rsp_ready high and never marked valid. The entry has to hold only while
   // the skid is full, and mem_rsp_ready is low exactly then.
@@ -282,24 +375,35 @@ module cla_memory_port (
     end
   end
 
-  // The payload loads on mem_rsp_ready alone, a flop, to keep the late mem_rsp_valid pin off its enables.
-  always_ff @(posedge clk) begin
-    if (mem_rsp_ready) begin
-      entry_response_id <= mem_rsp_id;
-      entry_response_data <= mem_rsp_data;
-    end
+  // The payload loads on mem_rsp_ready alone, a flop, to keep the late mem_rsp_valid pin off its clock gate.
+  logic response_clk;
+
+  cla_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (mem_rsp_ready),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    entry_response_id <= mem_rsp_id;
+    entry_response_data <= mem_rsp_data;
   end
 
-  assign meta_rsp_valid = entry_valid & (entry_kind == KIND_FILL);
+  assign meta_rsp_valid = entry_valid & (entry_kind == cla_pkg::KIND_FILL);
   assign meta_rsp_data = entry_response_data[383:0];
-  assign rp_rsp_valid = entry_valid & (entry_kind == KIND_REPACK);
+  assign rp_rsp_valid = entry_valid & (entry_kind == cla_pkg::KIND_REPACK_READ);
   assign rp_rsp_bin = entry_response_id[5:0];
   assign rp_rsp_data = entry_response_data;
 
   // skid entry
+  // A tracker release takes the return register first. The memory side then keeps its response in the skid
+  // entry, and mem_rsp_ready falls behind it.
   assign return_free = ~ret_valid | ret_ready;
-  assign skid_load = entry_host & (skid_valid ? return_free : ~return_free);
-  assign skid_valid_next = skid_load | (skid_valid & ~return_free);
+  assign return_open = return_free & ~rel_valid;
+  assign rel_ready = return_free;
+  assign skid_load = entry_host & (skid_valid ? return_open : ~return_open);
+  assign skid_valid_next = skid_load | (skid_valid & ~return_open);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -328,16 +432,27 @@ module cla_memory_port (
   // return register
   logic [12:0] return_id;
 
-  assign return_from_skid = return_free & skid_valid;
-  assign return_from_entry = return_free & ~skid_valid & entry_host;
-  assign return_from_null = return_free & ~skid_valid & ~entry_host & host_null_request;
-  assign return_id = return_from_skid ? skid_id : (return_from_entry ? entry_response_id[12:0] : null_id);
+  assign return_from_release = return_free & rel_valid;
+  assign return_from_skid = return_open & skid_valid;
+  assign return_from_entry = return_open & ~skid_valid & entry_host;
+  assign return_from_null = return_open & ~skid_valid & ~entry_host & host_null_request;
+
+  always_comb begin
+    if (rel_valid)
+      return_id = {rel_tag, rel_odd, rel_class};
+    else if (skid_valid)
+      return_id = skid_id;
+    else if (entry_host)
+      return_id = entry_response_id[12:0];
+    else
+      return_id = null_id;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ret_valid <= 1'b0;
     end else if (return_free) begin
-      ret_valid <= skid_valid | entry_host | host_null_request;
+      ret_valid <= rel_valid | skid_valid | entry_host | host_null_request;
     end
   end
 
@@ -346,7 +461,6 @@ module cla_memory_port (
       ret_tag <= return_id[12:5];
       ret_odd <= return_id[4];
       ret_class <= return_id[3:0];
-      ret_null <= return_from_null;
     end
   end
 
@@ -354,22 +468,27 @@ module cla_memory_port (
 
   cla_clock_gate u_return_gate (
     .clk         (clk),
-    .enable      (return_from_skid | return_from_entry),
+    .enable      (return_from_release | return_from_skid | return_from_entry),
     .test_enable (scan_en),
     .gated_clk   (return_data_clk)
   );
 
   // A null entry leaves ret_data as it was, since its class of 0 clears the line in the extract.
   always_ff @(posedge return_data_clk) begin
-    ret_data <= return_from_skid ? skid_data : entry_response_data;
+    if (rel_valid)
+      ret_data <= rel_data;
+    else if (skid_valid)
+      ret_data <= skid_data;
+    else
+      ret_data <= entry_response_data;
   end
 
   // queue pointers and credit
   logic bypass_taken;
 
-  assign bypass_taken = queue_empty & ((request_load & select_bypass) | return_from_null);
+  assign bypass_taken = queue_empty & ((request_room & select_bypass) | return_from_null);
   assign queue_push = host_valid & ~bypass_taken;
-  assign queue_pop = ~queue_empty & ((request_load & select_head) | return_from_null);
+  assign queue_pop = ~queue_empty & ((request_room & select_head) | return_from_null);
   assign queue_count_next = queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
 
   always_ff @(posedge clk) begin

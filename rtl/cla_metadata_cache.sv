@@ -42,7 +42,6 @@ module cla_metadata_cache (
   // repack start
   output logic         start_valid,
   output logic [39:0]  start_page,
-  output logic [7:0]   start_set,
   output logic [1:0]   start_way,
   output logic [127:0] start_state,
   output logic [255:0] start_classes,
@@ -82,6 +81,10 @@ module cla_metadata_cache (
   localparam int PAIRS_LSB = cla_pkg::PAIRS_LSB;
   localparam int BASE_LSB = cla_pkg::BASE_LSB;
   localparam int RECORD_CLASSES_LSB = cla_pkg::RECORD_CLASSES_LSB;
+
+  // The record registers keep the packing state below its reserved bits, which are written as 0.
+  localparam int STATE_WIDTH = cla_pkg::STATE_WIDTH;
+  localparam int RESERVED_WIDTH = RECORD_CLASSES_LSB - STATE_WIDTH;
 
   // miss handler states
   localparam logic [3:0] MISS_IDLE = 4'd0;
@@ -127,22 +130,22 @@ module cla_metadata_cache (
   logic         ft_follows_write;
   logic         ft_repack_match;
   logic         ft_close;
-  logic [127:0] own_state;
+  logic [STATE_WIDTH-1:0] own_state;
   logic [255:0] own_record_classes;
 
   // open page
   logic         op_valid;
   logic [39:0]  op_page;
   logic [1:0]   op_way;
-  logic [127:0] op_state;
+  logic [STATE_WIDTH-1:0] op_state;
   logic [255:0] op_classes;
 
-  // write-back register, also the eviction buffer of a miss
+  // write-back register
   logic         wb_write;
   logic         wb_dirty;
   logic [39:0]  wb_page;
   logic [1:0]   wb_way;
-  logic [127:0] wb_state;
+  logic [STATE_WIDTH-1:0] wb_state;
   logic [255:0] wb_classes;
   logic         victim_dirty;
 
@@ -154,7 +157,7 @@ module cla_metadata_cache (
   logic         wait_room;
   logic [3:0]   miss_state;
   logic [39:0]  miss_page;
-  logic [31:0]  victim_tag_q;
+  logic [25:0]  victim_tag_q;
   logic [1:0]   victim_way_q;
   logic [7:0]   sweep_index;
   logic         sweeping;
@@ -214,7 +217,7 @@ module cla_metadata_cache (
       .enable     (record_enable[w]),
       .write      (macro_write),
       .address    (macro_address),
-      .write_data (wb_state),
+      .write_data ({RESERVED_WIDTH'(0), wb_state}),
       .read_data  (state_read[w])
     );
 
@@ -260,7 +263,7 @@ module cla_metadata_cache (
   logic [1:0]   hit_way;
   logic [3:0]   victim_select;
   logic [3:0]   way_select;
-  logic [127:0] way_state;
+  logic [STATE_WIDTH-1:0] way_state;
   logic [255:0] way_classes;
 
   always_comb begin
@@ -286,12 +289,21 @@ module cla_metadata_cache (
     way_state = '0;
     way_classes = '0;
     for (int w = 0; w < 4; w++) begin
-      way_state |= {128{way_select[w]}} & state_read[w];
+      way_state |= {STATE_WIDTH{way_select[w]}} & state_read[w][STATE_WIDTH-1:0];
       way_classes |= {256{way_select[w]}} & {class_high_read[w], class_low_read[w]};
     end
   end
 
   // TS: page compares against the record registers and the request in FT
+  // The compares behind the record select are made in RD, against the registers as they stand then, because the
+  // stage registers always advance. TS only picks the compare that matches what each register loaded at the edge.
+  logic ts_same_ft;
+  logic ts_same_last_ft;
+  logic ts_same_last_open;
+  logic ts_same_last_repack;
+  logic op_reloaded;
+  logic wb_from_open;
+  logic wb_from_update;
   logic match_open;
   logic match_write_back;
   logic match_repack;
@@ -300,13 +312,20 @@ module cla_metadata_cache (
   logic close_next;
   logic kill;
 
-  assign match_open = op_valid && op_page == ts_page;
-  assign match_write_back = wb_write && wb_page == ts_page;
+  always_ff @(posedge clk) begin
+    ts_same_ft <= rd_page == ts_page;
+    ts_same_last_ft <= rd_page == ft_page;
+    ts_same_last_open <= rd_page == op_page;
+    ts_same_last_repack <= rd_page == repack_page;
+  end
+
+  assign match_open = op_valid && (op_reloaded ? ts_same_last_ft : ts_same_last_open);
+  assign match_write_back = wb_write && ((wb_from_open && ts_same_last_open) || (wb_from_update && ts_same_last_repack));
   assign take_follow = ft_writes && match_ft;
   assign take_write_back = match_write_back && !take_follow;
   assign take_open = match_open && !match_write_back && !take_follow;
   assign match_repack = repack_busy && repack_page == ts_page;
-  assign match_ft = ft_page == ts_page;
+  assign match_ft = ts_same_ft;
   assign ft_writes = ft_valid && ft_write;
 
   // A write closes the page that will be open when it reaches FT, and the macro write of that page needs the issue
@@ -381,8 +400,8 @@ module cla_metadata_cache (
   // A request right behind a write to its page takes that write's updated record, which is newer than any other
   // source, so the fit in FT reads this one register whatever the source.
   always_ff @(posedge own_clk) begin
-    own_state <= way_state | ({128{take_follow}} & own_state) | ({128{take_write_back}} & wb_state) |
-                 ({128{take_open}} & op_state);
+    own_state <= way_state | ({STATE_WIDTH{take_follow}} & own_state) | ({STATE_WIDTH{take_write_back}} & wb_state) |
+                 ({STATE_WIDTH{take_open}} & op_state);
     own_record_classes <= way_classes | ({256{take_follow}} & updated_classes) |
                           ({256{take_write_back}} & wb_classes) | ({256{take_open}} & op_classes);
   end
@@ -427,9 +446,8 @@ module cla_metadata_cache (
 
   assign start_valid = write_start;
   assign start_page = ft_page;
-  assign start_set = ft_page[7:0];
   assign start_way = ft_way;
-  assign start_state = own_state;
+  assign start_state = {RESERVED_WIDTH'(0), own_state};
   assign start_classes = updated_classes;
   assign start_line = ft_line;
 
@@ -481,24 +499,25 @@ module cla_metadata_cache (
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       op_valid <= 1'b0;
-    else
+      op_reloaded <= 1'b0;
+    end else begin
       op_valid <= write_commit || (op_valid && !close && !write_start && !miss_close);
+      op_reloaded <= write_commit;
+    end
   end
 
   // write-back register
   logic       update_take;
   logic       fill_take;
-  logic       victim_take;
   logic       wb_load;
   logic       wb_clk;
   logic [1:0] victim_way;
 
   assign update_take = update_valid && update_ready;
   assign fill_take = miss_state == MISS_WAIT && meta_rsp_valid;
-  assign victim_take = miss_state == MISS_VICTIM;
-  assign wb_load = close || miss_close || update_take || fill_take || victim_take;
+  assign wb_load = close || miss_close || update_take || fill_take;
 
   cla_clock_gate u_write_back_gate (
     .clk         (clk),
@@ -516,28 +535,30 @@ module cla_metadata_cache (
     end else if (update_take) begin
       wb_page <= repack_page;
       wb_way <= repack_way;
-      wb_state <= update_state;
+      wb_state <= update_state[STATE_WIDTH-1:0];
       wb_classes <= update_classes;
-    end else if (victim_take) begin
-      wb_page <= {victim_tag_q, miss_page[7:0]};
-      wb_way <= victim_way_q;
-      wb_state <= own_state;
-      wb_classes <= own_record_classes;
     end else begin
       wb_page <= miss_page;
-      wb_state <= meta_rsp_data[RECORD_CLASSES_LSB-1:0];
+      wb_way <= victim_way_q;
+      wb_state <= meta_rsp_data[STATE_WIDTH-1:0];
       wb_classes <= meta_rsp_data[RECORD_CLASSES_LSB +: 256];
     end
   end
 
+  // The write-back register is written to the macros in the cycle after its load, and only then can a request in
+  // TS take it. A fill is never taken so, because issue is held through the whole miss.
   always_ff @(posedge clk) begin
     if (reset) begin
       wb_write <= 1'b0;
       wb_dirty <= 1'b0;
+      wb_from_open <= 1'b0;
+      wb_from_update <= 1'b0;
     end else begin
       wb_write <= close || miss_close || update_take || fill_take;
+      wb_from_open <= close || miss_close;
+      wb_from_update <= update_take && !close && !miss_close;
       if (wb_load)
-        wb_dirty <= !fill_take && !victim_take;
+        wb_dirty <= !fill_take;
     end
   end
 
@@ -642,7 +663,7 @@ module cla_metadata_cache (
 
   always_ff @(posedge clk) begin
     if (miss_state == MISS_CHOOSE) begin
-      victim_tag_q <= victim_tag[31:0];
+      victim_tag_q <= victim_tag[25:0];
       victim_way_q <= victim_way;
     end
   end
@@ -690,13 +711,15 @@ module cla_metadata_cache (
 
   always_ff @(posedge clk) begin
     if (miss_state == MISS_VICTIM)
-      meta_addr_q <= meta_base + {victim_tag_q[25:0], miss_page[7:0]};
+      meta_addr_q <= meta_base + {victim_tag_q, miss_page[7:0]};
     else if (miss_state == MISS_EVICT && (!victim_dirty || meta_req_ready))
       meta_addr_q <= meta_base + miss_page[33:0];
   end
 
   assign meta_req_addr = meta_addr_q;
-  assign meta_req_data = {wb_classes, wb_state};
+  // The victim's record stays in the request's own record register from CHOOSE until it is written back, since
+  // issue is held through the whole miss.
+  assign meta_req_data = {own_record_classes, RESERVED_WIDTH'(0), own_state};
 
   // PLRU update on every hit in FT and on each fill. The bits have no reset: a set's victim comes from its invalid
   // ways until all four have been filled, and each fill writes the bits that the next choice reads.

@@ -13,6 +13,7 @@ package cla_pkg;
   localparam int COUNT_LSB = 41;
   localparam int COUNT_WIDTH = 7;
   localparam int PAIRS_LSB = 48;
+  localparam int STATE_WIDTH = 112;
 
   // metadata record in memory: packing state, then class vector
   localparam int RECORD_CLASSES_LSB = 128;
@@ -44,6 +45,15 @@ package cla_pkg;
   // reserved codes count as split
   function automatic logic pair_split(input logic [1:0] state);
     pair_split = (state != PAIR_SHARED);
+  endfunction
+
+  // granules of the bin that a line occupies, for the write data and its byte enables; classes above 8 act as 8
+  function automatic logic [7:0] line_granules(input logic [3:0] line_class, input logic odd);
+    logic [3:0] size;
+    size = line_class[3] ? 4'd8 : line_class;
+    for (int g = 0; g < 8; g++) begin
+      line_granules[g] = odd ? (size >= 4'(8 - g)) : (size > 4'(g));
+    end
   endfunction
 
 endpackage

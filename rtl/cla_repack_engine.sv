@@ -10,7 +10,6 @@ module cla_repack_engine (
   // start from FT, held write from AD
   input  logic         start_valid,
   input  logic [39:0]  start_page,
-  input  logic [7:0]   start_set,
   input  logic [1:0]   start_way,
   input  logic [127:0] start_state,
   input  logic [255:0] start_classes,
@@ -21,9 +20,7 @@ module cla_repack_engine (
   // repack record for the pipeline compares
   output logic         busy,
   output logic [39:0]  page,
-  output logic [7:0]   set,
   output logic [1:0]   way,
-  output logic [127:0] record_state,
   output logic [255:0] record_classes,
 
   // memory port
@@ -111,9 +108,13 @@ module cla_repack_engine (
     return {1'b0, sum16[0]} + {1'b0, sum16[1]};
   endfunction
 
-  // repack record
+  // repack record, with the old layout reduced to the fields the engine reads
   logic         record_clk;
   logic [5:0]   held_line;
+  logic [33:0]  old_base;
+  logic [6:0]   capacity;
+  logic [6:0]   old_count;
+  logic [31:0]  old_split;
 
   cla_clock_gate u_record_gate (
     .clk         (clk),
@@ -124,26 +125,14 @@ module cla_repack_engine (
 
   always_ff @(posedge record_clk) begin
     page <= start_page;
-    set <= start_set;
     way <= start_way;
-    record_state <= start_state;
     record_classes <= start_classes;
     held_line <= start_line;
-  end
-
-  // old layout
-  logic [33:0]  old_base;
-  logic [6:0]   capacity;
-  logic [6:0]   old_count;
-  logic [31:0]  old_split;
-
-  assign old_base = record_state[cla_pkg::BASE_LSB +: cla_pkg::BASE_WIDTH];
-  assign capacity = record_state[cla_pkg::CAPACITY_LSB +: cla_pkg::CAPACITY_WIDTH];
-  assign old_count = record_state[cla_pkg::COUNT_LSB +: cla_pkg::COUNT_WIDTH];
-
-  always_comb begin
+    old_base <= start_state[cla_pkg::BASE_LSB +: cla_pkg::BASE_WIDTH];
+    capacity <= start_state[cla_pkg::CAPACITY_LSB +: cla_pkg::CAPACITY_WIDTH];
+    old_count <= start_state[cla_pkg::COUNT_LSB +: cla_pkg::COUNT_WIDTH];
     for (int i = 0; i < 32; i++) begin
-      old_split[i] = cla_pkg::pair_split(record_state[cla_pkg::PAIRS_LSB+2*i +: 2]);
+      old_split[i] <= cla_pkg::pair_split(start_state[cla_pkg::PAIRS_LSB+2*i +: 2]);
     end
   end
 
@@ -234,9 +223,8 @@ module cla_repack_engine (
     end
   end
 
-  // granule select of the bin being read, one-hot per granule
+  // granules of the new bin that come from the odd line's source
   logic [7:0]   from_odd;
-  logic [7:0]   from_even;
   logic [7:0]   odd_granules;
   logic [4:0]   merge_pair;
   logic [1:0]   merge_halves;
@@ -250,7 +238,6 @@ module cla_repack_engine (
   always_ff @(posedge clk) begin
     if (step == WRITE_ODD) begin
       from_odd <= odd_granules;
-      from_even <= ~odd_granules;
       merge_pair <= pair_index;
       merge_halves <= pair_split_new ? {second_bin, ~second_bin} : 2'b11;
     end
@@ -264,8 +251,7 @@ module cla_repack_engine (
   logic [511:0] buffer_read_data;
 
   // WRITE_MERGE is entered only when the request register will be free, so a bin is never refused there. A bin
-  // that finds the register still waiting in WRITE_ODD is read again, which keeps rp_req_ready (from an input pin)
-  // away from the macro pins.
+  // that finds the register still waiting in WRITE_ODD is read again.
   always_comb begin
     buffer_enable = rp_rsp_valid;
     buffer_write = 1'b1;
@@ -313,47 +299,25 @@ module cla_repack_engine (
     );
   end
 
-  // even line's source bin
-  logic         even_clk;
-  logic [511:0] even_data;
-  logic [511:0] merged_data;
-
-  cla_clock_gate u_even_gate (
-    .clk         (clk),
-    .enable      (step == WRITE_ODD),
-    .test_enable (scan_en),
-    .gated_clk   (even_clk)
-  );
-
-  always_ff @(posedge even_clk) begin
-    even_data <= buffer_read_data;
-  end
-
-  always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      merged_data[64*g +: 64] = (buffer_read_data[64*g +: 64] & {64{from_odd[g]}}) | (even_data[64*g +: 64] & {64{from_even[g]}});
-    end
-  end
-
   // request register
   logic [6:0]   read_index;
   logic [6:0]   received;
+  logic         request_free;
   logic         read_load;
   logic         out_clk;
   logic [33:0]  address_base;
   logic [6:0]   address_offset;
 
-  assign read_load = (step == READ) & (read_index != old_count) & (~rp_req_valid | rp_req_ready);
+  assign request_free = ~rp_req_valid | rp_req_ready;
+  assign read_load = (step == READ) & (read_index != old_count) & request_free;
   assign address_base = (step == WRITE_MERGE) ? new_base : old_base;
   assign address_offset = (step == WRITE_MERGE) ? {1'b0, bin_index} : read_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       rp_req_valid <= 1'b0;
-      write_valid <= 1'b0;
     end else begin
       rp_req_valid <= read_load | (step == WRITE_MERGE) | (rp_req_valid & ~rp_req_ready);
-      write_valid <= rp_req_valid & rp_req_ready & rp_req_write;
     end
   end
 
@@ -367,6 +331,26 @@ module cla_repack_engine (
     end
   end
 
+  // A new bin is assembled in the request register itself. WRITE_ODD loads the even line's source bin whole, once
+  // the register is free, and WRITE_MERGE overwrites the granules that come from the odd line's source.
+  for (genvar g = 0; g < 8; g++) begin : gen_granule
+    logic        granule_clk;
+    logic [63:0] granule;
+
+    cla_clock_gate u_granule_gate (
+      .clk         (clk),
+      .enable      (((step == WRITE_ODD) & request_free) | ((step == WRITE_MERGE) & from_odd[g])),
+      .test_enable (scan_en),
+      .gated_clk   (granule_clk)
+    );
+
+    always_ff @(posedge granule_clk) begin
+      granule <= buffer_read_data[64*g +: 64];
+    end
+
+    assign rp_req_data[64*g +: 64] = granule;
+  end
+
   cla_clock_gate u_out_gate (
     .clk         (clk),
     .enable      (step == WRITE_MERGE),
@@ -374,14 +358,13 @@ module cla_repack_engine (
     .gated_clk   (out_clk)
   );
 
-  // A bin is announced in the cycle after the port takes it. The register is reloaded only when empty, so the
-  // data still stands during the announcement.
   always_ff @(posedge out_clk) begin
-    rp_req_data <= merged_data;
     write_pair <= merge_pair;
     write_halves <= merge_halves;
   end
 
+  // A bin is announced in the cycle the port takes it, while the register still holds it.
+  assign write_valid = rp_req_valid & rp_req_ready & rp_req_write;
   assign write_data = rp_req_data;
 
   always_ff @(posedge clk) begin
@@ -490,7 +473,7 @@ module cla_repack_engine (
           step <= WRITE_ODD;
         end
         WRITE_ODD: begin
-          if (~rp_req_valid | rp_req_ready) begin
+          if (request_free) begin
             step <= WRITE_MERGE;
           end else begin
             step <= WRITE_EVEN;

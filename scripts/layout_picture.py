@@ -1,6 +1,8 @@
-# Placed layout picture: klayout -zz -r scripts/layout_picture.py -rd layout=DEF -rd picture=PNG
+# Layout picture: klayout -zz -r scripts/layout_picture.py -rd layout=DEF -rd picture=PNG
+# [-rd markers=RPT], where RPT is a congestion or router report whose boxes are drawn in red
 import glob
 import os
+import re
 
 import pya
 
@@ -21,6 +23,23 @@ view.load_layout(layout, options, True)
 
 # Flattened, so that the cell abstracts aren't drawn as named frames.
 view.cellview(0).cell.flatten(True)
+
+# report markers
+marker_file = globals().get("markers", "")
+if marker_file:
+    layout = view.cellview(0).layout()
+    marker_layer = layout.layer(pya.LayerInfo(999, 0, "MARKER"))
+    pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+    count = 0
+    with open(marker_file) as report:
+        for line in report:
+            match = pattern.search(line)
+            if match:
+                x0, y0, x1, y1 = (float(value) for value in match.groups())
+                view.cellview(0).cell.shapes(marker_layer).insert(pya.DBox(x0, y0, x1, y1))
+                count += 1
+    print(f"layout picture: {count} markers from {marker_file}")
+    view.add_missing_layers()
 view.max_hier()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
@@ -33,6 +52,7 @@ styles = {
     ("OUTLINE", 0): ("#4a6fa5", "#9db4d6", 1),
     ("M4", 0): ("#7b4fa0", "#c8b0e0", 2),
     ("M9", 0): ("#e0a000", "#f5d67a", 5),
+    ("MARKER", 0): ("#d01010", "#ff4040", 0),
 }
 layers = view.begin_layers()
 while not layers.at_end():
