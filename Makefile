@@ -1,6 +1,6 @@
 # Sharjah-CLA build
 SHELL := /bin/bash
-TRACKER_DEPTH ?= 16
+TRACKER_DEPTH ?= 8
 THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff
 

@@ -1,6 +1,6 @@
 // Compressed-line allocator for one memory channel, top level
 module cla #(
-  parameter int TRACKER_DEPTH = 16
+  parameter int TRACKER_DEPTH = 8
 ) (
   // clock, reset, test
   input  logic         clk,

@@ -1,0 +1,68 @@
+# Global routing, the congestion map, timing repair on routed estimates and antennas
+
+set flow_corners {slow fast}
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage $build/4_cts.odb
+file mkdir $build/reports
+
+# Signals on M1 to M7, clocks from M4. M8 and M9 carry only the supply mesh.
+set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+pin_access
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $build/reports/congestion.rpt
+
+# congestion map
+# The router's own table goes into the report with the worst gcells, and the markers
+# are drawn over the layout by layout_picture.py.
+proc congestion_summary {report} {
+  set markers 0
+  if {[file exists $::build/reports/congestion.rpt]} {
+    set file [open $::build/reports/congestion.rpt]
+    set markers [llength [regexp -all -inline {violation type} [read $file]]]
+    close $file
+  }
+  set out [open $report w]
+  puts $out "congested_gcells $markers"
+  close $out
+  return $markers
+}
+set congested [congestion_summary $build/reports/groute_congestion.txt]
+puts "global route: $congested congested gcells"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# Timing repair against the routed estimate, then the routes of what it changed.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 25 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repaired.rpt
+set congested [congestion_summary $build/reports/groute_congestion.txt]
+puts "global route after repair: $congested congested gcells"
+
+# The technology LEF has no antenna rules and the kit no diode, so there is nothing to
+# repair; the check stays so that a rule that appears is seen.
+check_antennas -report_file $build/reports/groute_antennas.txt
+check_supplies
+
+estimate_parasitics -global_routing
+set report $build/reports/groute_timing.txt
+report_tns -digits 1 > $report
+report_wns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >> $report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+puts [exec head -4 $report]
+
+save_stage $build/5_1_groute.odb
