@@ -6,7 +6,7 @@ SIGNOFF_OUT ?= build/signoff
 
 RTL_FILES := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all lint bench mutants early signoff ci clean
+.PHONY: all lint bench mutants early signoff signoff-base signoff-own signoff-eco ci clean
 all: gds
 
 -include flow/Makefile.inc
@@ -35,3 +35,22 @@ ci:
 	$(MAKE) -f flow/Makefile.inc build/flow/3_1_global.odb THREADS=$(THREADS)
 	signoff run signoff/cla.toml --early build/flow/3_1_global.odb --out build/signoff_early
 	$(MAKE) -f flow/Makefile.inc check-floorplan check-floorplan-bad THREADS=$(THREADS)
+
+# Full rebuild and sign-off: base design to GDS and views, the sign-off command, the project's own checks, then the
+# two functional ECOs on the base routed database. Each part is also a target of its own.
+signoff: signoff-base signoff-own signoff-eco
+
+signoff-base:
+	$(MAKE) -f flow/Makefile.inc gds views THREADS=$(THREADS)
+	signoff run signoff/cla.toml --out $(SIGNOFF_OUT)/cla | tee build/signoff_cla.log
+	tail -1 build/signoff_cla.log | grep -Eq "SIGNOFF (PASS|OPEN)"
+
+signoff-own:
+	$(MAKE) xcheck xcheck-selftest
+	$(MAKE) -f flow/Makefile.inc check-floorplan check-floorplan-bad clock-figures clock-figures-bad \
+	  vt-mix vt-mix-bad scan-flush scan-flush-bad THREADS=$(THREADS)
+
+signoff-eco:
+	$(MAKE) eco1 eco2 THREADS=$(THREADS)
+	signoff run signoff/cla_eco1.toml --out $(SIGNOFF_OUT)/cla_eco1 | tee build/signoff_cla_eco1.log
+	signoff run signoff/cla_eco2.toml --out $(SIGNOFF_OUT)/cla_eco2 | tee build/signoff_cla_eco2.log

@@ -194,14 +194,16 @@ Metadata miss
 
 A miss is blocking. The missing request replays, the open page is closed first, and the miss handler then
 
-1. chooses a victim by tree-PLRU over the set's four ways, never the way of the page under repack,
+1. chooses a victim: the lowest invalid way if there is one, else the way that tree-PLRU names, and never the way of
+   the page under repack (its neighbour in the tree is taken instead),
 2. writes the victim's record back to memory at ``META_BASE + victim page`` if its dirty bit is set,
 3. reads the missing page's record from memory (request kind fill),
 4. writes tag (valid, clean), packing state and class vector into the victim's way,
 5. releases issue, so the missing request and every younger one read the macros again from RD.
 
 Every request behind the miss reads its tags after the fill, so none keeps a hit or miss from before it. The PLRU bits
-(three per set, in flops) are updated by every hit in FT and by each fill.
+(three per set, in flops) are updated by every request that proceeds in FT and by each fill. They have no reset,
+because a set fills its invalid ways before it consults them.
 
 Repack
 ------
