@@ -20,11 +20,12 @@ report_worst_slack -min -digits 1
 repair_design
 
 # timing repair
-# Setup repair works through the worst quarter of the failing endpoints: past the placed
-# repair what is left is mostly for the RTL to fix, and all of it took over half an hour.
+# Setup repair works through the worst quarter of the failing endpoints, in 400 moves at
+# most: past the placed repair what is left is mostly for the RTL to fix, and an unbounded
+# repair spent over 20 minutes there without gaining a picosecond.
 # A hold margin of 10 ps keeps room for the top's own margin without padding every SRAM
 # input, which already needs about 50 ps of hold from its Liberty view.
-repair_timing -setup -setup_margin 10 -repair_tns 25 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 25 -max_iterations 400 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 optimize_mirroring

@@ -40,7 +40,7 @@ report_worst_slack -min -digits 1
 # Timing repair against the routed estimate, then the routes of what it changed.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 25 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 25 -max_iterations 400 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
