@@ -31,7 +31,7 @@ clean:
 # Continuous integration: RTL checks, the flow through global placement, early sign-off and the floorplan check
 ci:
 	$(MAKE) xcheck xcheck-selftest
-	signoff run signoff/cla.toml --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run signoff/cla.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 	$(MAKE) -f flow/Makefile.inc build/flow/3_1_global.odb THREADS=$(THREADS)
 	signoff run signoff/cla.toml --early build/flow/3_1_global.odb --out build/signoff_early
 	$(MAKE) -f flow/Makefile.inc check-floorplan check-floorplan-bad THREADS=$(THREADS)

@@ -10,6 +10,11 @@ run    what                            stage reached   WNS (ps)     TNS (ns)   h
 =====  ==============================  ==============  ===========  =========  =======  ========  =====  ==========================
 P1     first full-size placement,      placement       -126.5       -62.1      -6.8 ps  --        --     80,010 cells, core
        TRACKER_DEPTH 16                                                        (ideal)                   341.8 x 227.9 um, 47.3%
+P2     re-pipelined RTL, TRACKER_DEPTH  placement       +13.4        0          -6.8 ps  --        --     72,002 cells, core
+       8, clean checkout                                                       (ideal)                   328.3 x 219.2 um, 47%
+P2     same                            clock tree      +13.6        0          +0.9 ps  --        --     35,694 um2, 50%
+P2     same                            global route    --           --         --       in extra  --
+                                                                                        iterations
 =====  ==============================  ==============  ===========  =========  =======  ========  =====  ==========================
 
-Records: `P1 <p1_first_placement.rst>`_.
+Records: `P1 <p1_first_placement.rst>`_, `P2 <p2_clean_pass.rst>`_.

@@ -1,0 +1,31 @@
+P2: first pass from a clean checkout
+====================================
+
+The re-pipelined RTL (commit "RTL timing", TRACKER_DEPTH 8 as its default) was built from a clean checkout with the
+flow's own targets: synthesis, floorplan, placement with setup repair, clock tree with setup and hold repair, and
+global route. Synthesis gave 72,002 cells (31,300 um2 before scan). The derived core is 328.32 x 219.24 um.
+
+=================  ===========  ===========  ========  ==============================================
+stage              setup WNS    setup TNS    hold WNS  notes
+=================  ===========  ===========  ========  ==============================================
+placement          +13.4 ps     0            -6.8 ps   ideal clocks; 47% utilization; 14 min in global
+                                                       placement, 5.5 min in repair
+clock tree         +13.6 ps     0            +0.9 ps   propagated clocks, slow and fast corners
+=================  ===========  ===========  ========  ==============================================
+
+The placed timing meets the clock with 13 ps to spare, against -126.5 ps in run P1, because the memory-side ready is
+now registered, the shifted line is staged before the buffer macros, and the tracker's release is registered.
+
+Two faults of the flow showed in the reports of this pass and are fixed for the next one.
+
+- ``scan_en`` was left under the SDC's case analysis in the flow, so ``repair_design`` treated it as a constant and
+  never buffered its 18,171 loads. The reports show a slew of 172 ns on every scan flop's SE pin. Freed from the case
+  analysis, its buffer tree missed 1 GHz by 1.5 ns, and setup repair then removed the tree again. The flow now frees
+  it and cuts its setup check at 1 GHz only (shift timing is a 10 ns matter), so that ``repair_design`` builds the
+  tree and hold repair still sees the shift paths.
+- The tree misses its targets. ``clk`` reaches its registers between 18 ps (the divider flop, outside the core skew
+  group) and 376 ps, against 350 ps, and ``axi_clk`` between 247 and 523 ps, against 420 ps. The AXI flops are
+  spread with the register file over the south half, and the divider is not yet placed beside the clock entry.
+
+Global route then ran into overflow and was still in its extra iterations after 20 minutes, so detailed routing, GDS
+and the whole sign-off run were not reached in this pass.
