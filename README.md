@@ -15,23 +15,28 @@ The picture shows run P1 (placement). The design is **not signed off**: see Stat
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | placed WNS -126.5 ps before timing repair | P1 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | placed WNS +13.4 ps; after the tree +13.6 ps setup, +0.9 ps hold | P2 |
 | write throughput | 941 lines per 1,000 cycles (bar 940) | 941 | bench `test=workload` |
 | hit to memory request | within 7 cycles | 5 | bench `test=workload` |
 | memory response to line | within 4 cycles | 2 | bench `test=workload` |
-| cells | about 50,000 (estimate) | 80,010 at TRACKER_DEPTH 16 | P1 |
-| outline | 3:2, 46% starting utilization | 341.8 x 227.9 um, 46.0% | P1 |
-| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps | not reached | |
+| cells | about 50,000 (estimate) | 72,002 at TRACKER_DEPTH 8, the smallest depth | P2 |
+| outline | 3:2, 46% starting utilization | 328.3 x 219.2 um, 46.0% | P2 |
+| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps | 376 ps and 523 ps, not met | P2 (tree stage) |
 | static IR drop | 3% per rail | not reached | |
 | SLVT share | at most 35% of cells | 4.1% (placed) | P1 |
-| signal layers | M1 to M7 | not reached | |
+| signal layers | M1 to M7 | global route on M2 to M7 | P2 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `signoff --only mutants` |
+| coverage | 90% of lines and branches | 99.8% and 99.3% | `signoff --only coverage` |
 
 ## Status
 
 Landed: the specification, interface and review table, protocol models, the full-size RTL, the testbench (ten runs
-passing), constraints for both modes, the flow through placement, and the two functional ECOs as RTL patches with
-their own bench cases. Open: placed timing, the clock tree, routing, GDS and a whole sign-off run. Open items stand in
-`signoff/pending` and `tb/pending`.
+passing, mutants and coverage above their bars), constraints for both modes, the flow through the clock tree, and the
+two functional ECOs as RTL patches with their own bench cases. The placed design meets 1.0 GHz at the slow corner.
+Open: the clock tree's insertion and skew, routing (global route overflows), GDS, a whole sign-off run, RTL freeze and
+the physical ECOs. Open items stand in `signoff/pending` and `tb/pending`.
+
+CI runs the flow through global placement, which takes about 25 minutes with 8 threads against an aim of 20.
 
 ## Using the repository
 
