@@ -9,7 +9,7 @@ which cuts the line out of its bin for the decompressor. It is one flat ASAP7 bl
 
 ![Placed layout: metadata macros along the north edge, repack buffer at the east edge](doc/images/cla_placed.png)
 
-The picture shows run P1 (placement). The design is **not signed off**: see Status.
+The picture shows run P2 after placement (cells in blue, SRAMs as outlines, the M9 mesh in yellow). The design is **not signed off**: see Status.
 
 ## Targets and results
 
