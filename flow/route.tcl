@@ -20,8 +20,7 @@ if {($congested > 0 || $wns < -50) && !([info exists ::env(ROUTE_ANYWAY)] && $::
 }
 
 set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
-detailed_route -bottom_routing_layer M1 -top_routing_layer [lindex $signal_layers 1] \
-  -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 check_antennas -report_file $build/reports/route_antennas.txt
 check_supplies
