@@ -59,7 +59,7 @@ Second review
 =====  ==============================================================  ========  =======================================================  ==========================
 case   failing case                                                    severity  fix, or reason for none                                  test or run
 =====  ==============================================================  ========  =======================================================  ==========================
-R2-1   Eight reads of an odd line are parked late during a repack and  high      Writes to the page stay held, and its way protected,      bench ``test=repack``
+R2-1   Eight reads of an odd line are parked late during a repack and  high      Writes to the page stay held, and its way protected,      bench ``test=review``
        a write to that line waits. The write is freed at the metadata            until the memory port has accepted the last reissued
        update and reaches memory before some of the reissued reads,              read of the page.
        which then return a mixture of the old and new line.
@@ -76,7 +76,7 @@ R2-4   The first write to each empty pair of a fresh page starts a     medium   
 R2-5   The AXI port accepts a register write while the registers are   high      The AXI address and data readies are low while either     bench ``test=reset_core``
        in core reset, and the write is lost.                                     domain is in reset. A transfer interrupted by a core
                                                                                  reset completes with SLVERR.
-R2-6   The early-release change cannot release a parked read whose     high      The base tracker reissues a late read at an address from  bench ``test=repack``;
+R2-6   The early-release change cannot release a parked read whose     high      The base tracker reissues a late read at an address from  bench ``test=review``;
        bin it never captured, and a parked class 0 read never gets a             the repack's new layout, enabled at the metadata update,  second change's bench
        written-back flag.                                                        so the change swaps only the enable. A class 0 read is
                                                                                  answered at once and never parked.
