@@ -33,6 +33,12 @@ proc load_stage {odb} {
   global platform
   read_db $odb
   read_sdc constraints/cla_func.sdc
+  # The flow leaves scan_en free, so that repair buffers its 22,000 loads and fixes hold on
+  # the shift paths; sign-off holds it by case analysis in each mode.
+  unset_case_analysis [get_ports scan_en]
+  # Setup on the scan enable is a shift-mode matter (10 ns). Timed at 1 GHz, its buffer tree
+  # failed by 1.5 ns, and setup repair then removed the tree that repair_design had built.
+  set_false_path -setup -from [get_ports scan_en]
   source $platform/setRC.tcl
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*}]
 }
