@@ -78,8 +78,68 @@ a base change under a patch stops make with the message ``ecoN: ... does not app
 patch`` and leaves the copy unpatched. ``ECO_BASE=DIR`` builds from another checkout of the base revision.
 ``make eco1-bench`` and ``make eco2-bench`` also run ``signoff run signoff/cla_ecoN.toml --only lock,design,bench``.
 
-The physical ECO writes the changed RTL synthesised afresh (``build/ecoN/1_synth.v``), so equivalence is proved
-against the new function, and the routed database and GDS (``build/ecoN/6_final.odb`` and ``.gds``).
+Physical ECO
+------------
+
+``make eco1`` and ``make eco2`` build the patched sources, synthesise them with the base flow's own synthesis rule and
+settings (the same ``flow/config.mk``, and ``TRACKER_DEPTH`` read from the base build), and copy the netlist to
+``build/ecoN/1_synth.v``, so equivalence is proved against the new function. The patch then runs on the base routed
+database ``build/flow/6_final.odb`` (``ECO_START`` names another start) and writes ``build/ecoN/6_final.odb``,
+``.def``, ``.v`` and ``.gds``, the last one streamed by the base flow's own GDS rule. The steps can also be run one at
+a time as ``ecoN-synth``, ``ecoN-phys``, ``ecoN-gds`` and ``ecoN-equiv``.
+
+No tool computes a functional patch, so ``eco/eco_patch.tcl`` finds it by comparing the base database with the new
+netlist, which ``eco/eco_netlist.tcl`` links in a session of its own. Register, macro and port names are the same in
+both, while gate and net names are not. The comparison is by simulation (``eco/eco_cones.tcl``). Every register
+output, macro output and input port gets the same random vector of 8,192 bits on both sides, every gate is evaluated
+from its Liberty function, and every register's D pin, clock-gate enable, macro input and output port is compared.
+Scan pins and the clock tree are left out. A quarter of the bits has the inputs mostly low and a quarter mostly high,
+because a difference behind a rare enable would otherwise be missed. We saw this happen with plain random bits, where
+a few bits of ``new_split`` in the repack engine differed only while the engine was in its HOLD step.
+
+An endpoint that differs is mended from the register back. Where every load of a net wants the same new function and
+synthesis put the same gate type there, the base gate stays and only its inputs are mended, with inputs paired in
+whichever order of a symmetric cell matches most of them. Elsewhere the loads get an existing net that already
+computes the function, a clone of the driver, or a copy of the new netlist's gates down to nets that the base already
+has. The gates of the old logic that lose their last load are removed. Each pass compares all endpoints again under
+two fresh sets of vectors and the passes end when neither shows a difference, so the patch is also checked by
+simulation before anything is placed.
+
+The new cells start at the mean position of the cells they connect to, and detailed placement moves only them, with
+every base cell locked. Electrical, setup and hold repair (10 ps margins) then act on the ECO's own nets only. Every
+other net is held with dont_touch, and so is every base cell that is not a load of those nets, so the repair can only
+size new cells and add buffers. The filler is taken out at the start. The nets whose pins changed lose their wires,
+and the incremental global route, the detailed route with the base flow's settings and the filler follow. The script fails if more than 400 cells
+are added or moved, and it reports the figures in ``build/ecoN/reports/eco_cells.txt``. The changed endpoints and the
+removed base cells are listed in ``changed_endpoints.txt`` and ``removed_cells.txt`` there.
+
+Our own quick equivalence check (``eco/eco_equiv.tcl``) cuts both netlists at every register, latch, clock gate and
+macro by instance name, with fill and tap cells left out, and ABC's ``&cec`` proves the combinational miter. The eight
+registers that synthesis leaves unnamed are paired by the functions of their inputs, and the check renames them alike.
+The sign-off ``equiv`` item is the check that counts.
+
+The scripts were tried on a placed database (scan chains stitched, no clock tree, no routing) built by the base flow
+from an earlier revision of the RTL, with both patches applied to that revision and synthesised as above. The routing
+steps were tried only on a small routed block, where the incremental global route and the detailed route after
+``odb::dbWire_destroy`` left no violation. The figures of the routed ECOs replace these once they have been run.
+
+===============================  ====================  ====================
+figure (placed trial)            borrowing rule        early release
+===============================  ====================  ====================
+endpoints changed                38                    584
+cells added by the patch         305                   47
+buffers added by repair          2                     13
+base cells removed               345                   30
+base cells moved                 0                     0
+worst setup slack, before/after  23.1 / 23.1 ps        23.1 / 16.7 ps
+own equivalence check            equivalent            equivalent
+run time, 2 threads              7.2 min               7.4 min
+===============================  ====================  ====================
+
+The first change mends the six bits of ``fit_allowed`` that depend on the rule and all 32 bits of ``new_split`` in the
+repack engine. The second change reaches 39 registers of the tracker and 545 of the memory port, which take the
+released and reissued reads in the same cycle. Its few new gates drive the buffered select of the return data, so the
+repair sizes them up, and without that repair the trial missed setup by 539 ps.
 
 Sign-off configuration
 ----------------------

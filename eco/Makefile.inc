@@ -1,8 +1,9 @@
 # Functional ECO sources: base RTL and bench copied under build/ecoN/src with the ECO's patch applied
 SHELL := /bin/bash
 
-# ECO_BASE names another checkout of the base revision to build from
-ECO_BASE ?= .
+# The base sources come from the committed HEAD, because the working tree can hold edits that are not the base.
+# ECO_BASE names a checkout of the base revision to copy from instead.
+ECO_BASE ?=
 ECO_COPY := rtl tb models design.json
 ECO_PATCH_eco1 := eco/eco1_borrowing.patch
 ECO_PATCH_eco2 := eco/eco2_early_release.patch
@@ -15,7 +16,11 @@ eco-src: eco1-src eco2-src
 eco1-src eco2-src: eco%-src:
 	rm -rf build/eco$*/src build/eco$*/design.json
 	mkdir -p build/eco$*/src
+ifeq ($(ECO_BASE),)
+	set -o pipefail; git archive HEAD $(ECO_COPY) | tar -x -C build/eco$*/src
+else
 	cd $(ECO_BASE) && cp -r $(ECO_COPY) $(abspath build/eco$*/src)/
+endif
 	@if ! patch -p1 --dry-run --batch --fuzz=0 -d build/eco$*/src < $(ECO_PATCH_eco$*) > build/eco$*/patch.log; then \
 	  cat build/eco$*/patch.log; \
 	  echo "eco$*: $(ECO_PATCH_eco$*) does not apply to the base sources; rebase the patch"; \
@@ -32,3 +37,43 @@ eco1-src eco2-src: eco%-src:
 # bench of one ECO through the sign-off command
 eco1-bench eco2-bench: eco%-bench: eco%-src
 	signoff run signoff/cla_eco$*.toml --only lock,design,bench --out build/signoff_eco$* -j $(ECO_THREADS)
+
+# Physical ECO: the patched sources synthesized as the base was, then the changed cones
+# patched into the base routed database
+ECO_START ?= build/flow/6_final.odb
+ECO_BASE_BUILD ?= build/flow
+ECO_SCOPE_eco1 := u_metadata_cache.* u_repack_engine.*
+ECO_SCOPE_eco2 := u_read_tracker.* u_memory_port.* u_front_end.*
+ECO_RTL = python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if "fakeram" not in f))'
+ECO_STAGE = /usr/bin/time -f "elapsed %e s, peak %M KB" openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
+
+.PHONY: eco1 eco2 eco1-synth eco2-synth eco1-phys eco2-phys eco1-gds eco2-gds eco1-equiv eco2-equiv
+eco1 eco2: eco%: eco%-synth
+	$(MAKE) -f eco/Makefile.inc eco$*-phys eco$*-gds eco$*-equiv
+
+eco1-synth eco2-synth: eco%-synth: eco%-src
+	$(MAKE) -f flow/Makefile.inc BUILD=build/eco$*/synth THREADS=$(ECO_THREADS) \
+	  TRACKER_DEPTH=$$(cat $(ECO_BASE_BUILD)/tracker_depth) RTL_FILES="$$($(ECO_RTL) build/eco$*/design.json)" \
+	  build/eco$*/synth/synth.v
+	cp build/eco$*/synth/synth.v build/eco$*/1_synth.v
+
+# The netlist is linked in a session of its own, whose database the patch reads beside the base.
+eco1-phys eco2-phys: eco%-phys:
+	mkdir -p build/eco$*/logs
+	ECO_NETLIST=build/eco$*/1_synth.v ECO_NETLIST_ODB=build/eco$*/synth/netlist.odb \
+	  $(ECO_STAGE) eco/eco_netlist.tcl > build/eco$*/logs/netlist.log 2>&1
+	set -o pipefail; ECO=eco$* ECO_START=$(ECO_START) ECO_OUT=build/eco$* ECO_SCOPE="$(ECO_SCOPE_eco$*)" \
+	  ECO_NETLIST_ODB=build/eco$*/synth/netlist.odb BUILD=build/eco$* THREADS=$(ECO_THREADS) \
+	  $(ECO_STAGE) eco/eco_patch.tcl 2>&1 | tee build/eco$*/logs/patch.log
+
+# GDS by the base flow's own rule; the database and DEF are the ECO's and are not remade
+eco1-gds eco2-gds: eco%-gds:
+	$(MAKE) -f flow/Makefile.inc BUILD=build/eco$* -o build/eco$*/6_final.odb -o build/eco$*/6_final.def \
+	  build/eco$*/6_final.gds
+
+# Own quick equivalence: registers cut by name, the combinational miter proved by ABC
+eco1-equiv eco2-equiv: eco%-equiv:
+	ECO_GOLD=build/eco$*/1_synth.v ECO_GATE=build/eco$*/6_final.v ECO_PAIRS=build/eco$*/reports/register_pairs.txt \
+	  ECO_WORK=build/eco_phys/equiv_eco$* yosys -q -l build/eco$*/logs/equiv.log -c eco/eco_equiv.tcl > /dev/null
+	yosys-abc -c "read build/eco_phys/equiv_eco$*/miter.aig; &get; &cec -m" | tee -a build/eco$*/logs/equiv.log
+	grep -q "Networks are equivalent" build/eco$*/logs/equiv.log

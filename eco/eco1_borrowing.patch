@@ -1,9 +1,9 @@
-ECO 1, borrowing rule: the fit function, the bench's fit rule and the bench case of the change
+ECO 1, borrowing rule: the fit function, the bench's fit rule and the bench cases of the change
 
 diff --git a/rtl/cla_pkg.sv b/rtl/cla_pkg.sv
 --- a/rtl/cla_pkg.sv
 +++ b/rtl/cla_pkg.sv
-@@ -34,11 +34,12 @@ package cla_pkg;
+@@ -35,11 +35,12 @@ package cla_pkg;
    localparam logic [2:0] ACTION_PARK = 3'd4;
    localparam logic [2:0] ACTION_HELD = 3'd5;
  
@@ -48,7 +48,7 @@ diff --git a/tb/cla_tb_directed.sv b/tb/cla_tb_directed.sv
        touch(page_f);
        earlier = cla_tb.u_memory.full_writes_at(cla_tb.u_software.layouts[page_f].base + 34'd1);
        cla_tb.u_software.send_write(at(page_f, 0), 4);
-@@ -204,6 +204,36 @@ module cla_tb_directed;
+@@ -217,10 +217,40 @@ module cla_tb_directed;
      if (repacks_after != repacks_before || full_writes_in(page_w) != 0)
        error($sformatf("writing a fresh page in order repacked it (%0d repacks, %0d full-bin writes)",
                        repacks_after - repacks_before, full_writes_in(page_w)));
@@ -61,7 +61,7 @@ diff --git a/tb/cla_tb_directed.sv b/tb/cla_tb_directed.sv
 +    logic [39:0] page;
 +    logic [33:0] even_bin;
 +
-+    page_with_pair(page, 32'h8A0, 'h9A, 2, 4, 3);
++    page_with_pair(page, 32'h8C0, 'h9C, 2, 4, 3);
 +    touch(page);
 +    read_counter(cla_tb.u_software.REG_REPACKS, repacks_seen);
 +    cla_tb.u_software.send_write(at(page, 4), 5);
@@ -84,11 +84,36 @@ diff --git a/tb/cla_tb_directed.sv b/tb/cla_tb_directed.sv
 +    expect_repacks(0, "classes 5 and 3 written again to the split pair");
    endtask
  
-   task automatic axi();
+   // The protocol models' counterexamples at the ports. Pages P and Q are resident in one set, with pair 0 shared
+-  // at classes 3 and 4, and each case sends its requests back to back. The scoreboard checks every read, and the
++  // at classes 2 and 4, and each case sends its requests back to back. The scoreboard checks every read, and the
+   // repack count is checked after each case.
+   task automatic counterexamples();
+     logic [39:0] page_p;
+@@ -234,8 +264,8 @@ module cla_tb_directed;
+     read_counter(cla_tb.u_software.REG_REPACKS, repacks_seen);
+     /*verilator unroll_disable*/
+     for (int variant = 0; variant < 6; variant++) begin
+-      page_with_pair(page_p, 32'h8A0 + 2 * variant, 'h9A, 0, 3, 4);
+-      page_with_pair(page_q, 32'h8A1 + 2 * variant, 'h9A, 0, 3, 4);
++      page_with_pair(page_p, 32'h8A0 + 2 * variant, 'h9A, 0, 2, 4);
++      page_with_pair(page_q, 32'h8A1 + 2 * variant, 'h9A, 0, 2, 4);
+       touch(page_p);
+       touch(page_q);
+       case (variant)
+@@ -248,7 +278,7 @@ module cla_tb_directed;
+         1: begin
+           cla_tb.u_software.send_write(at(page_p, 1), 5);
+           cla_tb.u_software.send_write(at(page_q, 0), 4);
+-          cla_tb.u_software.send_write(at(page_p, 0), 3);
++          cla_tb.u_software.send_write(at(page_p, 0), 1);
+         end
+         // request directly behind an overflowing write
+         2: begin
 diff --git a/tb/cla_tb_memory.sv b/tb/cla_tb_memory.sv
 --- a/tb/cla_tb_memory.sv
 +++ b/tb/cla_tb_memory.sv
-@@ -183,8 +183,9 @@ module cla_tb_memory (
+@@ -185,8 +185,9 @@ module cla_tb_memory (
        if (code != 2'b00) splits++;
        if (even_class > 8 || odd_class > 8)
          error($sformatf("%s: pair %0d has classes %0d and %0d", where, i, even_class, odd_class));
@@ -103,7 +128,7 @@ diff --git a/tb/cla_tb_memory.sv b/tb/cla_tb_memory.sv
 diff --git a/tb/cla_tb_software.sv b/tb/cla_tb_software.sv
 --- a/tb/cla_tb_software.sv
 +++ b/tb/cla_tb_software.sv
-@@ -113,6 +113,18 @@ module cla_tb_software;
+@@ -114,6 +114,18 @@ module cla_tb_software;
      return layout;
    endfunction
  
@@ -122,7 +147,7 @@ diff --git a/tb/cla_tb_software.sv b/tb/cla_tb_software.sv
    // random classes; split pairs with the given percentage, shared pairs always within the fit rule
    function automatic layout_t random_layout(int split_percent, int max_class = 8);
      layout_t layout;
-@@ -127,7 +139,7 @@ module cla_tb_software;
+@@ -128,7 +140,7 @@ module cla_tb_software;
          odd_class = random_below(max_class + 1);
        end else begin
          even_class = random_below(max_class + 1);
@@ -131,7 +156,25 @@ diff --git a/tb/cla_tb_software.sv b/tb/cla_tb_software.sv
          if (odd_class > max_class) odd_class = max_class;
        end
        set_class(layout, 2 * i, even_class);
-@@ -373,17 +385,17 @@ module cla_tb_software;
+@@ -402,7 +414,7 @@ module cla_tb_software;
+     if (!layouts.exists(page)) return;
+     layout = layouts[page];
+     pair = line_index / 2;
+-    overflow = !layout.split[pair] && line_class + class_of(layout, line_index ^ 1) > 8;
++    overflow = !layout.split[pair] && !pair_fits(line_class, class_of(layout, line_index ^ 1));
+     set_class(layout, line_index, line_class);
+     if (overflow) begin
+       expected_repack_t repack;
+@@ -414,7 +426,7 @@ module cla_tb_software;
+       repack.old_ticket = ticket_of(page);
+       repack.old_count = 32 + split_count(layout);
+       /*verilator unroll_disable*/
+-      for (int i = 0; i < 32; i++) new_split[i] = class_of(layout, 2 * i) + class_of(layout, 2 * i + 1) > 8;
++      for (int i = 0; i < 32; i++) new_split[i] = !pair_fits(class_of(layout, 2 * i), class_of(layout, 2 * i + 1));
+       new_count = 32;
+       /*verilator unroll_disable*/
+       for (int i = 0; i < 32; i++) new_count += int'(new_split[i]);
+@@ -735,17 +747,17 @@ module cla_tb_software;
    // a class that fits beside the buddy line as it will stand, so the write never overflows
    function automatic int fitting_class(logic [45:0] addr, int lowest = 0);
      int room;

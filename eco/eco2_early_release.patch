@@ -21,7 +21,7 @@ diff --git a/rtl/cla_read_tracker.sv b/rtl/cla_read_tracker.sv
 diff --git a/tb/cla_tb_directed.sv b/tb/cla_tb_directed.sv
 --- a/tb/cla_tb_directed.sv
 +++ b/tb/cla_tb_directed.sv
-@@ -204,6 +204,76 @@ module cla_tb_directed;
+@@ -217,6 +217,76 @@ module cla_tb_directed;
      if (repacks_after != repacks_before || full_writes_in(page_w) != 0)
        error($sformatf("writing a fresh page in order repacked it (%0d repacks, %0d full-bin writes)",
                        repacks_after - repacks_before, full_writes_in(page_w)));
@@ -97,7 +97,7 @@ diff --git a/tb/cla_tb_directed.sv b/tb/cla_tb_directed.sv
 +    cla_tb.u_memory.latency_max = 25;
    endtask
  
-   task automatic axi();
+   // The protocol models' counterexamples at the ports. Pages P and Q are resident in one set, with pair 0 shared
 diff --git a/tb/cla_tb_repack.sv b/tb/cla_tb_repack.sv
 --- a/tb/cla_tb_repack.sv
 +++ b/tb/cla_tb_repack.sv
@@ -109,7 +109,7 @@ diff --git a/tb/cla_tb_repack.sv b/tb/cla_tb_repack.sv
      cla_tb.u_software.write_register(cla_tb.u_software.REG_IRQ_STATUS, 32'h2);
      expect_irq_status(1, 1'b0, "after its clear");
      cla_tb.u_software.expect_register(cla_tb.u_software.REG_RELOCATIONS, 32'h1, '1, "after one relocation");
-@@ -170,6 +171,7 @@ module cla_tb_repack;
+@@ -172,6 +173,7 @@ module cla_tb_repack;
        cla_tb.u_software.send_read(at(pages_e[k], 9));
        cla_tb.u_host.wait_done();
      end
@@ -117,7 +117,7 @@ diff --git a/tb/cla_tb_repack.sv b/tb/cla_tb_repack.sv
      cla_tb.u_software.expect_register(cla_tb.u_software.REG_QUEUE_STATUS, 32'h0800, 32'h0F0F, "with eight released regions");
      cla_tb.u_software.push_free(1);
      touch(pages_e[8]);
-@@ -178,8 +180,8 @@ module cla_tb_repack;
+@@ -180,8 +182,8 @@ module cla_tb_repack;
      for (int j = 0; j < 4; j++) cla_tb.u_software.send_read(at(pages_e[8], 16 * j + 3));
      cla_tb.u_host.wait_accepted();
      cla_tb.wait_cycles(300);

@@ -474,7 +474,9 @@ module cla_tb_directed;
     cla_tb.u_host.wait_done();
 
     // scan test mode presents clk itself at axi_aclk; the falling edges are judged by the clock check
+    // Test mode is set a quarter period after a falling edge, because the clock check samples it at that edge.
     @(negedge cla_tb.clk);
+    #(cla_tb.period_ns / 4.0);
     cla_tb.test_mode = 1'b1;
     /*verilator unroll_disable*/
     for (int k = 0; k < 8; k++) begin
