@@ -251,8 +251,8 @@ The bench is built and run from the repository root as follows (scratch in ``bui
 
 ``+trace_from=N`` and ``+trace_to=N`` print the ports cycle by cycle, and ``+trace_axi`` prints the AXI handshakes.
 
-All ten runs pass on the RTL as it stands (CPU seconds from Verilator's report, ``+period_ns=1``), with no entry in
-``tb/pending``:
+All ten runs pass on the RTL as it stands (CPU seconds from Verilator's report, ``+period_ns=1``), with no bench entry in
+``signoff/pending``:
 
 ===================================================  ======  =======  =======  ========================================
 run                                                  result  cycles   seconds  figures

@@ -34,7 +34,7 @@ Landed: the specification, interface and review table, protocol models, the full
 passing, mutants and coverage above their bars), constraints for both modes, the flow through the clock tree, and the
 two functional ECOs as RTL patches with their own bench cases. The placed design meets 1.0 GHz at the slow corner.
 Open: the clock tree's insertion and skew, routing (global route overflows), GDS, a whole sign-off run, RTL freeze and
-the physical ECOs. Open items stand in `signoff/pending` and `tb/pending`.
+the physical ECOs. Open items stand in `signoff/pending`.
 
 CI runs the flow through global placement, which takes about 25 minutes with 8 threads against an aim of 20.
 
