@@ -15,6 +15,8 @@ P2     re-pipelined RTL, TRACKER_DEPTH  placement       +13.4        0          
 P2     same                            clock tree      +13.6        0          +0.9 ps  --        --     35,694 um2, 50%
 P2     same                            global route    --           --         --       in extra  --
                                                                                         iterations
+P3     P2 with scan_en buffered and  placement       +11.6        0          -6.8 ps  --        --     34,060 um2, 47%
+       placement density 0.50                                                  (ideal)
 =====  ==============================  ==============  ===========  =========  =======  ========  =====  ==========================
 
-Records: `P1 <p1_first_placement.rst>`_, `P2 <p2_clean_pass.rst>`_.
+Records: `P1 <p1_first_placement.rst>`_, `P2 and P3 <p2_clean_pass.rst>`_.

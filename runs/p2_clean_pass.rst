@@ -29,3 +29,13 @@ Two faults of the flow showed in the reports of this pass and are fixed for the 
 
 Global route then ran into overflow and was still in its extra iterations after 20 minutes, so detailed routing, GDS
 and the whole sign-off run were not reached in this pass.
+
+P3
+--
+
+P3 restarts P2 from its floorplan with both fixes of the flow: ``scan_en`` buffered (setup at 1 GHz cut on it in
+the flow only), and a global placement density of 0.50 instead of 0.60, because at 0.60 the cells packed into a band
+under the macro row while the south third of the core stayed nearly empty. Placement meets the clock again
+(WNS +11.6 ps, TNS 0), and the 172 ns slew on the scan flops' SE pins is gone. Five nets still break the 320 ps slew
+limit at placement, the worst a 3.9 ns slew at ``u_buddy_fit.split_count_q[5]``, and are left to the repair after
+the clock tree. The clock tree and global route of P3 were still running when this record was written.
