@@ -5,18 +5,62 @@ Every run that decided something, newest last. Timing is at the slow corner (SS,
 30 ps of setup uncertainty. Before the clock tree, clocks are ideal. A dash means that the stage did not produce
 the figure.
 
-=====  ==============================  ==============  ===========  =========  =======  ========  =====  ==========================
-run    what                            stage reached   WNS (ps)     TNS (ns)   hold     overflow  DRC    area
-=====  ==============================  ==============  ===========  =========  =======  ========  =====  ==========================
-P1     first full-size placement,      placement       -126.5       -62.1      -6.8 ps  --        --     80,010 cells, core
-       TRACKER_DEPTH 16                                                        (ideal)                   341.8 x 227.9 um, 47.3%
-P2     re-pipelined RTL, TRACKER_DEPTH  placement       +13.4        0          -6.8 ps  --        --     72,002 cells, core
-       8, clean checkout                                                       (ideal)                   328.3 x 219.2 um, 47%
-P2     same                            clock tree      +13.6        0          +0.9 ps  --        --     35,694 um2, 50%
-P2     same                            global route    --           --         --       in extra  --
-                                                                                        iterations
-P3     P2 with scan_en buffered and  placement       +11.6        0          -6.8 ps  --        --     34,060 um2, 47%
-       placement density 0.50                                                  (ideal)
-=====  ==============================  ==============  ===========  =========  =======  ========  =====  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - P1
+     - first full-size placement, TRACKER_DEPTH 16
+     - placement
+     - -126.5
+     - -62.1
+     - -6.8 ps (ideal)
+     - --
+     - --
+     - 80,010 cells, core 341.8 x 227.9 um, 47.3%
+   * - P2
+     - re-pipelined RTL, TRACKER_DEPTH 8, clean checkout
+     - placement
+     - +13.4
+     - 0
+     - -6.8 ps (ideal)
+     - --
+     - --
+     - 72,002 cells, core 328.3 x 219.2 um, 47%
+   * - P2
+     - same
+     - clock tree
+     - +13.6
+     - 0
+     - +0.9 ps
+     - --
+     - --
+     - 35,694 um2, 50%
+   * - P2
+     - same
+     - global route
+     - --
+     - --
+     - --
+     - not cleared after 18 extra iterations (stopped)
+     - --
+     - --
+   * - P3
+     - P2 with scan_en buffered and placement density 0.50
+     - placement
+     - +11.6
+     - 0
+     - -6.8 ps (ideal)
+     - --
+     - --
+     - 34,060 um2, 47%
 
 Records: `P1 <p1_first_placement.rst>`_, `P2 and P3 <p2_clean_pass.rst>`_.
