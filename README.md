@@ -36,7 +36,7 @@ two functional ECOs as RTL patches with their own bench cases. The placed design
 Open: the clock tree's insertion and skew, routing (global route overflows), GDS, a whole sign-off run, RTL freeze and
 the physical ECOs. Open items stand in `signoff/pending`.
 
-CI runs the flow through global placement, which takes about 25 minutes with 8 threads against an aim of 20.
+A whole CI run took 42 minutes with 4 threads in a clean clone (the flow through global placement, placement for the floorplan check, and about 6 minutes of bench and mutants), against an aim of 20 minutes.
 
 ## Using the repository
 
