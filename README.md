@@ -9,13 +9,13 @@ which cuts the line out of its bin for the decompressor. It is one flat ASAP7 bl
 
 ![Placed layout: metadata macros along the north edge, repack buffer at the east edge](doc/images/cla_placed.png)
 
-The picture shows run P2 after placement (cells in blue, SRAMs as outlines, the M9 mesh in yellow). The design is **not signed off**: see Status.
+The picture shows run P3 after placement (cells in blue, SRAMs as outlines, the M9 mesh in yellow). The design is **not signed off**: see Status.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | placed WNS +13.4 ps; after the tree +13.6 ps setup, +0.9 ps hold | P2 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | placed WNS +11.6 ps (P3); after the tree +13.6 ps setup, +0.9 ps hold (P2) | P2, P3 |
 | write throughput | 941 lines per 1,000 cycles (bar 940) | 941 | bench `test=workload` |
 | hit to memory request | within 7 cycles | 5 | bench `test=workload` |
 | memory response to line | within 4 cycles | 2 | bench `test=workload` |
