@@ -48,6 +48,7 @@ A whole CI run took 42 minutes with 4 threads in a clean clone (the flow through
 | `make model` | the Murphi protocol models and the reference model's self-test (outside CI) |
 | `make -f flow/Makefile.inc place` | synthesis and the project's own stages through placement |
 | `make xcheck` | four-state Icarus run: no control output is unknown after reset |
+| `make signoff` | the base design to GDS and views, the sign-off command, the own checks (four-state, floorplan, clock tree, Vt mix, scan flush), then both ECOs (hours; outside CI) |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
 platform, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, and rumur (Debian package) for `make model`.
