@@ -4,6 +4,13 @@ source flow/setup.tcl
 load_stage $build/3_2_chains.odb
 file mkdir $build/reports
 
+# tie cells
+# Synthesis leaves one tie cell for every constant, and one TIELO drove the reserved bits of all
+# sixteen state macros across the die with a 3.9 ns slew (run P3). A tie cell next to each load
+# fixes that, since repair_design never buffers a tie net.
+repair_tie_fanout -separation 1 [get_lib_pins TIELOx1_ASAP7_75t_*/L]
+repair_tie_fanout -separation 1 [get_lib_pins TIEHIx1_ASAP7_75t_*/H]
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
