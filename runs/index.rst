@@ -62,5 +62,14 @@ the figure.
      - --
      - --
      - 34,060 um2, 47%
+   * - P3
+     - same
+     - clock tree
+     - -1.3
+     - -0.001
+     - +3.2 ps
+     - --
+     - --
+     - clk latency to 387 ps, axi_clk to 521 ps
 
 Records: `P1 <p1_first_placement.rst>`_, `P2 and P3 <p2_clean_pass.rst>`_.

@@ -38,4 +38,7 @@ the flow only), and a global placement density of 0.50 instead of 0.60, because 
 under the macro row while the south third of the core stayed nearly empty. Placement meets the clock again
 (WNS +11.6 ps, TNS 0), and the 172 ns slew on the scan flops' SE pins is gone. Five nets still break the 320 ps slew
 limit at placement, the worst a 3.9 ns slew at ``u_buddy_fit.split_count_q[5]``, and are left to the repair after
-the clock tree. The clock tree and global route of P3 were still running when this record was written.
+the clock tree. After the clock tree P3 stands at -1.3 ps of setup and +3.2 ps of hold. The tree still misses its targets (clk up
+to 387 ps, axi_clk up to 521 ps). The remaining slew fault came from a single TIELO cell that drove the reserved bits
+of all sixteen state macros (3.9 ns), which the placement stage now splits with ``repair_tie_fanout`` for the next
+pass. Global route of P3 was running when this record was written.
