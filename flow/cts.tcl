@@ -223,46 +223,57 @@ foreach name $pinned {
   [$block findInst $name] setPlacementStatus PLACED
 }
 
-# The leaves that drive flops straight from clk, with no clock gate above them
-proc ungated_leaves {net} {
-  set leaves {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set flops 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-      set master [[$iterm getInst] getMaster]
-      set name [$master getName]
-      if {[string match BUF* $name] && [[$iterm getMTerm] getName] eq "A"} {
-        set output [[$iterm getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      } elseif {[string match *DF* $name]} {
-        incr flops
-      }
-    }
-    if {$flops} {
-      lappend leaves $net
+# leaf level made even
+# The tree builder hangs some local drivers straight on its last branch buffers and the rest
+# behind leaf buffers. The first kind get a leaf buffer of their own beside them, so that
+# every local driver sits the same number of stages below the root.
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set added 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_\d+_\d+__f_} [$inst getName]]} continue
+  set branch_net [[$inst findITerm Y] getNet]
+  set direct {}
+  foreach iterm [$branch_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match ICG* [[$load getMaster] getName]] || [string match clk_local_buffer_* [$load getName]]} {
+      lappend direct $iterm
     }
   }
-  return $leaves
+  if {![llength $direct]} continue
+  set buffer [odb::dbInst_create $block $leaf_master clk_even_buffer_$added]
+  set net [odb::dbNet_create $block clk_even_$added]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch_net
+  [$buffer findITerm Y] connect $net
+  set xs {}
+  set ys {}
+  foreach iterm $direct {
+    $iterm disconnect
+    $iterm connect $net
+    lassign [iterm_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr added
 }
+puts "cts: $added leaf buffers added under the last branch buffers"
 
 # SRAM clock pins
-# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds
-# the nearest ungated leaf, so that it is clocked with the flops around it.
+# Each SRAM gets a local buffer of its own beside its clock pin, on the nearest leaf of the
+# tree, so that it is one local driver below a leaf like every flop.
 set leaves {}
-foreach net [ungated_leaves $root_net] {
-  set driver [$net getFirstOutput]
-  lappend leaves [list [[$driver getInst] findITerm A] {*}[iterm_centre $driver]]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  lappend leaves [list [[$inst findITerm Y] getNet] {*}[iterm_centre [$inst findITerm Y]]]
 }
 if {![llength $leaves]} {
-  error "cts: no ungated leaf on the clk tree"
+  error "cts: no leaf on the clk tree"
 }
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set sram_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set index 0
 foreach iterm $held {
   set inst [$iterm getInst]
@@ -271,25 +282,25 @@ foreach iterm $held {
   set best ""
   set best_distance inf
   foreach leaf $leaves {
-    lassign $leaf input leaf_x leaf_y
+    lassign $leaf net leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $input
+      set best $net
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block $leaf_master clk_sram_buffer_$index]
+  set buffer [odb::dbInst_create $block $sram_master clk_sram_buffer_$index]
   set net [odb::dbNet_create $block clk_sram_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [$best getNet]
+  [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   # west of the pin for R0, east for MY: the side that faces the channel
   set offset [ord::microns_to_dbu 1.5]
-  set offset [expr {[$inst getOrient] eq "MY" ? $offset : -$offset - [$leaf_master getWidth]}]
+  set offset [expr {[$inst getOrient] eq "MY" ? $offset : -$offset - [$sram_master getWidth]}]
   $buffer setLocation [expr {$x + $offset}] $y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clock from %s, leaf %.1f um away" [$inst getName] [[$best getNet] getName] [ord::dbu_to_microns $best_distance]]
+  puts [format "cts: %s clock on %s, %.1f um away" [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance]]
   incr index
 }
 
@@ -300,6 +311,61 @@ foreach iterm $held {
   }
 }
 check_supplies
+detailed_placement
+
+# skew trim
+# Each local driver (gate clone, local buffer, SRAM buffer) whose flops are clocked more
+# than 15 ps away from the median moves one step along its ladder of cells, slower or
+# faster, in three rounds.
+set ladders {
+  {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx3_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+}
+
+# Latest arrival at the flops and SRAMs of each driver, by the driver's database name
+proc driver_arrivals {} {
+  set latest {}
+  set macro_pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == clk"]
+  foreach pin [concat [all_registers -clock_pins] $macro_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival < -1e6} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} continue
+    set name [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $driver]]]
+    if {![dict exists $latest $name] || $arrival > [dict get $latest $name]} {
+      dict set latest $name $arrival
+    }
+  }
+  return $latest
+}
+
+estimate_parasitics -placement
+unset_timing_derate
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals [driver_arrivals]
+  set sorted [lsort -real [dict values $arrivals]]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set moved 0
+  dict for {name arrival} $arrivals {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach ladder $ladders {
+      set step [lsearch -exact $ladder [[$inst getMaster] getName]]
+      if {$step < 0} continue
+      if {$arrival > $median + 15 && $step < [llength $ladder] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+        incr moved
+      } elseif {$arrival < $median - 15 && $step > 0} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step - 1}]]]
+        incr moved
+      }
+    }
+  }
+  puts [format "cts: skew trim round %d, median %.1f ps, spread %.1f to %.1f ps, %d of %d drivers resized" \
+    $round $median [lindex $sorted 0] [lindex $sorted end] $moved [dict size $arrivals]]
+  estimate_parasitics -placement
+}
 
 detailed_placement
 check_placement -verbose

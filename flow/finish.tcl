@@ -5,7 +5,12 @@ set ::clock_tree_built 1
 load_stage $build/5_route.odb
 
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.
-filler_placement [list FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R]
+# Each Vt has its own, since a gap takes the implant of its neighbours.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 check_supplies
 report_design_area

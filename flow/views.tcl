@@ -32,5 +32,6 @@ if {$corner eq "slow"} {
     }
   }
   write_verilog -remove_cells $physical $views/cla.v
+  set_case_analysis 0 [get_ports scan_en]
   write_sdc -no_timestamp $views/cla.sdc
 }
