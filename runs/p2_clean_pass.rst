@@ -42,3 +42,19 @@ the clock tree. After the clock tree P3 stands at -1.3 ps of setup and +3.2 ps o
 to 387 ps, axi_clk up to 521 ps). The remaining slew fault came from a single TIELO cell that drove the reserved bits
 of all sixteen state macros (3.9 ns), which the placement stage now splits with ``repair_tie_fanout`` for the next
 pass. Global route of P3 was running when this record was written.
+
+Global route of P3 ran with the platform's adjustment of 0.25 on every layer and was stopped after 18 extra
+iterations with overflow left. A development run of the flow, on a database placed before P3's fixes, showed the
+cause: the repack buffer's column overflowed by 944 on M6, where the 512-bit buses cross the SRAMs. With adjustments
+graded from 0.30 on M2 to 0.10 on M6 and M7, that run finished global route with no overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1261881        414082           32.81%             0 /  0 /  0
+   M4             1419782        500574           35.26%             0 /  0 /  0
+   M6             1568432        457440           29.17%             0 /  0 /  0
+   Total          9567409       2139608           22.36%             0 /  0 /  0
+
+Its hold repair after global route stalled at -31 ps after about 900 buffers and is now bounded. These settings are
+committed, and the next pass from a clean checkout starts from them.
