@@ -42,6 +42,7 @@ signoff: signoff-base signoff-own signoff-eco
 
 signoff-base:
 	$(MAKE) -f flow/Makefile.inc gds views THREADS=$(THREADS)
+	$(MAKE) power-sources
 	signoff run signoff/cla.toml --out $(SIGNOFF_OUT)/cla | tee build/signoff_cla.log
 	tail -1 build/signoff_cla.log | grep -Eq "SIGNOFF (PASS|OPEN)"
 

@@ -349,6 +349,11 @@ channel for the memory port. AXI, clock, reset and test pins take the south edge
 Signals use M1 to M7. The power grid has followpins on M1 and M2, straps on M5 and M6 and a mesh on M8 and M9, which
 carries the block's supply pins. Macros are joined from their M4 supply pins.
 
+Static IR is judged with the supply fed from bumps, not from every strap: each rail has a bump every 43.2 um in both
+directions, on every second of its M9 straps (a strap of each rail every 21.6 um), with the VSS rows halfway between
+the VDD rows, and each bump feeds its strap at five points along its 16 um pad. The macros draw 3 mW each (256x128) and
+2 mW each (the others), and the drop is at most 3% per rail.
+
 Clock tree
 ----------
 

@@ -1,4 +1,5 @@
-include = "signoff/cla.limits.toml"
+# Supply feed points: bumps every 43.2 um on each rail (generated, see make power-sources)
+include = ["signoff/cla.limits.toml", "signoff/cla_power_sources.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,5 +1,5 @@
 # Sign-off of the borrowing-rule ECO, made on the base routed database
-include = "signoff/cla.limits.toml"
+include = ["signoff/cla.limits.toml", "signoff/cla_power_sources.toml"]
 design = "build/eco1/design.json"
 patience = 4
 
