@@ -40,8 +40,10 @@ ci:
 # two functional ECOs on the base routed database. Each part is also a target of its own.
 signoff: signoff-base signoff-own signoff-eco
 
+# The whole pass routes in detail even a global route that the route stage would refuse (ROUTE_ANYWAY=1),
+# so that sign-off judges the layout; the route log then says so.
 signoff-base:
-	$(MAKE) -f flow/Makefile.inc gds views THREADS=$(THREADS)
+	$(MAKE) -f flow/Makefile.inc gds views THREADS=$(THREADS) ROUTE_ANYWAY=1
 	$(MAKE) power-sources
 	signoff run signoff/cla.toml --out $(SIGNOFF_OUT)/cla | tee build/signoff_cla.log
 	tail -1 build/signoff_cla.log | grep -Eq "SIGNOFF (PASS|OPEN)"

@@ -15,8 +15,11 @@ set file [open $build/reports/groute_timing.txt]
 regexp {wns max (-?[0-9.]+)} [read $file] -> wns
 close $file
 puts "route: global route left $congested congested gcells, WNS $wns ps"
-if {($congested > 0 || $wns < -50) && !([info exists ::env(ROUTE_ANYWAY)] && $::env(ROUTE_ANYWAY) eq "1")} {
-  error "route: global route not ready for detailed routing ($congested congested gcells, WNS $wns ps)"
+if {$congested > 0 || $wns < -50} {
+  if {!([info exists ::env(ROUTE_ANYWAY)] && $::env(ROUTE_ANYWAY) eq "1")} {
+    error "route: global route not ready for detailed routing ($congested congested gcells, WNS $wns ps)"
+  }
+  puts "route: WARNING global route not ready for detailed routing ($congested congested gcells, WNS $wns ps), routed anyway (ROUTE_ANYWAY=1)"
 }
 
 set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
