@@ -71,5 +71,23 @@ the figure.
      - --
      - --
      - clk latency to 387 ps, axi_clk to 521 ps
+   * - P4
+     - frozen RTL, clean checkout, graded routing adjustments
+     - clock tree
+     - -1.3
+     - -0.001
+     - +3.2 ps
+     - --
+     - --
+     - 35,886 um2, 50%
+   * - P4
+     - same
+     - global route
+     - -65.9
+     - -1.22
+     - -1.6 ps
+     - 0
+     - --
+     - 36,039 um2, 50%; 1,458,396 um
 
-Records: `P1 <p1_first_placement.rst>`_, `P2 and P3 <p2_clean_pass.rst>`_.
+Records: `P1 <p1_first_placement.rst>`_, `P2 and P3 <p2_clean_pass.rst>`_, `P4 <p4_first_full_pass.rst>`_.

@@ -1,0 +1,67 @@
+P4: first full pass from a clean checkout
+=========================================
+
+The frozen RTL (commit b4b21d6, TRACKER_DEPTH 8) was built from a fresh clone of commit 838d555 with
+``make -f flow/Makefile.inc gds THREADS=8`` into an empty build folder, then, from global route on, by
+``make signoff-base THREADS=8`` at commit 39eecb9, which differs from 838d555 only in files that no stage before
+detailed routing reads (the route stage's guard and the sign-off configuration). Every figure below is from that
+build. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold, with 5% OCV,
+30 ps of setup and 8 ps of hold uncertainty.
+
+Stages
+------
+
+=================  ===========  ===========  ========  ============================================================
+stage              setup WNS    setup TNS    hold WNS  notes
+=================  ===========  ===========  ========  ============================================================
+synthesis          --           --           --        72,002 cells, 31,319 um2 before scan (5 min)
+placement          +11.6 ps     0            -6.8 ps   ideal clocks; 34,063 um2, 47% utilization; 15.3 min
+                                                       global placement, 5.9 min repair
+clock tree         -1.3 ps      -0.001 ns    +3.2 ps   propagated; 35,886 um2, 50%; 4.3 min tree, 9.2 min repair
+global route,      -77.8 ps     -2.36 ns     -57.0 ps  no overflow after the extra iterations; 1,458,396 um
+before repair
+global route,      -65.9 ps     -1.22 ns     -1.6 ps   setup repair reached +5.3 ps, then 365 hold buffers
+after repair                                           (+5.0 ps hold) cost it again; 36,039 um2
+=================  ===========  ===========  ========  ============================================================
+
+Scan: 16 chains of 1,132 to 1,133 flops, stitched by placement, 89 AXI flops, 2 lockup latches. Clock tree: 50 clock
+gates split into 2,419 local gates, 2,515 ungated flops behind 287 local buffers, 20 clock pins (18 SRAMs and the
+divider) held out of the tree and hung back on it.
+
+Global route
+------------
+
+Global route finished with no overflow after its extra iterations, with the graded layer adjustments (0.30 on M2 to
+0.10 on M6 and M7). The congestion report has no marker, so the map over the layout is empty:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1261547        446665           35.41%             0 /  0 /  0
+   M3             1825767        541327           29.65%             0 /  0 /  0
+   M4             1419782        502215           35.37%             0 /  0 /  0
+   M5             1791973        219253           12.24%             0 /  0 /  0
+   M6             1568432        478007           30.48%             0 /  0 /  0
+   M7             1699574         26524            1.56%             0 /  0 /  0
+   Total          9567075       2213991           23.14%             0 /  0 /  0
+
+Paths read at global route (``reports/groute_timing.txt``):
+
+- Worst setup, -65.9 ps: ``u_memory_port.read_pointer[3]`` to ``u_memory_port.mem_req_data[259]``. The launching flop
+  hangs below a local buffer (360 ps), the capturing flop below a split clock gate (316 ps), so 44 ps of skew count
+  against the path, and a 189 ps AO21x1 drives the last net.
+- Second, -59.3 ps: ``u_buddy_fit.line_index[1]`` to the write data of repack buffer macro 0. Four hold buffers sit on
+  it, placed for the macro's 50 ps hold requirement, on a path with no setup margin.
+- Hold before repair, -57 ps at ``u_memory_port.rp_rsp_data``: the registers that take ``mem_rsp_data``, clocked
+  later than the mean arrival that the port budget counts from. After repair -1.6 ps remains.
+- Slew: the ``scan_en`` buffer ``load_slew4376`` and the SE pins behind it see 488 ps against 320 ps.
+
+The route stage's guard refuses a global route more than 50 ps short on setup, so ``make route`` stops here. The whole
+pass (``make signoff``) routes it regardless (ROUTE_ANYWAY=1) so that the sign-off command judges a layout, and the
+route log says so.
+
+Detailed route
+--------------
+
+Detailed routing (8 threads) ended its first iteration after 52 minutes with 31,723 violations, most of them M2
+end-of-line keep-out (9,888), and a peak of 38 GB.

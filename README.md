@@ -15,26 +15,34 @@ The picture shows run P3 after placement (cells in blue, SRAMs as outlines, the 
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | placed WNS +11.6 ps (P3); after the tree +13.6 ps setup, +0.9 ps hold (P2) | P2, P3 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | placed WNS +11.6 ps; after the tree -1.3 ps setup, +3.2 ps hold; at global route -65.9 ps setup (TNS -1.22 ns), -1.6 ps hold: not met | P4 |
 | write throughput | 941 lines per 1,000 cycles (bar 940) | 941 | bench `test=workload` |
 | hit to memory request | within 7 cycles | 5 | bench `test=workload` |
 | memory response to line | within 4 cycles | 2 | bench `test=workload` |
-| cells | about 50,000 (estimate) | 72,002 at TRACKER_DEPTH 8, the smallest depth | P2 |
-| outline | 3:2, 46% starting utilization | 328.3 x 219.2 um, 46.0% | P2 |
-| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps | 376 ps and 523 ps, not met | P2 (tree stage) |
+| cells | about 50,000 (estimate) | 72,002 at TRACKER_DEPTH 8, the smallest depth | P2, P4 |
+| outline | 3:2, 46% starting utilization | core 328.32 x 219.24 um, 46.0%; die 332.64 x 223.56 um | P2, P4 |
+| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps | up to 372 ps and 521 ps, not met | P4 (tree-stage report, both corners loaded) |
 | static IR drop | 3% per rail | not reached | |
 | SLVT share | at most 35% of cells | 4.1% (placed) | P1 |
-| signal layers | M1 to M7 | global route on M2 to M7 | P2 |
+| signal layers | M1 to M7 | global route with no overflow on M2 to M7 (M7 1.6% used) | P4 |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | 99.8% and 99.3% | `signoff --only coverage` |
 
 ## Status
 
 Landed: the specification, interface and review table, protocol models, the full-size RTL, the testbench (ten runs
-passing, mutants and coverage above their bars), constraints for both modes, the flow through the clock tree, and the
-two functional ECOs as RTL patches with their own bench cases. The placed design meets 1.0 GHz at the slow corner.
-Open: the clock tree's insertion and skew, routing (global route overflows), GDS, a whole sign-off run, RTL freeze and
-the physical ECOs. Open items stand in `signoff/pending`.
+passing, mutants and coverage above their bars, coverage in CI), constraints for both modes, the project's own flow
+from synthesis to GDS and views, supply feed points for static IR, the own checks, and the two functional ECOs as RTL
+patches with their own bench cases.
+
+**RTL freeze**: the RTL is frozen at commit b4b21d6 with TRACKER_DEPTH 8: 72,002 synthesized cells, a core of
+328.32 x 219.24 um (46% starting utilization, 3:2, west to east the long side), die 332.64 x 223.56 um. After freeze
+an RTL change needs a reason from a report, a review or a failing test (specification, RTL freeze).
+
+Run P4, the first full pass from a clean checkout (`runs/p4_first_full_pass.rst`), placed at +11.6 ps and globally
+routed with no overflow, but its hold buffers cost setup again (-65.9 ps at global route). It is being routed in
+detail. Open: timing after global route, the clock tree's insertion and skew, the whole sign-off run and its misses,
+and the physical ECOs. Open items stand in `signoff/pending`.
 
 A whole CI run took 42 minutes with 4 threads in a clean clone (the flow through global placement, placement for the floorplan check, and about 6 minutes of bench and mutants), against an aim of 20 minutes.
 
@@ -49,6 +57,7 @@ A whole CI run took 42 minutes with 4 threads in a clean clone (the flow through
 | `make -f flow/Makefile.inc place` | synthesis and the project's own stages through placement |
 | `make xcheck` | four-state Icarus run: no control output is unknown after reset |
 | `make signoff` | the base design to GDS and views, the sign-off command, the own checks (four-state, floorplan, clock tree, Vt mix, scan flush), then both ECOs (hours; outside CI) |
+| `make power-sources` | writes the supply feed points (bumps every 43.2 um on each rail) from the grid and fails unless they equal the committed `signoff/cla_power_sources.toml` |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
 platform, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, and rumur (Debian package) for `make model`.
