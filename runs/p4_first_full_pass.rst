@@ -63,5 +63,47 @@ route log says so.
 Detailed route
 --------------
 
-Detailed routing (8 threads) ended its first iteration after 52 minutes with 31,723 violations, most of them M2
-end-of-line keep-out (9,888), and a peak of 38 GB.
+Detailed routing (8 threads) took 3 h 8 min with a peak of 40 GB. Its first iteration took 52 minutes and left
+31,723 violations, most of them M2 end-of-line keep-out (9,888); the second left 4,391, the third 2,719, and from
+the fifteenth or so on three stayed to the last of the 64 iterations:
+
+.. code-block:: text
+
+   route: WARNING global route not ready for detailed routing (0 congested gcells, WNS -65.9 ps), routed anyway (ROUTE_ANYWAY=1)
+   route: 3 router violations
+
+All three are M4 metal spacing between a stacked SRAM's obstruction and ``read_data[0]`` of the macro below it: the
+tag macros of ways 0 and 1 and of ways 2 and 3 (at y = 179.4 um) and the two repack buffer macros (at y = 69.7 um),
+where the macros of a column abut. Signals use M2 to M7 (M7 16,005 um of 1,307,395 um), with 1,112,771 vias. Filler
+placement, the database, DEF and GDS (cells streamed from the kit, SRAMs as empty cells) followed in 2.4 minutes, and
+the three hand-off views in about 5 minutes each.
+
+The routed layout picture is ``doc/images/cla_routed.png`` (cells and fillers in blue, SRAM outlines, the M9 mesh).
+
+Own checks on the routed database
+---------------------------------
+
+``make signoff-own THREADS=4`` on the same build, while the sign-off command ran:
+
+.. code-block:: text
+
+   XCHECK PASS 400 cycles
+   XCHECK FAIL 400 of 400 cycles with an unknown control output          (the bad top, as it must)
+   FLOORPLAN CHECK PASS
+   FLOORPLAN CHECK FAIL: 6 failed                                          (the damaged database, as it must)
+   info  slow corner, parasitics from build/flow/views/cla_slow.spef, no OCV derate
+   FAIL  clk      insertion  367.3 ps (limit 350 ps, 18055 sinks)
+   FAIL  clk      skew       100.1 ps (limit 80 ps, 18055 sinks)
+   info  clk      earliest  267.3 ps at u_front_end.ingress_line[174]$_DFF_P_/CLK
+   info  clk      latest    367.3 ps at u_memory_port.rp_rsp_data[28]$_DFF_P_/CLK
+   info  clk      latest SRAM clock pin  360.9 ps
+   info  axi_clk  earliest  261.9 ps at u_register_file.u_axi_slave.access_data[29]$_DFFE_PP_/CLK
+   info  axi_clk  latest    266.3 ps at u_register_file.u_axi_slave.axi_rdata[31]$_SDFFE_PP0P_/CLK
+   CLOCK FIGURES FAIL: 2 over the limits
+   pass  SLVT 6.5% of 91624 cells (limit 35%)
+   VT MIX PASS
+   FAIL  SLVT 43.9% of 91624 cells (limit 35%)                             (the swapped database, as it must)
+
+The tree meets its insertion limit on axi_clk (266 ps against 420 ps, 4 ps of skew) and misses it on clk by 17 ps,
+with 100 ps of skew against 80. The latest clk sinks are the registers that take ``mem_rsp_data`` at the east edge,
+the same registers that miss hold before repair, so the tree's east branch is the one to shorten.

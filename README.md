@@ -7,9 +7,9 @@ longer fits beside its buddy, the block rewrites the page through a one-page buf
 which cuts the line out of its bin for the decompressor. It is one flat ASAP7 block with 18 SRAM macros, clocked at
 1.0 GHz so that one line per cycle carries the channel's 64 GB/s.
 
-![Placed layout: metadata macros along the north edge, repack buffer at the east edge](doc/images/cla_placed.png)
+![Routed layout: metadata macros along the north edge, repack buffer at the east edge](doc/images/cla_routed.png)
 
-The picture shows run P3 after placement (cells in blue, SRAMs as outlines, the M9 mesh in yellow). The design is **not signed off**: see Status.
+The picture shows run P4 after detailed routing and filler placement (cells and fillers in blue, SRAMs as outlines, the M9 mesh in yellow). The design is **not signed off**: see Status.
 
 ## Targets and results
 
@@ -21,10 +21,10 @@ The picture shows run P3 after placement (cells in blue, SRAMs as outlines, the 
 | memory response to line | within 4 cycles | 2 | bench `test=workload` |
 | cells | about 50,000 (estimate) | 72,002 at TRACKER_DEPTH 8, the smallest depth | P2, P4 |
 | outline | 3:2, 46% starting utilization | core 328.32 x 219.24 um, 46.0%; die 332.64 x 223.56 um | P2, P4 |
-| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps | up to 372 ps and 521 ps, not met | P4 (tree-stage report, both corners loaded) |
+| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps | clk 367.3 ps and 100.1 ps skew, not met; axi_clk 266.3 ps and 4.4 ps, met | P4 routed, `make clock-figures` |
 | static IR drop | 3% per rail | not reached | |
-| SLVT share | at most 35% of cells | 4.1% (placed) | P1 |
-| signal layers | M1 to M7 | global route with no overflow on M2 to M7 (M7 1.6% used) | P4 |
+| SLVT share | at most 35% of cells | 6.5% of 91,624 cells (routed) | P4, `make vt-mix` |
+| signal layers | M1 to M7 | routed on M2 to M7, 1,307,395 um; 3 router violations (M4 spacing at abutting SRAMs) | P4 |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | 99.8% and 99.3% | `signoff --only coverage` |
 
@@ -40,8 +40,9 @@ patches with their own bench cases.
 an RTL change needs a reason from a report, a review or a failing test (specification, RTL freeze).
 
 Run P4, the first full pass from a clean checkout (`runs/p4_first_full_pass.rst`), placed at +11.6 ps and globally
-routed with no overflow, but its hold buffers cost setup again (-65.9 ps at global route). It is being routed in
-detail. Open: timing after global route, the clock tree's insertion and skew, the whole sign-off run and its misses,
+routed with no overflow, but its hold buffers cost setup again (-65.9 ps at global route). `make signoff` routed it
+in detail regardless (3 h 8 min, 3 router violations left) to GDS and views, and the whole sign-off run on it was
+running when this was written. Open: timing after global route, the clock tree's insertion and skew, the whole sign-off run and its misses,
 and the physical ECOs. Open items stand in `signoff/pending`.
 
 A whole CI run took 42 minutes with 4 threads in a clean clone (the flow through global placement, placement for the floorplan check, and about 6 minutes of bench and mutants), against an aim of 20 minutes.
