@@ -107,3 +107,49 @@ Own checks on the routed database
 The tree meets its insertion limit on axi_clk (266 ps against 420 ps, 4 ps of skew) and misses it on clk by 17 ps,
 with 100 ps of skew against 80. The latest clk sinks are the registers that take ``mem_rsp_data`` at the east edge,
 the same registers that miss hold before repair, so the tree's east branch is the one to shorten.
+
+Whole sign-off run
+------------------
+
+``make signoff-base`` then ran ``signoff run signoff/cla.toml --out build/signoff/cla`` (signoff 1.6d) on this GDS.
+The lines that the command had printed when this record was last written, in its order:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 96 s
+   PASS  design       14 of 14 items passed, 108 s
+   PASS  structure    7 of 7 items passed, 114 s
+   PASS  bench        13 of 13 items passed, 152 s
+   PASS  coverage     3 of 3 items passed, 178 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 366 s
+   PASS  placement    4 of 4 items passed, 458 s
+   PASS  mutants      2 of 2 items passed, 502 s
+           note: survivor 27 (all): rtl/cla_metadata_cache.sv:631: 'miss_state == MISS_READ' stuck at 0 ...
+   FAIL  gatesim      0 of 20 items passed, 793 s
+           fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL: 2 errors in test workload,
+                after: ERROR cycle 0 scoreboard: cmp_ready high during core reset
+           fail final/test=workload: fails from seed1, seed3, ones: BENCH FAIL: 1 errors in test workload, after:
+                ERROR cycle 0 scoreboard: cmp_ready high during core reset
+   PASS  lvs          7 of 7 items passed, 1296 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   FAIL  rtl          5 of 6 items passed, 2122 s
+           fail registers: 4 of 18198 registers' next states differ from the RTL: u_memory_port.mem_req_id[13],
+                u_memory_port.mem_req_id[14], u_memory_port.skid_request_id[13], u_memory_port.skid_request_id[14]
+           note: 3 registers of the RTL have no partner: ri_id[13], ri_id[14], rp_req_id[14]
+
+Causes read so far:
+
+- gatesim: every run fails on one check only, in the first clock edge. The scoreboard judged ``cmp_ready`` and
+  ``dcp_valid`` at the very first edge of the power-up reset, where a netlist started from random state still shows
+  its power-up values; the interface specification (Resets) has the readies low from the cycle after the first edge
+  at which the synchronized reset is seen. The bench's memory and AXI monitors already start so. The scoreboard is
+  corrected to start the same way. With it the RTL bench passes (``--only lock,design,bench``: 13 of 13 items) and
+  the gate-level runs pass on this build's netlists (``signoff run signoff/cla.toml --only gatesim``: PASS gatesim,
+  20 of 20 items passed, 781 s). Mutants have not been run again with the corrected scoreboard.
+- rtl: bits 14:13 of ``ri_id`` and bit 14 of ``rp_req_id`` are the request kind, constant for each source, so
+  synthesis removed their registers. Their power-up value is then unknown in the RTL and a constant in the netlist,
+  and the two memory-port registers behind them differ before the first load. The remedy is an entry that lists the
+  removed registers with this reason ([[retimed]]), not a design change; it had not been run when this was written.

@@ -54,7 +54,7 @@ module cla_tb_scoreboard (
   longint  cycle = 0;
   int      errors = 0;
   longint  reset_end_edge = -1;
-  bit      reset_previous = 1'b0;
+  bit      reset_previous = 1'b1;
   bit      dcp_held = 1'b0;
   logic [3:0]   held_class = '0;
   logic [7:0]   held_tag = '0;
