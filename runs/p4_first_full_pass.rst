@@ -148,8 +148,12 @@ Causes read so far:
   at which the synchronized reset is seen. The bench's memory and AXI monitors already start so. The scoreboard is
   corrected to start the same way. With it the RTL bench passes (``--only lock,design,bench``: 13 of 13 items) and
   the gate-level runs pass on this build's netlists (``signoff run signoff/cla.toml --only gatesim``: PASS gatesim,
-  20 of 20 items passed, 781 s). Mutants have not been run again with the corrected scoreboard.
+  20 of 20 items passed, 781 s).
 - rtl: bits 14:13 of ``ri_id`` and bit 14 of ``rp_req_id`` are the request kind, constant for each source, so
   synthesis removed their registers. Their power-up value is then unknown in the RTL and a constant in the netlist,
-  and the two memory-port registers behind them differ before the first load. The remedy is an entry that lists the
-  removed registers with this reason ([[retimed]]), not a design change; it had not been run when this was written.
+  and the two memory-port registers behind them differ before the first load. The configuration now lists the removed
+  registers with this reason under [[retimed]], not a design change. With it, ``--only rtl`` on this build passes
+  (PASS rtl, 7 of 7 items passed, 1120 s); 6 of 58,149 compare points rest on 20,000 random cycles, and
+  ``u_memory_port.mem_req_id[14]`` never changed in them (a note of the command, kept as a weakness).
+- mutants, run again with the corrected scoreboard: PASS, 2 of 2 items, the same single survivor (27, the victim
+  exclusion register's load condition).
