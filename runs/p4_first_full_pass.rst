@@ -140,6 +140,32 @@ The lines that the command had printed when this record was last written, in its
                 u_memory_port.mem_req_id[14], u_memory_port.skid_request_id[13], u_memory_port.skid_request_id[14]
            note: 3 registers of the RTL have no partner: ri_id[13], ri_id[14], rp_req_id[14]
 
+Lines printed later in the same run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2340 s
+           note: the deck ran on 157 of the die's 782 windows; --seed draws others
+           note: 67973 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  power        3 of 3 items passed, 3937 s
+   FAIL  electrical   6 of 13 items passed, 4314 s
+           fail slew/func/SS: 323 pins over; worst _071066_/A 0.4246 ns (at most 0.32)
+           fail slew/func/FF: 363 pins over; worst u_front_end.gen_entry[3].u_entry_gate.u_icg_split_8/SE 0.4189 ns
+           fail port_buffers: 3 ports meet logic with no buffer or pad between: axi_aresetn, rst_n, scan_in[15]
+   PASS  parasitics   3 of 3 items passed, 4314 s
+   FAIL  slack        34 of 45 items passed, 4320 s
+           fail setup/func/SS: -0.10015 ns (at least 0), u_repack_engine.step[1]$_SDFFE_PN0P_/QN to
+                u_memory_port.u_return_gate.u_icg_split_13/ENA; 209 of 40963 endpoints miss, by 4.29 ns in all
+           fail hold/func/SS: -0.033353 ns, scan_in[15] to u_memory_port.rp_rsp_data[387]$_DFF_P_/SI; 1 endpoint
+           fail hold/func/FF: -0.021885 ns, the same path; 32 of 40961 endpoints miss, by 0.078 ns in all
+           fail removal/shift/SS: -0.077761 ns, axi_aresetn to u_axi_reset_sync.u_second_stage/SETN; 4 of 4 endpoints
+           fail hold/shift/FF: -0.032697 ns, u_register_file.u_axi_slave.access_strobe[1] to
+                u_register_file.meta_base_low[15]; 149 of 40961 endpoints miss, by 1.404 ns in all
+           fail output_hold/shift/FF: -0.016666 ns, axi_rdata[26]; 40 of 1212 endpoints miss
+           (and the same kinds at TT)
+   PASS  corners      11 of 11 items passed, 4320 s
+   PASS  crossings    3 of 3 items passed, 4382 s
+
 Causes read so far:
 
 - gatesim: every run fails on one check only, in the first clock edge. The scoreboard judged ``cmp_ready`` and
@@ -157,3 +183,11 @@ Causes read so far:
   ``u_memory_port.mem_req_id[14]`` never changed in them (a note of the command, kept as a weakness).
 - mutants, run again with the corrected scoreboard: PASS, 2 of 2 items, the same single survivor (27, the victim
   exclusion register's load condition).
+- slack: setup misses by up to 100 ps at SS on 209 endpoints, the worst a clock-gate enable in the memory port's
+  return path; the global route left -65.9 ps, and the clock tree's 100 ps of skew on clk adds to it. Hold misses are
+  few and small in func mode (the scan input of the first flop of chain 15, 22 to 33 ps); in shift mode the AXI flops
+  and ``axi_aresetn`` miss hold and removal by up to 78 ps, since there the AXI domain runs on clk through the
+  divider's bypass and its tree stands about 100 ps off the core flops' latency.
+- electrical: 271 to 363 pins over the 320 ps slew limit, the worst on the ``scan_en`` tree's SE pins and clock-gate
+  SE pins (up to 425 ps); and ``rst_n``, ``axi_aresetn`` and ``scan_in[15]`` have no input buffer, since the flow's
+  port buffering skips inputs that are under case analysis or excepted.
