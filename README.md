@@ -15,7 +15,7 @@ The picture shows run P4 after detailed routing and filler placement (cells and 
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | placed WNS +11.6 ps; after the tree -1.3 ps setup, +3.2 ps hold; at global route -65.9 ps setup (TNS -1.22 ns), -1.6 ps hold: not met | P4 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | sign-off: setup -100.2 ps at SS on 209 endpoints (TNS -4.29 ns), hold -33.4 ps: not met (placed +11.6 ps, global route -65.9 ps) | P4, `signoff run` |
 | write throughput | 941 lines per 1,000 cycles (bar 940) | 941 | bench `test=workload` |
 | hit to memory request | within 7 cycles | 5 | bench `test=workload` |
 | memory response to line | within 4 cycles | 2 | bench `test=workload` |
@@ -25,6 +25,8 @@ The picture shows run P4 after detailed routing and filler placement (cells and 
 | static IR drop | 3% per rail | not reached | |
 | SLVT share | at most 35% of cells | 6.5% of 91,624 cells (routed) | P4, `make vt-mix` |
 | signal layers | M1 to M7 | routed on M2 to M7, 1,307,395 um; 3 router violations (M4 spacing at abutting SRAMs) | P4 |
+| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs | P4, `signoff run` |
+| slew | 320 ps | 271 to 363 pins over, worst 424.6 ps (scan_en tree): not met | P4, `signoff run` |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | 99.8% and 99.3% | `signoff --only coverage` |
 
@@ -41,8 +43,11 @@ an RTL change needs a reason from a report, a review or a failing test (specific
 
 Run P4, the first full pass from a clean checkout (`runs/p4_first_full_pass.rst`), placed at +11.6 ps and globally
 routed with no overflow, but its hold buffers cost setup again (-65.9 ps at global route). `make signoff` routed it
-in detail regardless (3 h 8 min, 3 router violations left) to GDS and views, and the whole sign-off run on it was
-running when this was written. Open: timing after global route, the clock tree's insertion and skew, the whole sign-off run and its misses,
+in detail regardless (3 h 8 min, 3 router violations left) to GDS and views, and ran the whole sign-off command on
+it: lock, size, design, structure, bench, coverage, equiv, placement, mutants, lvs, drc, power, parasitics, corners
+and crossings pass; slack (setup -100 ps at SS) and electrical (slew, three unbuffered inputs) fail; gatesim and rtl
+failed in that run and pass after a bench correction and a [[retimed]] entry (`--only` runs on the same build).
+The run record lists each line. Open: timing after global route, the clock tree's insertion and skew, the whole sign-off run and its misses,
 and the physical ECOs. Open items stand in `signoff/pending`.
 
 A whole CI run took 42 minutes with 4 threads in a clean clone (the flow through global placement, placement for the floorplan check, and about 6 minutes of bench and mutants), against an aim of 20 minutes.
