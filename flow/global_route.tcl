@@ -58,6 +58,20 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 set congested [congestion_summary $build/reports/groute_congestion.txt]
 puts "global route after repair: $congested congested gcells"
 
+# Second setup round. Hold repair keeps setup as it was estimated before its buffers were
+# legalized and rerouted; in run P4 that left -65.9 ps where setup repair had reached +5.3 ps,
+# on paths with hold buffers in front of the repack buffer macros and on skewed port registers.
+estimate_parasitics -global_routing
+report_wns -digits 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 25 -max_iterations 400 -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_second.rpt
+set congested [congestion_summary $build/reports/groute_congestion.txt]
+puts "global route after the second setup round: $congested congested gcells"
+
 # The technology LEF has no antenna rules and the kit no diode, so there is nothing to
 # repair; the check stays so that a rule that appears is seen.
 check_antennas -report_file $build/reports/groute_antennas.txt

@@ -191,3 +191,15 @@ Causes read so far:
 - electrical: 271 to 363 pins over the 320 ps slew limit, the worst on the ``scan_en`` tree's SE pins and clock-gate
   SE pins (up to 425 ps); and ``rst_n``, ``axi_aresetn`` and ``scan_in[15]`` have no input buffer, since the flow's
   port buffering skips inputs that are under case analysis or excepted.
+
+Trial: a second setup round at global route
+-------------------------------------------
+
+From P4's clock-tree database, the global-route stage was run again (6 threads, outside the clean build) with one
+change: after the hold repair, its legalization and the reroute, a second round of ``repair_design`` and setup
+repair inside another incremental global route. The first part repeated P4 exactly (-77.8 ps before repair,
+365 hold buffers, -65.9 ps after). The second round inserted 2 buffers and resized 64 cells (47 of them to a faster
+Vt), and the stage ended with setup +1.5 ps (TNS 0), hold -4.3 ps, no congested gcell, and no slew or capacitance
+violator in its report; 36,050 um2. Since the sign-off command read setup 34 ps worse than P4's global route, this
+alone does not close setup at sign-off. The change is committed for the next pass, which has not yet run from a clean
+checkout.
