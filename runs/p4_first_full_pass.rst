@@ -165,6 +165,14 @@ Lines printed later in the same run:
            (and the same kinds at TT)
    PASS  corners      11 of 11 items passed, 4320 s
    PASS  crossings    3 of 3 items passed, 4382 s
+   PASS  grid         7 of 7 items passed, 6941 s
+   PASS  ir           2 of 2 items passed, 7872 s
+
+The IR tool's own logs (``ir/VDD.log``, ``ir/VSS.log``) give 134 mW of total power at the typical corner, and a worst
+drop of 2.79% on VDD (19.6 mV of 0.70 V) and 2.66% on VSS, against 3%, with the bumps every 43.2 um. When this record
+was last written (08:18 UTC) the command was still in its routing check, and macros, clocks, sdc, constrained,
+exceptions, levels, goals, faults and record had not printed a line; the verdict of this run is therefore not
+recorded here.
 
 Causes read so far:
 

@@ -22,7 +22,7 @@ The picture shows run P4 after detailed routing and filler placement (cells and 
 | cells | about 50,000 (estimate) | 72,002 at TRACKER_DEPTH 8, the smallest depth | P2, P4 |
 | outline | 3:2, 46% starting utilization | core 328.32 x 219.24 um, 46.0%; die 332.64 x 223.56 um | P2, P4 |
 | clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps | clk 367.3 ps and 100.1 ps skew, not met; axi_clk 266.3 ps and 4.4 ps, met | P4 routed, `make clock-figures` |
-| static IR drop | 3% per rail | not reached | |
+| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.79%, VSS 2.66% at 134 mW (typical): met | P4, `signoff run` (PASS ir) |
 | SLVT share | at most 35% of cells | 6.5% of 91,624 cells (routed) | P4, `make vt-mix` |
 | signal layers | M1 to M7 | routed on M2 to M7, 1,307,395 um; 3 router violations (M4 spacing at abutting SRAMs) | P4 |
 | DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs | P4, `signoff run` |
@@ -44,8 +44,8 @@ an RTL change needs a reason from a report, a review or a failing test (specific
 Run P4, the first full pass from a clean checkout (`runs/p4_first_full_pass.rst`), placed at +11.6 ps and globally
 routed with no overflow, but its hold buffers cost setup again (-65.9 ps at global route). `make signoff` routed it
 in detail regardless (3 h 8 min, 3 router violations left) to GDS and views, and ran the whole sign-off command on
-it: lock, size, design, structure, bench, coverage, equiv, placement, mutants, lvs, drc, power, parasitics, corners
-and crossings pass; slack (setup -100 ps at SS) and electrical (slew, three unbuffered inputs) fail; gatesim and rtl
+it: lock, size, design, structure, bench, coverage, equiv, placement, mutants, lvs, drc, power, parasitics, corners,
+crossings, grid and ir pass; slack (setup -100 ps at SS) and electrical (slew, three unbuffered inputs) fail; gatesim and rtl
 failed in that run and pass after a bench correction and a [[retimed]] entry (`--only` runs on the same build).
 The run record lists each line. Open: timing after global route, the clock tree's insertion and skew, the whole sign-off run and its misses,
 and the physical ECOs. Open items stand in `signoff/pending`.
