@@ -3,6 +3,8 @@ SHELL := /bin/bash
 TRACKER_DEPTH ?= 8
 THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff
+# cores for the sign-off command; its whole run reads the layout for hours, alone on the machine
+SIGNOFF_JOBS ?= 14
 
 RTL_FILES := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
@@ -45,7 +47,7 @@ signoff: signoff-base signoff-own signoff-eco
 signoff-base:
 	$(MAKE) -f flow/Makefile.inc gds views THREADS=$(THREADS) ROUTE_ANYWAY=1
 	$(MAKE) power-sources
-	signoff run signoff/cla.toml --out $(SIGNOFF_OUT)/cla | tee build/signoff_cla.log
+	signoff run signoff/cla.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cla | tee build/signoff_cla.log
 	tail -1 build/signoff_cla.log | grep -Eq "SIGNOFF (PASS|OPEN)"
 
 signoff-own:
@@ -55,5 +57,5 @@ signoff-own:
 
 signoff-eco:
 	$(MAKE) eco1 eco2 THREADS=$(THREADS)
-	signoff run signoff/cla_eco1.toml --out $(SIGNOFF_OUT)/cla_eco1 | tee build/signoff_cla_eco1.log
-	signoff run signoff/cla_eco2.toml --out $(SIGNOFF_OUT)/cla_eco2 | tee build/signoff_cla_eco2.log
+	signoff run signoff/cla_eco1.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cla_eco1 | tee build/signoff_cla_eco1.log
+	signoff run signoff/cla_eco2.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cla_eco2 | tee build/signoff_cla_eco2.log

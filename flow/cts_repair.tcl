@@ -16,8 +16,9 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 
 # electrical repair
-# The clock gate clones share their gate's enable, which now runs across the block.
-repair_design
+# The clock gate clones share their gate's enable, which now runs across the block. A slew
+# margin of 20%: run P4's sign-off read slews up to 425 ps against 320 on the scan_en tree.
+repair_design -slew_margin 20 -cap_margin 10
 
 # timing repair
 # Setup repair works through the worst quarter of the failing endpoints, in 400 moves at

@@ -11,7 +11,10 @@ set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_lay
 # Capacity kept back per layer, graded from M2 up. The 512-bit buses run west to east and
 # cross the SRAMs on M6 alone, so the upper layers keep most of their tracks: with the
 # platform's 0.25 on every layer the repack buffer's column overflowed by 944 on M6.
-foreach {layer adjustment} {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.10 M7 0.10} {
+# M2 and M3 keep back half and 40%: in run P4 (0.30 and 0.25, M2 at 35% and M5 at 12% of
+# their capacity) the detailed router's first iteration took 52 minutes and left 31,723
+# violations, 9,888 of them M2 end-of-line keep-out.
+foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.10 M7 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
@@ -44,7 +47,7 @@ report_worst_slack -min -digits 1
 
 # Timing repair against the routed estimate, then the routes of what it changed.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 25 -max_iterations 400 -verbose
 # Hold repair is bounded by buffer count: on routed estimates it stalled at -31 ps after
 # about 900 moves, each inserting a buffer without gain, and it takes no iteration limit.
@@ -61,11 +64,14 @@ puts "global route after repair: $congested congested gcells"
 # Second setup round. Hold repair keeps setup as it was estimated before its buffers were
 # legalized and rerouted; in run P4 that left -65.9 ps where setup repair had reached +5.3 ps,
 # on paths with hold buffers in front of the repack buffer macros and on skewed port registers.
+# Its margin is 20 ps, since the sign-off command read P4's setup 34 ps worse than its global
+# route. Electrical repair keeps 20% of slew in hand for the same reason: P4's sign-off read
+# slews up to 425 ps against 320 on the scan_en tree.
 estimate_parasitics -global_routing
 report_wns -digits 1
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 25 -max_iterations 400 -verbose
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 20 -repair_tns 25 -max_iterations 400 -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_second.rpt

@@ -69,13 +69,19 @@ foreach group [list $class_low $class_high] {
   }
 }
 
+# Stacked macros keep a gap of four rows: where two abutted (run P4), the detailed router
+# left M4 spacing violations between the upper macro's obstruction and read_data[0] of the
+# one below, and ran all its iterations on them.
+set stack_gap 1.08
+
 # tags: ways 0 and 1 stacked in the west column, 2 and 3 in the east one
 lassign $tags way0 way1 way2 way3
+set lower_tag_y [expr {$core_top - 2 * $tag_height - $stack_gap}]
 place_at $way0 $x [expr {$core_top - $tag_height}] MY
-place_at $way1 $x [expr {$core_top - 2 * $tag_height}] MY
+place_at $way1 $x $lower_tag_y MY
 set x [expr {$x + $tag_width + $channel}]
 place_at $way2 $x [expr {$core_top - $tag_height}] R0
-place_at $way3 $x [expr {$core_top - 2 * $tag_height}] R0
+place_at $way3 $x $lower_tag_y R0
 set x [expr {$x + $tag_width}]
 
 foreach {west east} $states {
@@ -89,9 +95,9 @@ foreach {west east} $states {
 set east_channel 20.0
 lassign [macro_size [lindex $buffers 0]] buffer_width buffer_height
 set buffer_x [expr {$core_right - $east_channel - $buffer_width}]
-set buffer_y [expr {$core_bottom + ($row_bottom - $core_bottom - 2 * $buffer_height) / 2}]
+set buffer_y [expr {$core_bottom + ($row_bottom - $core_bottom - 2 * $buffer_height - $stack_gap) / 2}]
 place_at [lindex $buffers 0] $buffer_x $buffer_y MY
-place_at [lindex $buffers 1] $buffer_x [expr {$buffer_y + $buffer_height}] MY
+place_at [lindex $buffers 1] $buffer_x [expr {$buffer_y + $buffer_height + $stack_gap}] MY
 
 puts [format "macros: north row %.2f um wide in a %.2f um core, channels %.1f um, buffer %.1f um from the east edge" \
   $row_width [expr {$core_right - $core_left}] $channel $east_channel]

@@ -201,10 +201,10 @@ foreach inst $buffers {
 }
 if {$buffer_ok} {
   lassign $buffers first second
-  set buffer_ok [expr {[[$first getBBox] xMin] == [[$second getBBox] xMin] &&
-    ([[$first getBBox] yMax] == [[$second getBBox] yMin] || [[$second getBBox] yMax] == [[$first getBBox] yMin])}]
+  set gap [um [expr {max([[$second getBBox] yMin] - [[$first getBBox] yMax], [[$first getBBox] yMin] - [[$second getBBox] yMax])}]]
+  set buffer_ok [expr {[[$first getBBox] xMin] == [[$second getBBox] xMin] && $gap >= 0 && $gap <= 2.0}]
 }
-check $buffer_ok "repack buffer: two macros stacked within 30 um of the east edge, pins facing east (MY)"
+check $buffer_ok "repack buffer: two macros stacked within 30 um of the east edge, at most 2 um apart, pins facing east (MY)"
 
 # pins by edge
 proc pin_box {name} {
