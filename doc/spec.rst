@@ -332,19 +332,21 @@ of 33.25 x 46.8 um. Flops are counted at the area of their scan version. In run 
 the cells took 14,390 um2, so the core needs (14,390 + 21,466) / 0.46 = 77,950 um2, or 341.8 x 227.9 um.
 
 The 16 metadata macros form one row along the north edge, grouped by field rather than by way: class low halves,
-class high halves, tags and packing state, west to east. Each group is built of mirrored pairs, an MY macro west of an
-R0 one, so that both pin edges (the fakerams have every pin on their west edge, on M4) face an 8 um channel between
-them. The way select of a group sits in its own channel, and only the hit vector crosses the row. Six pairs of wide
-macros (41.4 um each) and one tag pair (25.9 um, ways 0 and 1 stacked in the west column, 2 and 3 in the east, four rows apart) make
-the row 274.5 um wide, centred in the core. The fit logic and the open-page registers sit under the middle of the row.
+class high halves, tags and packing state, west to east. Each group is built of mirrored pairs, an MY macro west of
+an R0 one, so that both pin edges (the fakerams have every pin on their west edge, on M4) face an 8 um channel
+between them. The way select of a group sits in its own channel, and only the hit vector crosses the row. Six pairs
+of wide macros (41.4 um each) and one tag pair (25.9 um, ways 0 and 1 stacked in the west column, 2 and 3 in the
+east, four rows apart) make the row 274.5 um wide, centred in the core. The fit logic and the open-page registers sit
+under the middle of the row.
 
 The 512-bit datapath runs west to east under the row, between the stream pins on the west edge and the memory pins on
 the east edge. Line-bus pins are ordered by bit within granule (bit b of granule g at position 8b + g), with
-``cmp_line`` and ``dcp_line`` interleaved on the west edge and ``mem_req_data`` and ``mem_rsp_data`` on the east edge,
-so a granule shift moves each bit only a few tracks. Control pins sit at the north end of each range, nearest the
-metadata row. The west edge carries 1,099 pins and the east edge 1,157, about one every 0.2 um on the horizontal pin
-layers. The two repack buffer macros are stacked four rows (1.08 um) apart, 20 um from the east edge, with their pins facing
-east, which leaves a channel for the memory port. AXI, clock, reset and test pins take the south edge, with ``clk`` in the middle.
+``cmp_line`` and ``dcp_line`` interleaved on the west edge and ``mem_req_data`` and ``mem_rsp_data`` on the east
+edge, so a granule shift moves each bit only a few tracks. Control pins sit at the north end of each range, nearest
+the metadata row. The west edge carries 1,099 pins and the east edge 1,157, about one every 0.2 um on the horizontal
+pin layers. The two repack buffer macros are stacked four rows (1.08 um) apart, 20 um from the east edge, with their
+pins facing east, which leaves a channel for the memory port. AXI, clock, reset and test pins take the south edge,
+with ``clk`` in the middle.
 
 Signals use M1 to M7. The power grid has followpins on M1 and M2, straps on M5 and M6 and a mesh on M8 and M9, which
 carries the block's supply pins. Macros are joined from their M4 supply pins.

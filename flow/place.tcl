@@ -13,6 +13,38 @@ repair_tie_fanout -separation 1 [get_lib_pins TIEHIx1_ASAP7_75t_*/H]
 
 estimate_parasitics -placement
 repair_design
+
+# port buffers
+# After electrical repair, every input that still reaches a cell other than a buffer gets
+# one beside its pin, as the sign-off command's port check asks. In run P4 repair_design
+# left rst_n, axi_aresetn and scan_in[15] without one, since their nets are short. Clock
+# inputs belong to the tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {!$unbuffered} continue
+  set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ label
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+    -buffer_name port_buffer_$label -net_name port_net_$label
+  incr port_buffers
+}
+puts "place: $port_buffers input ports buffered"
 detailed_placement
 
 # setup repair
