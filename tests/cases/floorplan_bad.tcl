@@ -1,4 +1,5 @@
-# Floorplan check input with faults: one class macro turned to R0, and cmp_valid moved to the north edge.
+# Floorplan check input with faults: one class macro turned to R0, the upper repack buffer macro lifted 5 um off the
+# one below, and cmp_valid moved to the north edge.
 # openroad -exit tests/cases/floorplan_bad.tcl, with ODB (the good database) and BAD (the one to write)
 
 read_db $::env(ODB)
@@ -11,6 +12,16 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+set upper NULL
+foreach inst [$block getInsts] {
+  if {[string match *u_buffer_ram* [$inst getName]] && ($upper eq "NULL" || [[$inst getBBox] yMin] > [[$upper getBBox] yMin])} {
+    set upper $inst
+  }
+}
+lassign [$upper getLocation] x y
+$upper setPlacementStatus PLACED
+$upper setLocation $x [expr {$y + 5 * [$block getDbUnitsPerMicron]}]
 
 set die [$block getDieArea]
 set bpin [lindex [[$block findBTerm cmp_valid] getBPins] 0]
