@@ -1,5 +1,6 @@
 # Layout picture: klayout -zz -r scripts/layout_picture.py -rd layout=DEF -rd picture=PNG
-# [-rd markers=RPT], where RPT is a congestion or router report whose boxes are drawn in red
+# [-rd markers=RPT], where RPT is a congestion or router report whose boxes are drawn in red,
+# [-rd wires=1], which draws the signal wiring on M2 to M7 as well
 import glob
 import os
 import re
@@ -54,6 +55,17 @@ styles = {
     ("M9", 0): ("#e0a000", "#f5d67a", 5),
     ("MARKER", 0): ("#d01010", "#ff4040", 0),
 }
+# with wires: M2 to M7 in their own colours, under the mesh, and no cell outlines, which
+# would cover them
+if globals().get("wires", "") == "1":
+    del styles[("OUTLINE", 0)]
+    styles.update({
+        ("M2", 0): ("#3c9a5f", "#3c9a5f", 0),
+        ("M3", 0): ("#d9822b", "#d9822b", 0),
+        ("M5", 0): ("#2f7fd0", "#2f7fd0", 0),
+        ("M6", 0): ("#c0397a", "#e8a6c6", 9),
+        ("M7", 0): ("#202020", "#202020", 0),
+    })
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current()
@@ -65,7 +77,7 @@ while not layers.at_end():
         properties.frame_color = int(frame[1:], 16)
         properties.fill_color = int(fill[1:], 16)
         properties.dither_pattern = pattern
-        properties.transparent = key == ("M9", 0)
+        properties.transparent = key in (("M9", 0), ("M6", 0))
     else:
         properties.visible = False
     view.set_layer_properties(layers, properties)

@@ -9,7 +9,10 @@ which cuts the line out of its bin for the decompressor. It is one flat ASAP7 bl
 
 ![Routed layout: metadata macros along the north edge, repack buffer at the east edge](doc/images/cla_routed.png)
 
-The picture shows run P4 after detailed routing and filler placement (cells and fillers in blue, SRAMs as outlines, the M9 mesh in yellow). The design is **not signed off**: see Status.
+The picture shows run P5 after detailed routing, drawn from its DEF by `make -f flow/Makefile.inc build/flow/6_final.png`
+(generated; `scripts/layout_picture.py`): signal wiring on M2 (green), M3 (orange), M4 (purple, with the SRAMs' M4
+obstructions), M5 (blue), M6 (pink, hatched; the 512-bit buses run west to east on it) and M7 (black), and the M9 mesh in
+yellow. The design is **not signed off**: see Status.
 
 ## Targets and results
 
