@@ -214,6 +214,16 @@ foreach name $pinned {
   [$block findInst $name] setPlacementStatus FIRM
 }
 set axi_net [[[$block findInst $axi_buffer_name] findITerm Y] getNet]
+# The sinks of both nets, kept to see that the tree builder hangs every one of them on a net:
+# in run P5 it left the clock pins of 4 gate clones unconnected, and 20 flops unclocked.
+set tree_sinks {}
+foreach net [list $root_net $axi_net] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend tree_sinks [list $iterm [$net getName]]
+    }
+  }
+}
 clock_tree_synthesis -clk_nets [list clk_root [$axi_net getName]] \
   -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
@@ -222,6 +232,36 @@ clock_tree_synthesis -clk_nets [list clk_root [$axi_net getName]] \
 foreach name $pinned {
   [$block findInst $name] setPlacementStatus PLACED
 }
+
+# lost sinks
+# A sink that the tree builder left without a net goes on the nearest leaf of its own tree.
+proc nearest_leaf {tree x y} {
+  set best NULL
+  set best_distance inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_*_$tree [$inst getName]]} continue
+    lassign [iterm_centre [$inst findITerm Y]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best [[$inst findITerm Y] getNet]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+set lost 0
+foreach sink $tree_sinks {
+  lassign $sink iterm tree
+  if {[$iterm getNet] ne "NULL"} continue
+  set leaf [nearest_leaf $tree {*}[iterm_centre $iterm]]
+  if {$leaf eq "NULL"} {
+    set leaf [$block findNet $tree]
+  }
+  $iterm connect $leaf
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] was left without a net, now on [$leaf getName]"
+  incr lost
+}
+puts "cts: $lost of [llength $tree_sinks] sinks reconnected after the tree builder"
 
 # leaf level made even
 # The tree builder hangs some local drivers straight on its last branch buffers and the rest
@@ -369,4 +409,28 @@ for {set round 0} {$round < 3} {incr round} {
 
 detailed_placement
 check_placement -verbose
+
+# Every clock pin that was on the clock before the tree is on a net with a driver.
+set unclocked {}
+foreach sink [concat $tree_sinks [lmap iterm $held {list $iterm held}]] {
+  set iterm [lindex $sink 0]
+  set net [$iterm getNet]
+  set driven 0
+  if {$net ne "NULL"} {
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driven 1
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      set driven 1
+    }
+  }
+  if {!$driven} {
+    lappend unclocked [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+if {[llength $unclocked]} {
+  error "cts: [llength $unclocked] clock pins without a driven net, such as [lrange $unclocked 0 4]"
+}
 save_stage $build/4_1_tree.odb
