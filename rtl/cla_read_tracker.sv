@@ -201,6 +201,13 @@ module cla_read_tracker #(
     end
   end
 
+  // The request kind is a constant for this source, so it is wired, not registered: a register that synthesis
+  // removes would leave the RTL's power-up value free where the netlist has the constant (sign-off rtl check,
+  // run P5: the memory port's request ID bits 14:13 differed).
+  logic [12:0]              ri_id_low;
+
+  assign ri_id = {cla_pkg::KIND_REISSUE, ri_id_low};
+
   always_ff @(posedge clk) begin
     if (take_late) begin
       lookup_tag <= rel_tag;
@@ -210,7 +217,7 @@ module cla_read_tracker #(
     end
     if (lookup_move & lookup_valid) begin
       ri_addr <= lookup_addr;
-      ri_id <= {cla_pkg::KIND_REISSUE, lookup_tag, lookup_odd, lookup_class};
+      ri_id_low <= {lookup_tag, lookup_odd, lookup_class};
     end
   end
 

@@ -321,13 +321,19 @@ module cla_repack_engine (
     end
   end
 
+  // The request ID of a repack read is its kind, a constant, and the old bin index; only the index is registered,
+  // for the reason given at the read tracker's reissue ID.
+  logic [5:0]  rp_req_index;
+
+  assign rp_req_id = {cla_pkg::KIND_REPACK_READ, 7'd0, rp_req_index};
+
   always_ff @(posedge clk) begin
     if (read_load | (step == WRITE_MERGE)) begin
       rp_req_write <= step == WRITE_MERGE;
       rp_req_addr <= address_base + {27'd0, address_offset};
     end
     if (read_load) begin
-      rp_req_id <= {cla_pkg::KIND_REPACK_READ, 7'd0, read_index[5:0]};
+      rp_req_index <= read_index[5:0];
     end
   end
 

@@ -54,8 +54,3 @@ reason = "lockup latches where a scan chain crosses clock branches"
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are word aligned, so AXI address bits 1:0 are ignored"
-
-# Registers that synthesis removed
-[[retimed]]
-registers = ["ri_id[13]", "ri_id[14]", "rp_req_id[14]"]
-reason = "request-kind bits, a constant for each source (read tracker reissue, repack read): synthesis removes their registers, so the RTL's power-up value is free where the netlist has the constant; the memory-port registers they feed rest on the random runs"
