@@ -387,6 +387,15 @@ gated capture flop clocked 44 ps before its launching flop, and hold buffers in 
 write data, both physical (run P4 record); the hold misses are at input registers and scan shift paths, for the tree
 and hold repair to fix.
 
+Changes after freeze:
+
+- Commit b8d3fac. Reason: the sign-off command's rtl check on run P5 found 4 registers of the memory port
+  (``mem_req_id[14:13]``, ``skid_request_id[14:13]``) whose next states differ from the RTL. They take the request
+  kind of the read tracker's reissue ID and of the repack engine's read ID, which the RTL held in registers loaded
+  with a constant; synthesis removed those registers, so the RTL's power-up value was free where the netlist has the
+  constant. The kind bits are now wired constants and only the other ID bits are registered. Function is unchanged
+  (bench 13 of 13); synthesis gives 71,912 cells (run P6), and the core outline stays as above.
+
 Throughput
 ----------
 

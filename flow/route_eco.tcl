@@ -1,0 +1,160 @@
+# Timing repair on the routed database, as an ECO: one mode a session (ECO_MODE func or
+# shift), against the routed wires' extracted parasitics, then the routes of what changed.
+#
+# Why: the flow repairs on estimates. In run P5 the sign-off command read setup -3.2 ps
+# (2 clock-gate enables), func hold -44.7 ps at FF on 295 endpoints (scan inputs and SI pins),
+# and in shift mode removal -31.4 ps at the core reset synchronizer and output hold -10.1 ps
+# on the AXI outputs. A session like this one, with the same extraction read for each corner,
+# read setup -3.25 ps and hold -44.0 ps on P5's routed database.
+
+set flow_corners {slow fast}
+source flow/setup.tcl
+set ::clock_tree_built 1
+set mode $::env(ECO_MODE)
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+
+if {$mode eq "func"} {
+  # the flow's constraints: func mode with scan_en free, so that SI paths are timed
+  load_stage $input
+} elseif {$mode eq "shift"} {
+  # sign-off's shift mode as it stands
+  read_db $input
+  read_sdc constraints/cla_shift.sdc
+  source $platform/setRC.tcl
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*}]
+} else {
+  error "eco: ECO_MODE is func or shift, not $mode"
+}
+file mkdir $build/reports
+set block [ord::get_db_block]
+
+# Parasitics of the routed wires, one extraction read for both corners, as the views and
+# the sign-off command read them.
+define_process_corner -ext_model_index 0 X
+proc extracted_parasitics {} {
+  global build platform flow_corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/eco.spef
+  foreach corner $flow_corners {
+    read_spef -corner $corner $build/eco.spef
+  }
+}
+extracted_parasitics
+puts "eco $mode: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# What each instance and net is before the repair, to find what it changed.
+set before_master {}
+set before_location {}
+foreach inst [$block getInsts] {
+  dict set before_master [$inst getName] [[$inst getMaster] getName]
+  dict set before_location [$inst getName] [$inst getLocation]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_pins [$net getName] [net_pins $net]
+}
+
+# The same routing layers and adjustments as the global route stage.
+set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
+foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.10 M7 0.10} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 5 -max_iterations 200 -verbose
+}
+# The margin covers the parasitics of the nets that the repair itself changes, which are
+# estimated until the next extraction.
+repair_timing -hold -hold_margin 8 -verbose
+
+# Only new and resized cells move in legalization; the rest stay where they were routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The old wires of every net whose pins changed, or that touches a new, resized or moved
+# cell, go, so that the router draws them again.
+set changed {}
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_master $name]} {
+    incr new_cells
+  } elseif {[dict get $before_master $name] ne [[$inst getMaster] getName]
+            || [dict get $before_location $name] ne [$inst getLocation]} {
+    incr changed_cells
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+    dict set changed $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco $mode: $new_cells new cells, $changed_cells resized or moved, [dict size $changed] nets to route again ($destroyed had wires)"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_${mode}_congestion.rpt
+detailed_route -output_drc $build/reports/eco_${mode}_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_supplies
+
+set file [open $build/reports/eco_${mode}_drc.rpt]
+set violations [llength [regexp -all -inline {violation type} [read $file]]]
+close $file
+puts "eco $mode: $violations router violations"
+
+extracted_parasitics
+set report $build/reports/eco_${mode}_timing.txt
+report_tns -digits 1 > $report
+report_wns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_design_area >> $report
+puts [exec head -4 $report]
+
+save_stage $output
