@@ -75,8 +75,10 @@ foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.10 M7 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+# Setup repair resizes and swaps only: its rebuffering needs the global routes of the nets it
+# rebuffers, which a routed database read back doesn't have (RSZ-0074 in a trial on P5).
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin 5 -max_iterations 200 -verbose
+  repair_timing -setup -setup_margin 5 -max_iterations 200 -skip_buffering -skip_gate_cloning -verbose
 }
 # The margin covers the parasitics of the nets that the repair itself changes, which are
 # estimated until the next extraction.
