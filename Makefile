@@ -43,11 +43,12 @@ ci:
 signoff: signoff-base signoff-own signoff-eco
 
 # The whole pass routes in detail even a global route that the route stage would refuse (ROUTE_ANYWAY=1),
-# so that sign-off judges the layout; the route log then says so.
+# so that sign-off judges the layout; the route log then says so. The whole sign-off run writes its figures to
+# runs/signoff.csv (--record), which the record check reads from the commit.
 signoff-base:
 	$(MAKE) -f flow/Makefile.inc gds views THREADS=$(THREADS) ROUTE_ANYWAY=1
 	$(MAKE) power-sources
-	signoff run signoff/cla.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cla | tee build/signoff_cla.log
+	signoff run signoff/cla.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/cla | tee build/signoff_cla.log
 	tail -1 build/signoff_cla.log | grep -Eq "SIGNOFF (PASS|OPEN)"
 
 signoff-own:

@@ -89,5 +89,50 @@ the figure.
      - 0
      - --
      - 36,039 um2, 50%; 1,458,396 um
+   * - P5
+     - frozen RTL, clean checkout; stacked SRAMs apart, M2/M3 adjustments 0.50/0.40, slew margin, port buffers
+     - placement
+     - +21.8
+     - 0
+     - +13.8 ps (ideal)
+     - --
+     - --
+     - 34,189 um2, 47%
+   * - P5
+     - same
+     - clock tree
+     - +6.9
+     - 0
+     - -2.7 ps
+     - --
+     - --
+     - 35,935 um2, 50%
+   * - P5
+     - same
+     - global route
+     - +17.4
+     - 0
+     - -12.1 ps
+     - 0
+     - --
+     - 36,028 um2, 50%
+   * - P5
+     - same
+     - detailed route, sign-off
+     - -3.25
+     - -0.005
+     - -44.7 ps (FF)
+     - --
+     - 0 router violations; DRC PASS
+     - 1,306,364 um; 20 flops unclocked by the tree builder
+   * - P6
+     - P5 with the tree's dropped sinks reconnected and the post-freeze RTL change (71,912 cells)
+     - global route
+     - -5.6
+     - -0.016
+     - -25.6 ps
+     - 0
+     - --
+     - 36,139 um2, 50%; 5 dropped sinks reconnected
 
-Records: `P1 <p1_first_placement.rst>`_, `P2 and P3 <p2_clean_pass.rst>`_, `P4 <p4_first_full_pass.rst>`_.
+Records: `P1 <p1_first_placement.rst>`_, `P2 and P3 <p2_clean_pass.rst>`_, `P4 <p4_first_full_pass.rst>`_, `P5 and P6 <p5_second_full_pass.rst>`_.

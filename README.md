@@ -18,20 +18,20 @@ yellow. The design is **not signed off**: see Status.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | sign-off: setup -100.2 ps at SS on 209 endpoints (TNS -4.29 ns), hold -33.4 ps: not met (placed +11.6 ps, global route -65.9 ps) | P4, `signoff run` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | sign-off: setup -3.25 ps at SS on 2 endpoints, hold -44.7 ps at FF on 295 endpoints (func) and shift removal -31.4 ps: not met (placed +21.8 ps, global route +17.4 ps) | P5, `signoff run` |
 | write throughput | 941 lines per 1,000 cycles (bar 940) | 941 | bench `test=workload` |
 | hit to memory request | within 7 cycles | 5 | bench `test=workload` |
 | memory response to line | within 4 cycles | 2 | bench `test=workload` |
-| cells | about 50,000 (estimate) | 72,002 at TRACKER_DEPTH 8, the smallest depth | P2, P4 |
-| outline | 3:2, 46% starting utilization | core 328.32 x 219.24 um, 46.0%; die 332.64 x 223.56 um | P2, P4 |
-| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps | clk 367.3 ps and 100.1 ps skew, not met; axi_clk 266.3 ps and 4.4 ps, met | P4 routed, `make clock-figures` |
-| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.79%, VSS 2.66% at 134 mW (typical): met | P4, `signoff run` (PASS ir) |
-| SLVT share | at most 35% of cells | 6.5% of 91,624 cells (routed) | P4, `make vt-mix` |
-| signal layers | M1 to M7 | routed on M2 to M7, 1,307,395 um; 3 router violations (M4 spacing at abutting SRAMs) | P4 |
-| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs | P4, `signoff run` |
-| slew | 320 ps | 271 to 363 pins over, worst 424.6 ps (scan_en tree): not met | P4, `signoff run` |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `signoff --only mutants` |
-| coverage | 90% of lines and branches | 99.8% and 99.3% | `signoff --only coverage` |
+| cells | about 50,000 (estimate) | 72,002 at TRACKER_DEPTH 8, the smallest depth; 71,912 after the post-freeze RTL change | P2, P4, P5; P6 |
+| outline | 3:2, 46% starting utilization | core 328.32 x 219.24 um, 46.0%; die 332.64 x 223.56 um | P2, P4, P5 |
+| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps | clk 380.5 ps and 114.0 ps skew, not met; axi_clk 267.6 ps and 5.7 ps, met | P5 routed, `make clock-figures` |
+| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.79%, VSS 2.66% at 134 mW (typical): met in P4; P5's ir check stopped (its final netlist fails the workload) | P4, `signoff run` (PASS ir) |
+| SLVT share | at most 35% of cells | 6.6% of 90,766 cells (routed) | P5, `make vt-mix` |
+| signal layers | M1 to M7 | routed on M2 to M7, 1,306,364 um, 0 router violations | P5 |
+| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs | P5, `signoff run` |
+| slew | 320 ps | PASS (electrical: slew and port buffers pass) | P5, `signoff run` |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | P5, `signoff run` |
+| coverage | 90% of lines and branches | 99.8% and 99.3% | P5 `signoff run`; `--only coverage` on commit b8d3fac |
 
 ## Status
 
@@ -42,16 +42,25 @@ patches with their own bench cases.
 
 **RTL freeze**: the RTL is frozen at commit b4b21d6 with TRACKER_DEPTH 8: 72,002 synthesized cells, a core of
 328.32 x 219.24 um (46% starting utilization, 3:2, west to east the long side), die 332.64 x 223.56 um. After freeze
-an RTL change needs a reason from a report, a review or a failing test (specification, RTL freeze).
+an RTL change needs a reason from a report, a review or a failing test (specification, RTL freeze). One has landed:
+commit b8d3fac wires the request-kind bits of two request IDs, for the sign-off rtl check on run P5 (71,912 cells).
 
-Run P4, the first full pass from a clean checkout (`runs/p4_first_full_pass.rst`), placed at +11.6 ps and globally
-routed with no overflow, but its hold buffers cost setup again (-65.9 ps at global route). `make signoff` routed it
-in detail regardless (3 h 8 min, 3 router violations left) to GDS and views, and ran the whole sign-off command on
-it: lock, size, design, structure, bench, coverage, equiv, placement, mutants, lvs, drc, power, parasitics, corners,
-crossings, grid and ir pass; slack (setup -100 ps at SS) and electrical (slew, three unbuffered inputs) fail; gatesim and rtl
-failed in that run and pass after a bench correction and a [[retimed]] entry (`--only` runs on the same build).
-The run record lists each line. Open: timing after global route, the clock tree's insertion and skew, the whole sign-off run and its misses,
-and the physical ECOs. Open items stand in `signoff/pending`.
+Run P5, the second full pass from a clean checkout (`runs/p5_second_full_pass.rst`), placed at +21.8 ps, reached
++17.4 ps at global route with no overflow and routed in 67 minutes with no router violation (P4: 3 h 8 min, 3 left).
+`make signoff-base` ran the whole sign-off command on its GDS in 96 minutes: **SIGNOFF FAIL**. Passed: lock, size,
+design, bench, coverage, mutants, grid, lvs, drc (157 of 782 windows), placement, parasitics, corners, exceptions,
+sdc, macros, routing and goals; electrical passes but for two pending rows of P4 that no longer fail. Open (every
+miss on the pending list): slack (setup -3.25 ps at SS on 2 endpoints, hold -44.7 ps at FF, shift removal -31.4 ps,
+shift output hold -10.1 ps). Failed: clocks (port-register skew 79.7 ps against 50), and on one flow defect: the clock tree builder dropped the clock
+pins of four gate clones, so 20 flops have no clock (structure, equiv, rtl, crossings, constrained, the final
+netlist's gate-level tests, and power and ir, which stopped). rtl also failed on the request-kind registers, and
+record because the run was not started with `--record`. Each is in `signoff/pending` with its figure.
+
+Landed since, not yet through sign-off: the tree stage reconnects every sink that the builder drops and fails on an
+unclocked pin; the RTL change above; routed-database ECO stages in func and shift mode, whose repair on P5's routed
+database reads +12.7 ps setup and +8.0 ps hold (trial without routing); the whole run passes `--record`. Run P6
+carries them from a clean checkout; see the run record for how far it got. Open beyond these: the clock tree's
+insertion (380.5 ps against 350) and skew (114.0 ps against 80) on clk, and the physical ECOs.
 
 A whole CI run took 42 minutes with 4 threads in a clean clone (the flow through global placement, placement for the floorplan check, and about 6 minutes of bench and mutants), against an aim of 20 minutes.
 
@@ -65,7 +74,9 @@ A whole CI run took 42 minutes with 4 threads in a clean clone (the flow through
 | `make model` | the Murphi protocol models and the reference model's self-test (outside CI) |
 | `make -f flow/Makefile.inc place` | synthesis and the project's own stages through placement |
 | `make xcheck` | four-state Icarus run: no control output is unknown after reset |
-| `make signoff` | the base design to GDS and views, the sign-off command, the own checks (four-state, floorplan, clock tree, Vt mix, scan flush), then both ECOs (hours; outside CI) |
+| `make signoff` | the base design to GDS (with the routed-database ECO stages) and views, the whole sign-off command (`--record`), the own checks (four-state, floorplan, clock tree, Vt mix, scan flush), then both ECOs (hours; outside CI) |
+| `make -f flow/Makefile.inc eco` | the routed-database timing repair (ECO) stages, func then shift mode, after detailed routing |
+| `make -f flow/Makefile.inc build/flow/6_final.png` | the routed layout picture with its signal wiring |
 | `make power-sources` | writes the supply feed points (bumps every 43.2 um on each rail) from the grid and fails unless they equal the committed `signoff/cla_power_sources.toml` |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
