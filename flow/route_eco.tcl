@@ -1,5 +1,8 @@
 # Timing repair on the routed database, as an ECO: one mode a session (ECO_MODE func or
-# shift), against the routed wires' extracted parasitics, then the routes of what changed.
+# shift), against the routed wires' extracted parasitics, then the global routes of what
+# changed. flow/route_eco_detail.tcl routes them in detail, once for both modes, in a session
+# without parasitics: in run P6 a detailed route inside this session grew past the machine's
+# 47 GB in its first iteration.
 #
 # Why: the flow repairs on estimates. In run P5 the sign-off command read setup -3.2 ps
 # (2 clock-gate enables), func hold -44.7 ps at FF on 295 endpoints (scan inputs and SI pins),
@@ -140,15 +143,8 @@ foreach name [dict keys $changed] {
 puts "eco $mode: $new_cells new cells, $changed_cells resized or moved, [dict size $changed] nets to route again ($destroyed had wires)"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_${mode}_congestion.rpt
-detailed_route -output_drc $build/reports/eco_${mode}_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_supplies
 
-set file [open $build/reports/eco_${mode}_drc.rpt]
-set violations [llength [regexp -all -inline {violation type} [read $file]]]
-close $file
-puts "eco $mode: $violations router violations"
-
-extracted_parasitics
+# timing after the repair, on the extracted wires and the repair's own estimates
 set report $build/reports/eco_${mode}_timing.txt
 report_tns -digits 1 > $report
 report_wns -digits 1 >> $report
