@@ -179,3 +179,30 @@ Fixes that landed after this run, for the next pass (P6):
 Trial not kept: a skew trim on the extracted wires, with the clock tree stage's ladders (leaf buffers one step up
 when their flops arrive 15 ps past the median, local drivers up or down), widened the spread on P5's routed
 database from 399.5 to 410.2 ps latest (with OCV) in three rounds and took setup to -17.9 ps; it did not go in.
+
+P6: the fixes, from a clean checkout (in progress)
+--------------------------------------------------
+
+A fresh clone at commit b8d3fac (the post-freeze RTL change, the tree stage's reconnection) built to global route
+with ``make -f flow/Makefile.inc build/flow/5_1_groute.odb THREADS=8``; ``make signoff-base THREADS=8`` continued
+from there at later commits, which differ only in the ECO stages, the finish stage's input and the Makefile.
+
+=================  ===========  ===========  ========  ============================================================
+stage              setup WNS    setup TNS    hold WNS  notes
+=================  ===========  ===========  ========  ============================================================
+synthesis          --           --           --        71,912 cells
+placement          +19.9 ps     0            +15.0 ps  ideal clocks; 34,147 um2, 47%; 972 input ports buffered
+clock tree         +13.6 ps     0            -3.3 ps   5 sinks dropped by the tree builder reconnected; 35,973 um2
+global route       -5.6 ps      -0.016 ns    -25.6 ps  no overflow (26.0%); 1,017 hold buffers; 36,139 um2; 43 min
+detailed route     --           --           --        0 router violations, 72 min, peak 40 GB
+ECO, func          -33.8 ps     -0.152 ns    -28.7 ps  read on the extracted wires; after repair +5.5 ps and +8.0 ps
+                                                       (789 hold buffers, 1,263 new cells), estimated
+ECO, shift         --           --           -55.4 ps  after repair +8.0 ps (148 hold buffers), estimated
+=================  ===========  ===========  ========  ============================================================
+
+The first form of the ECO stage routed in detail inside each repair session; in func mode that route reached 47 GB
+(the machine's memory) in its first iteration and was stopped. Split into repair sessions that end at their
+incremental global route and one detailed route without parasitics, the route still reached 44 GB at a fifth of its
+first iteration with the old wires kept, and was stopped. The detailed route now starts from the global routes of
+every net, which the database keeps; it was running when this section was written, and P6 has no sign-off figure
+yet.
