@@ -180,7 +180,7 @@ Trial not kept: a skew trim on the extracted wires, with the clock tree stage's 
 when their flops arrive 15 ps past the median, local drivers up or down), widened the spread on P5's routed
 database from 399.5 to 410.2 ps latest (with OCV) in three rounds and took setup to -17.9 ps; it did not go in.
 
-P6: the fixes, from a clean checkout (in progress)
+P6: the fixes, from a clean checkout (sign-off run not ended)
 --------------------------------------------------
 
 A fresh clone at commit b8d3fac (the post-freeze RTL change, the tree stage's reconnection) built to global route
@@ -203,6 +203,35 @@ ECO, shift         --           --           -55.4 ps  after repair +8.0 ps (148
 The first form of the ECO stage routed in detail inside each repair session; in func mode that route reached 47 GB
 (the machine's memory) in its first iteration and was stopped. Split into repair sessions that end at their
 incremental global route and one detailed route without parasitics, the route still reached 44 GB at a fifth of its
-first iteration with the old wires kept, and was stopped. The detailed route now starts from the global routes of
-every net, which the database keeps; it was running when this section was written, and P6 has no sign-off figure
-yet.
+first iteration with the old wires kept, and was stopped. From the global routes of every net, with the old wires
+removed (commit 4a513c9), the ECO's detailed route took 76 minutes with a peak of 40 GB and ended with no router
+violation; filler, GDS and views followed.
+
+On P6's routed database, read by the project's scripts (not the sign-off command):
+
+.. code-block:: text
+
+   FAIL  clk      insertion  362.3 ps (limit 350 ps, 18055 sinks)
+   FAIL  clk      skew       100.4 ps (limit 80 ps, 18055 sinks)
+   info  clk      earliest  261.8 ps at u_repack_engine.gen_granule[6].granule[1]$_DFF_P_/CLK
+   info  clk      latest    362.3 ps at u_read_tracker.gen_entry[1].data[478]$_DFF_P_/CLK
+   pass  axi_clk  insertion  277.2 ps (limit 420 ps, 90 sinks)
+   pass  axi_clk  skew         3.7 ps (limit 80 ps, 90 sinks)
+
+Every one of the 18,055 clk sinks has a clock (P5: 18,035). An OpenSTA session with the flow's func constraints and
+the views' extraction read setup -21.8 ps (TNS -40 ps), hold -10.1 ps and a few slews up to 10 ps over 320 ps: the
+full reroute took back part of what the ECO's repair had estimated (+5.5 ps, +8.0 ps). ``make signoff-base`` then
+started the whole sign-off run with ``--record``; its first lines:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  design       14 of 14 items passed, 50 s
+   FAIL  structure    7 of 8 items passed, 58 s
+           fail pending/undriven: nothing fails under the pending row cla:structure:undriven: remove the row
+   PASS  bench        13 of 13 items passed, 85 s
+   PASS  coverage     3 of 3 items passed, 110 s
+
+structure passes now but for P5's row, which is to be removed: the tree's dropped sinks are mended. The run had not
+ended when this section was written, so P6 has no verdict; the next session runs it again whole.

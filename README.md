@@ -59,7 +59,9 @@ record because the run was not started with `--record`. Each is in `signoff/pend
 Landed since, not yet through sign-off: the tree stage reconnects every sink that the builder drops and fails on an
 unclocked pin; the RTL change above; routed-database ECO stages in func and shift mode, whose repair on P5's routed
 database reads +12.7 ps setup and +8.0 ps hold (trial without routing); the whole run passes `--record`. Run P6
-carries them from a clean checkout; see the run record for how far it got. Open beyond these: the clock tree's
+carries them from a clean checkout: routed, ECO-repaired and routed again with no router violation, clk insertion
+362.3 ps and skew 100.4 ps, all 18,055 clk sinks clocked; its whole sign-off run had not ended at the end of the
+session (run record). Open beyond these: the clock tree's
 insertion (380.5 ps against 350) and skew (114.0 ps against 80) on clk, and the physical ECOs.
 
 A whole CI run took 42 minutes with 4 threads in a clean clone (the flow through global placement, placement for the floorplan check, and about 6 minutes of bench and mutants), against an aim of 20 minutes.
