@@ -232,6 +232,17 @@ started the whole sign-off run with ``--record``; its first lines:
            fail pending/undriven: nothing fails under the pending row cla:structure:undriven: remove the row
    PASS  bench        13 of 13 items passed, 85 s
    PASS  coverage     3 of 3 items passed, 110 s
+   FAIL  equiv        6 of 7 items passed, 241 s
+           fail pending/clocks: nothing fails under the pending row cla:equiv:clocks: remove the row
+   PASS  mutants      2 of 2 items passed, 427 s
+   FAIL  gatesim      20 of 21 items passed, 557 s
+           fail pending/final/*: nothing fails under the pending row cla:gatesim:final/*: remove the row
+   FAIL  rtl          6 of 8 items passed, 702 s
+           fail pending/registers: nothing fails under the pending row cla:rtl:registers: remove the row
+           fail pending/clocks: nothing fails under the pending row cla:rtl:clocks: remove the row
+   PASS  drc          3 of 3 items passed, 1081 s
 
-structure passes now but for P5's row, which is to be removed: the tree's dropped sinks are mended. The run had not
-ended when this section was written, so P6 has no verdict; the next session runs it again whole.
+structure, equiv, gatesim (all 20 gate-level tests) and rtl now pass but for P5's pending rows, which no longer
+fail and are to be removed: the tree's dropped sinks are mended, and the RTL change after freeze clears the rtl
+check's register mismatch. The run had not ended when this section was written (slack, clocks, constrained, power
+and ir had not printed), so P6 has no verdict; the next session runs it again whole.
