@@ -241,8 +241,13 @@ started the whole sign-off run with ``--record``; its first lines:
            fail pending/registers: nothing fails under the pending row cla:rtl:registers: remove the row
            fail pending/clocks: nothing fails under the pending row cla:rtl:clocks: remove the row
    PASS  drc          3 of 3 items passed, 1081 s
+   PASS  lvs          7 of 7 items passed, 1334 s
+   PASS  placement    4 of 4 items passed, 1346 s
+   PASS  grid         7 of 7 items passed, 1468 s
+   FAIL  crossings    3 of 4 items passed, 1660 s
+           fail pending/clocked/func: nothing fails under the pending row cla:crossings:clocked/func: remove the row
 
-structure, equiv, gatesim (all 20 gate-level tests) and rtl now pass but for P5's pending rows, which no longer
+structure, equiv, crossings, gatesim (all 20 gate-level tests) and rtl now pass but for P5's pending rows, which no longer
 fail and are to be removed: the tree's dropped sinks are mended, and the RTL change after freeze clears the rtl
 check's register mismatch. The run had not ended when this section was written (slack, clocks, constrained, power
 and ir had not printed), so P6 has no verdict; the next session runs it again whole.
