@@ -49,10 +49,28 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# port registers near the mean
+# The sign-off command wants every register on a cmp, dcp or mem port path clocked within
+# 50 ps of their mean arrival. Placement and global-route estimates don't predict the
+# routed arrivals (run P8's port registers: 342 to 436 ps at placement and 323 to 450 ps
+# at global route, while in run P7 the latest came 52.8 ps after the mean once routed), so
+# the extracted wires decide which local drivers go one stage up the tree.
+source flow/port_clock.tcl
+set port_late 0
+if {$mode eq "func"} {
+  set port_pins [port_registers]
+  lassign [port_arrivals $port_pins "eco func"] port_mean port_arrival
+  dict for {name arrival} $port_arrival {
+    if {$arrival > $port_mean + 38} {
+      incr port_late
+    }
+  }
+}
+
 # A database that meets timing in this mode is passed on as it is, its wires untouched.
 set setup_slack [expr {$mode eq "func" ? [sta::worst_slack -max] : inf}]
 set hold_slack [sta::worst_slack -min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && !$port_late} {
   puts "eco $mode: nothing to repair"
   set file [open $build/reports/eco_${mode}_changes.txt w]
   puts $file "changed_nets 0"
@@ -90,6 +108,11 @@ foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.10 M7 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+if {$port_late} {
+  raise_port_drivers $port_pins $port_mean $port_arrival 38 "eco func"
+  port_arrivals $port_pins "eco func, clock nets estimated"
+}
+
 # Setup repair resizes and swaps only: its rebuffering needs the global routes of the nets it
 # rebuffers, which a routed database read back doesn't have (RSZ-0074 in a trial on P5).
 if {$mode eq "func"} {
