@@ -1,0 +1,56 @@
+# Held DEF against its source: klayout -b -r scripts/def_hold_check.py -rd source=DEF -rd held=DEF -rd lefs="LEF ..."
+import sys
+
+import pya
+
+
+def load(path):
+    options = pya.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = lefs.split()
+    config.read_lef_with_def = False
+    # Both files place the same cells, so their LEF geometry is left out, and special and
+    # regular wiring go to the same layers.
+    config.macro_resolution_mode = 2
+    config.produce_cell_outlines = False
+    config.produce_placement_blockages = False
+    config.produce_regions = False
+    config.produce_labels = False
+    config.produce_pins = False
+    config.produce_lef_pins = False
+    config.produce_obstructions = False
+    config.special_routing_suffix = config.routing_suffix
+    config.special_routing_datatype = config.routing_datatype
+    layout = pya.Layout()
+    layout.read(path, options)
+    return layout
+
+
+source_layout = load(source)
+held_layout = load(held)
+layers = {}
+for layout in (source_layout, held_layout):
+    for index in layout.layer_indexes():
+        layers.setdefault(layout.get_info(index).to_s(), None)
+
+differences = 0
+for name in sorted(layers):
+    regions = []
+    for layout in (source_layout, held_layout):
+        index = layout.find_layer(pya.LayerInfo.from_string(name))
+        region = pya.Region()
+        if index is not None:
+            region = pya.Region(layout.top_cell().begin_shapes_rec(index))
+        regions.append(region)
+    difference = regions[0] ^ regions[1]
+    area = difference.area() / 1e6
+    print(f"def_hold_check: {name}: {regions[0].count()} and {regions[1].count()} shapes, {difference.count()} differ ({area:.6f} um2)")
+    if not difference.is_empty():
+        differences += 1
+        for polygon in list(difference.each())[:5]:
+            print(f"def_hold_check:   {polygon}")
+
+if differences:
+    print(f"def_hold_check: FAIL, {differences} layers differ")
+    sys.exit(1)
+print("def_hold_check: the held wiring matches its source on every layer")
