@@ -58,9 +58,9 @@ eco1-synth eco2-synth: eco%-synth: eco%-src
 	cp build/eco$*/synth/synth.v build/eco$*/1_synth.v
 
 # The netlist is linked in a session of its own, whose database the patch reads beside the base.
-# The patch ends at the incremental global route. The detailed route works on a window of the
-# block and takes the lock named by ECO_ROUTE_LOCK, if any, so that it never runs beside another
-# large route; the finish stage copies its wires into the whole block.
+# The patch ends at the incremental global route. The detailed route (eco/eco_route.tcl) holds
+# every other wire as special wiring and takes the lock named by ECO_ROUTE_LOCK, if any, so
+# that it never runs beside another large route. The finish stage adds filler.
 ECO_ROUTE_LOCK ?=
 ECO_LOCKED = $(if $(ECO_ROUTE_LOCK),flock $(ECO_ROUTE_LOCK))
 eco1-phys eco2-phys: eco%-phys:
@@ -77,7 +77,8 @@ eco1-phys eco2-phys: eco%-phys:
 ECO_SKIP_DETAIL_ROUTE ?= 0
 eco1-route eco2-route: eco%-route:
 ifneq ($(ECO_SKIP_DETAIL_ROUTE),1)
-	set -o pipefail; ECO_OUT=build/eco$* THREADS=$(ECO_THREADS) ECO_ROUTE_LOG=build/eco$*/logs/route.log \
+	set -o pipefail; ECO_ROUTE_INPUT=build/eco$*/5_eco_groute.odb ECO_ROUTE_OUTPUT=build/eco$*/5_eco_route.odb \
+	  ECO_ROUTE_WORK=build/eco$*/route BUILD=build/eco$* THREADS=$(ECO_THREADS) \
 	  $(ECO_LOCKED) $(ECO_STAGE) eco/eco_route.tcl 2>&1 | tee build/eco$*/logs/route.log
 endif
 	set -o pipefail; ECO_OUT=build/eco$* BUILD=build/eco$* THREADS=$(ECO_THREADS) ECO_SKIP_DETAIL_ROUTE=$(ECO_SKIP_DETAIL_ROUTE) \

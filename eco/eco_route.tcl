@@ -1,366 +1,154 @@
-# Detailed routing of the ECO's nets in a window of the block, every other wire kept
+# Detailed routing of the nets without a wire, every other wire held as special wiring
 #
-# With every wire of the block kept, run P6's ECO route reached 44 GB at a fifth of its first
-# iteration and was stopped. So this session cuts the block down to the area around the
-# nets that the ECO left without wires, with every cell and wire there, and routes only
-# that. eco/eco_finish.tcl copies the new wires into the whole block.
+# The router rips up and reroutes routed nets near the ones it routes, FIXED and dont_touch
+# wires included, and with the old wires kept run P6's ECO route reached 44 GB. A net
+# that is special is never touched, so the block goes out as DEF, every net with a wire comes
+# back as a special net with the same shapes, and a scratch session routes the rest from their
+# global routes. Only their new wires are copied into the database.
 
-set_thread_count $::env(THREADS)
-set out $::env(ECO_OUT)
-set reports $out/reports
-set signal_layers {M2 M7}
+source flow/setup.tcl
+set input $::env(ECO_ROUTE_INPUT)
+set output $::env(ECO_ROUTE_OUTPUT)
+set work $::env(ECO_ROUTE_WORK)
+file mkdir $work
 
-read_db $out/5_eco_groute.odb
+read_db $input
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# The shapes of a wire as a list: segments, vias and patches, each with its layer and points.
-proc wire_items {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set items {}
-  set layer ""
-  set last ""
-  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
-      set layer [[$decoder getLayer] getName]
-      set last ""
-    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-      if {$last ne ""} {
-        lappend items [list $layer {*}$last {*}$point]
-      }
-      set last $point
-    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-      set via [$decoder getTechVia]
-      if {$last ne ""} {
-        lappend items [list [$via getName] {*}$last]
-      }
-      set layer [expr {$layer eq [[$via getTopLayer] getName] ? [[$via getBottomLayer] getName] : [[$via getTopLayer] getName]}]
-    } elseif {$op == $odb::dbWireDecoder_VIA} {
-      set via [$decoder getVia]
-      if {$last ne ""} {
-        lappend items [list [$via getName] {*}$last]
-      }
-      set layer [expr {$layer eq [[$via getTopLayer] getName] ? [[$via getBottomLayer] getName] : [[$via getTopLayer] getName]}]
-    } elseif {$op == $odb::dbWireDecoder_RECT && $last ne ""} {
-      lappend items [list patch $layer {*}$last]
-    }
-  }
-  return $items
-}
-
-# The same shapes with collinear segments merged, since the router may write an unchanged
-# wire in other pieces.
-proc wire_geometry {items} {
-  set runs {}
-  set others {}
-  foreach item $items {
-    if {[llength $item] != 5} {
-      lappend others $item
-      continue
-    }
-    lassign $item layer x0 y0 x1 y1
-    if {$y0 == $y1} {
-      dict lappend runs [list $layer h $y0] [list [expr {min($x0, $x1)}] [expr {max($x0, $x1)}]]
-    } else {
-      dict lappend runs [list $layer v $x0] [list [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]]
-    }
-  }
-  set result [lsort -unique $others]
-  foreach key [lsort [dict keys $runs]] {
-    lassign $key layer direction position
-    set merged {}
-    foreach span [lsort -integer -index 0 [dict get $runs $key]] {
-      if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
-        lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
-      } else {
-        lappend merged $span
-      }
-    }
-    foreach span $merged {
-      lassign $span low high
-      if {$direction eq "h"} {
-        lappend result [list $layer $low $position $high $position]
-      } else {
-        lappend result [list $layer $position $low $position $high]
-      }
-    }
-  }
-  return $result
-}
-
-proc items_box {items} {
-  set xs {}
-  set ys {}
-  foreach item $items {
-    foreach {x y} [lrange $item end-1 end] {
-      lappend xs $x
-      lappend ys $y
-    }
-    if {[llength $item] == 5} {
-      lappend xs [lindex $item 1]
-      lappend ys [lindex $item 2]
-    }
-  }
-  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
 
 # nets to route
-# The incremental global route left guides on every net that lost its wire.
 set to_route {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  dict set to_route [$net getName] 1
+  lappend to_route [$net getName]
 }
-if {![dict size $to_route]} {
-  error "eco route: no net to route"
-}
-
-# kept area
-# Tiles of the size of the router's search window: those that the new nets' guides and
-# pins touch, and two more tiles around them.
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
-set origin_x [lindex $grid_x 0]
-set origin_y [lindex $grid_y 0]
-set tile_x [expr {7 * $step_x}]
-set tile_y [expr {7 * $step_y}]
-set reach 2
-
-proc tiles_of {box} {
-  global origin_x origin_y tile_x tile_y
-  lassign $box x0 y0 x1 y1
-  list [expr {($x0 - $origin_x) / $tile_x}] [expr {($y0 - $origin_y) / $tile_y}] \
-    [expr {($x1 - $origin_x) / $tile_x}] [expr {($y1 - $origin_y) / $tile_y}]
+if {![llength $to_route]} {
+  puts "eco route: every net has its wire, the database is passed on as it is"
+  write_db $output
+  exit
 }
 
-proc touches {box tiles} {
-  lassign [tiles_of $box] i0 j0 i1 j1
-  for {set i $i0} {$i <= $i1} {incr i} {
-    for {set j $j0} {$j <= $j1} {incr j} {
-      if {[dict exists $tiles $i,$j]} {
-        return 1
-      }
+# The DEF, its held copy and the guides of the nets to route go to the work folder, and the
+# scratch session routes them. Run again when a held net's pin stops the router.
+proc route_held {} {
+  global block work to_route platform macro_masters
+  set file [open $work/guides.txt w]
+  foreach name $to_route {
+    set net [$block findNet $name]
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      error "eco route: $name has neither a wire nor a global route"
+    }
+    foreach guide $guides {
+      set box [$guide getBox]
+      puts $file [list $name [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
     }
   }
-  return 0
+  close $file
+
+  write_def $work/block.def
+  set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+  foreach vt {R L SL} {
+    lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    lappend lefs $platform/lef/$macro.lef
+  }
+  exec python3 scripts/def_hold.py --lef [lindex $lefs 0] $work/block.def $work/held.def >@ stdout 2>@ stderr
+  exec klayout -b -r scripts/def_hold_check.py -rd source=$work/block.def -rd held=$work/held.def \
+    -rd lefs=$lefs |& grep -v "No mapping for purpose" >@ stdout
+
+  file delete -force $work/routed.odb $work/route_drc.rpt
+  set command "/usr/bin/time -f 'elapsed %e s, peak %M KB' openroad -no_init -no_splash -exit\
+    -threads $::env(THREADS) eco/eco_route_held.tcl 2>&1 | tee $work/route.log"
+  return [catch {exec bash -o pipefail -c $command >@ stdout}]
 }
 
-set seeds {}
-dict for {name -} $to_route {
-  set net [$block findNet $name]
-  set boxes {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach box $boxes {
-    lassign [tiles_of $box] i0 j0 i1 j1
-    for {set i $i0} {$i <= $i1} {incr i} {
-      for {set j $j0} {$j <= $j1} {incr j} {
-        dict set seeds $i,$j 1
-      }
-    }
-  }
-}
-set kept_tiles {}
-foreach key [dict keys $seeds] {
-  lassign [split $key ,] i j
-  for {set di -$reach} {$di <= $reach} {incr di} {
-    for {set dj -$reach} {$dj <= $reach} {incr dj} {
-      dict set kept_tiles [expr {$i + $di}],[expr {$j + $dj}] 1
-    }
-  }
-}
-# Changes of routed nets are copied back only where every tile around them is kept.
-set safe_tiles {}
-foreach key [dict keys $kept_tiles] {
-  lassign [split $key ,] i j
-  set inner 1
-  for {set di -1} {$di <= 1} {incr di} {
-    for {set dj -1} {$dj <= 1} {incr dj} {
-      if {![dict exists $kept_tiles [expr {$i + $di}],[expr {$j + $dj}]]} {
-        set inner 0
-      }
-    }
-  }
-  if {$inner} {
-    dict set safe_tiles $key 1
-  }
-}
-set is {}
-set js {}
-foreach key [dict keys $kept_tiles] {
-  lassign [split $key ,] i j
-  lappend is $i
-  lappend js $j
-}
-set kept_area [list [expr {$origin_x + [tcl::mathfunc::min {*}$is] * $tile_x}] [expr {$origin_y + [tcl::mathfunc::min {*}$js] * $tile_y}] \
-  [expr {$origin_x + ([tcl::mathfunc::max {*}$is] + 1) * $tile_x}] [expr {$origin_y + ([tcl::mathfunc::max {*}$js] + 1) * $tile_y}]]
-puts [format "eco route: %d nets to route; %d tiles of %.2f um kept (%.0f um2), in an area of %.1f x %.1f um" \
-  [dict size $to_route] [dict size $kept_tiles] [expr {$tile_x / double($dbu)}] \
-  [expr {[dict size $kept_tiles] * $tile_x * $tile_y / double($dbu) / $dbu}] \
-  [expr {([lindex $kept_area 2] - [lindex $kept_area 0]) / double($dbu)}] [expr {([lindex $kept_area 3] - [lindex $kept_area 1]) / double($dbu)}]]
-
-# cut-down block
-# Kept: the nets to route, every routed net with a wire in the kept tiles, the cells in the
-# tiles and every cell on a kept net, so that no kept wire ends at a missing pin. The other
-# cells and nets go, and the router's search windows elsewhere hold little but the supply
-# grid, the kept wires and their far cells. The gcell grid stays whole, because the router
-# stretches the first and last gcells of a grid to the die edges, so on a grid shrunk to
-# the kept tiles the windows along its edges would span the die.
-set kept_nets {}
-set before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $to_route $name]} {
-    dict set kept_nets $name 1
-  } elseif {[$net getWire] ne "NULL"} {
-    set items [wire_items [$net getWire]]
-    foreach item $items {
-      if {[touches [items_box [list $item]] $kept_tiles]} {
-        dict set kept_nets $name 1
-        dict set before $name [wire_geometry $items]
-        break
-      }
-    }
-  }
-}
-set kept_insts {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[touches [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $kept_tiles]} {
-    dict set kept_insts [$inst getName] 1
-  }
-}
-foreach name [dict keys $kept_nets] {
-  foreach iterm [[$block findNet $name] getITerms] {
-    dict set kept_insts [[$iterm getInst] getName] 1
-  }
-}
-
-set removed_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $kept_nets $name]} {
-    odb::dbNet_destroy $net
-    incr removed_nets
-  } elseif {![dict exists $to_route $name]} {
-    # A routed net keeps its wire through the first iterations and needs no guide.
-    $net clearGuides
-  }
-}
-set removed_insts 0
-foreach inst [$block getInsts] {
-  if {![dict exists $kept_insts [$inst getName]]} {
-    odb::dbInst_destroy $inst
-    incr removed_insts
-  }
-}
-puts "eco route: window block of [llength [$block getInsts]] cells and [dict size $kept_nets] nets ([dict size $before] routed); $removed_insts cells and $removed_nets nets left out"
-
-# detailed route with the base flow's settings
-# A routed net whose pin has no access point stops the router (DRT-1231, which names the
-# net or the pin). Its wires are taken out as well and the route is run once more; a
-# message that names neither stops the stage, since the same route would stop again.
-set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
-set route_options [list -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
-if {[catch {detailed_route {*}$route_options} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  # The error that catch returns holds only the message ID; the pin is in the log line
-  # before it, which the stage's log (ECO_ROUTE_LOG) has.
-  if {[info exists ::env(ECO_ROUTE_LOG)] && [file exists $::env(ECO_ROUTE_LOG)]} {
-    set log [open $::env(ECO_ROUTE_LOG)]
-    foreach line [split [read $log] \n] {
-      if {[string match {*ERROR DRT-1231*} $line]} {
-        append message " " $line
-      }
-    }
-    close $log
-  }
+# held nets whose pins have no access point
+# The router can stop on a held net's pin (DRT-1231), as it did on ECO 1's window route.
+# That net's wire goes as well, and the route is run again.
+set attempts 0
+while {[route_held]} {
+  set file [open $work/route.log]
+  set log [read $file]
+  close $file
   set rerouted 0
-  foreach word [regexp -all -inline {\S+} $message] {
-    set word [string trim $word {.,;:'"()}]
-    set net [$block findNet $word]
-    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
-        set net [[$inst findITerm $pin_name] getNet]
-      }
-    }
+  foreach {- pin} [regexp -all -inline {ERROR DRT-1231\] Pin (\S+) does not have access point} $log] {
+    regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    set net [expr {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      puts "eco route: DRT-1231 on [$net getName], routed again"
-      dict set to_route [$net getName] 1
+      puts "eco route: DRT-1231 on $pin of held net [$net getName], routed again"
       odb::dbWire_destroy [$net getWire]
+      lappend to_route [$net getName]
       incr rerouted
     }
   }
-  if {!$rerouted} {
-    error "eco route: $message"
+  if {!$rerouted || [incr attempts] > 2} {
+    error "eco route: the scratch route failed, see $work/route.log"
   }
-  detailed_route {*}$route_options
 }
 
-# what changed
-# A routed net that the router changed is copied back only where every change lies in a
-# tile with kept tiles all around it, since elsewhere the router saw only part of the block.
-set copied {}
-set unsafe {}
-foreach name [dict keys $kept_nets] {
-  set net [$block findNet $name]
-  if {[dict exists $to_route $name]} {
-    if {[$net getWire] eq "NULL"} {
-      error "eco route: $name has no wire after detailed routing"
+# new wires
+# The copied wire is read back and compared with the scratch session's, which also finds a
+# via that the scratch block has and this one lacks.
+proc wire_text {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set text {}
+  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    if {$op == $odb::dbWireDecoder_POINT} {
+      lappend text [$decoder getPoint]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend text [$decoder getPoint_ext]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend text [[$decoder getTechVia] getName]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      lappend text [[$decoder getVia] getName]
+    } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
+      lappend text [[$decoder getLayer] getName]
+    } else {
+      lappend text $op
     }
-    lappend copied $name
+  }
+  return $text
+}
+
+set scratch_db [odb::dbDatabase_create]
+odb::read_db $scratch_db $work/routed.odb
+set scratch_block [[$scratch_db getChip] getBlock]
+foreach via [$scratch_block getVias] {
+  if {[$block findVia [$via getName]] eq "NULL"} {
+    odb::dbVia_copy $block $via
+  }
+}
+set open_nets {}
+foreach name $to_route {
+  set source [$scratch_block findNet $name]
+  if {$source eq "NULL" || [$source isSpecial] || [$source getWire] eq "NULL"} {
+    lappend open_nets $name
     continue
   }
-  set old [dict get $before $name]
-  set new [expr {[$net getWire] eq "NULL" ? {} : [wire_geometry [wire_items [$net getWire]]]}]
-  if {$new eq $old} continue
-  set safe 1
-  foreach item [concat $old $new] {
-    if {($item in $old) && ($item in $new)} continue
-    lassign [tiles_of [items_box [list $item]]] i0 j0 i1 j1
-    for {set i $i0} {$i <= $i1} {incr i} {
-      for {set j $j0} {$j <= $j1} {incr j} {
-        if {![dict exists $safe_tiles $i,$j]} {
-          set safe 0
-        }
-      }
-    }
+  set net [$block findNet $name]
+  set wire [odb::dbWire_create $net]
+  $wire append [$source getWire]
+  if {[wire_text $wire] ne [wire_text [$source getWire]]} {
+    error "eco route: the wire of $name differs from the scratch route's after the copy"
   }
-  if {!$safe} {
-    lappend unsafe $name
-  }
-  lappend copied $name
 }
-if {[llength $unsafe]} {
-  error "eco route: the router changed [llength $unsafe] routed nets that cannot be copied back, such as [lrange $unsafe 0 4]"
+odb::dbDatabase_destroy $scratch_db
+if {[llength $open_nets]} {
+  error "eco route: [llength $open_nets] nets have no wire after the scratch route, such as [lrange $open_nets 0 4]"
 }
 
-set file [open $reports/eco_route_drc.rpt]
+set file [open $work/route_drc.rpt]
 set violations [llength [regexp -all -inline {violation type} [read $file]]]
 close $file
-set file [open $reports/copied_nets.txt w]
-puts $file [join [lsort $copied] \n]
+set file [open $work/route.log]
+regexp {elapsed ([0-9.]+) s, peak ([0-9]+) KB} [read $file] -> seconds peak
 close $file
-puts "eco route: $violations router violations; [llength $copied] nets to copy, [expr {[llength $copied] - [dict size $to_route]}] of them routed nets that the router changed"
-write_db $out/5_eco_route_window.odb
+puts [format "eco route: %d nets routed with every other wire held, %d router violations, %.0f s, peak %.1f GB" \
+  [llength $to_route] $violations $seconds [expr {$peak / 1048576.0}]]
+write_db $output
