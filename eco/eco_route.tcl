@@ -29,7 +29,7 @@ if {![llength $to_route]} {
 }
 
 # The DEF, its held copy and the guides of the nets to route go to the work folder, and the
-# scratch session routes them. Run again when a held net's pin stops the router.
+# scratch session routes them, once for each round.
 proc route_held {} {
   global block work to_route platform macro_masters
   set file [open $work/guides.txt w]
@@ -66,28 +66,68 @@ proc route_held {} {
   return [catch {exec bash -o pipefail -c $command >@ stdout}]
 }
 
-# held nets whose pins have no access point
-# The router can stop on a held net's pin (DRT-1231), as it did on ECO 1's window route.
-# That net's wire goes as well, and the route is run again.
-set attempts 0
-while {[route_held]} {
+proc round_figures {} {
+  global work
   set file [open $work/route.log]
   set log [read $file]
   close $file
-  set rerouted 0
-  foreach {- pin} [regexp -all -inline {ERROR DRT-1231\] Pin (\S+) does not have access point} $log] {
-    regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name
-    set inst [$block findInst $inst_name]
-    set net [expr {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      puts "eco route: DRT-1231 on $pin of held net [$net getName], routed again"
-      odb::dbWire_destroy [$net getWire]
-      lappend to_route [$net getName]
-      incr rerouted
+  set violations [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $log] end]
+  regexp {elapsed ([0-9.]+) s, peak ([0-9]+) KB} $log -> seconds peak
+  return [format "%s router violations, %.0f s, peak %.1f GB" $violations $seconds [expr {$peak / 1048576.0}]]
+}
+
+# held nets in the way
+# A held wire can block a pin of a net to route, and the router then either stops on the pin
+# (DRT-1231, as on ECO 1's window route) or keeps shorts against the held wire through every
+# iteration (72 on ECO 1, 56 of them M2 shorts). The held nets that the message or the
+# violations name lose their wires and join the route, at most twice.
+proc held_nets {names} {
+  global block
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+      lappend nets $net
     }
   }
-  if {!$rerouted || [incr attempts] > 2} {
+  return [lsort -unique $nets]
+}
+
+set rounds 0
+while 1 {
+  set failed [route_held]
+  set names {}
+  if {$failed} {
+    set file [open $work/route.log]
+    foreach {- pin} [regexp -all -inline {ERROR DRT-1231\] Pin (\S+) does not have access point} [read $file]] {
+      regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
+        lappend names [[[$inst findITerm $pin_name] getNet] getName]
+      }
+    }
+    close $file
+  } else {
+    set file [open $work/route_drc.rpt]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      lappend names $name
+    }
+    close $file
+  }
+  set released [held_nets $names]
+  if {$failed && (![llength $released] || $rounds == 2)} {
     error "eco route: the scratch route failed, see $work/route.log"
+  }
+  if {![llength $released] || $rounds == 2} {
+    break
+  }
+  incr rounds
+  set clocks [llength [lmap net $released {expr {[$net getSigType] eq "CLOCK" ? 1 : [continue]}}]]
+  puts "eco route: round $rounds of [llength $to_route] nets: [round_figures]; [llength $released] held nets in the way\
+    ($clocks clock nets) are routed again, such as [lrange [lmap net $released {$net getName}] 0 4]"
+  foreach net $released {
+    odb::dbWire_destroy [$net getWire]
+    lappend to_route [$net getName]
   }
 }
 
@@ -146,9 +186,6 @@ if {[llength $open_nets]} {
 set file [open $work/route_drc.rpt]
 set violations [llength [regexp -all -inline {violation type} [read $file]]]
 close $file
-set file [open $work/route.log]
-regexp {elapsed ([0-9.]+) s, peak ([0-9]+) KB} [read $file] -> seconds peak
-close $file
-puts [format "eco route: %d nets routed with every other wire held, %d router violations, %.0f s, peak %.1f GB" \
-  [llength $to_route] $violations $seconds [expr {$peak / 1048576.0}]]
+puts "eco route: [llength $to_route] nets routed in [expr {$rounds + 1}] rounds with every other wire held,\
+  $violations violations left; last round [round_figures]"
 write_db $output

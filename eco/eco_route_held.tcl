@@ -34,6 +34,8 @@ close $file
 puts "eco route: $count guides read"
 
 set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
-detailed_route -output_drc $work/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# Violations against held wires last through every iteration, and eco/eco_route.tcl releases
+# those nets after the route, so the route stops at 20 iterations rather than 64.
+detailed_route -output_drc $work/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 
 write_db $work/routed.odb

@@ -1,7 +1,33 @@
 # Held DEF against its source: klayout -b -r scripts/def_hold_check.py -rd source=DEF -rd held=DEF -rd lefs="LEF ..."
+import os
 import sys
 
 import pya
+
+
+def signal_copy(path):
+    """A copy of the DEF without its supply nets, which both files share and which hold most of
+    the shapes (the V1 arrays under the straps took a whole-block check to 17 GB)."""
+    target = os.path.join(os.path.dirname(path), "signals_" + os.path.basename(path))
+    with open(path) as source, open(target, "w") as out:
+        section = None
+        statement = []
+        for line in source:
+            words = line.split()
+            if words[:1] == ["SPECIALNETS"]:
+                section = "SPECIALNETS"
+            elif words[:2] == ["END", "SPECIALNETS"]:
+                section = None
+            elif section and (statement or words[:1] == ["-"]):
+                statement.append(line)
+                if line.rstrip().endswith(";"):
+                    text = "".join(statement)
+                    if "+ USE POWER" not in text and "+ USE GROUND" not in text:
+                        out.write(text)
+                    statement = []
+                continue
+            out.write(line)
+    return target
 
 
 def load(path):
@@ -26,8 +52,8 @@ def load(path):
     return layout
 
 
-source_layout = load(source)
-held_layout = load(held)
+source_layout = load(signal_copy(source))
+held_layout = load(signal_copy(held))
 layers = {}
 for layout in (source_layout, held_layout):
     for index in layout.layer_indexes():
