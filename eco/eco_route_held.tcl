@@ -35,7 +35,8 @@ puts "eco route: $count guides read"
 
 set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
 # Violations against held wires last through every iteration, and eco/eco_route.tcl releases
-# those nets after the route, so the route stops at 20 iterations rather than 64.
-detailed_route -output_drc $work/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+# those nets after the route. So the route stops before the stubborn-tile iterations: on ECO 1
+# the first of them took 7 minutes and 16.6 GB for half its tiles, the one before it 25 s.
+detailed_route -output_drc $work/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 6 -verbose 1
 
 write_db $work/routed.odb
