@@ -1,8 +1,8 @@
 # Timing repair on the routed database, as an ECO: one mode a session (ECO_MODE func or
 # shift), against the routed wires' extracted parasitics, then the global routes of what
-# changed. flow/route_eco_detail.tcl routes them in detail, once for both modes, in a session
-# without parasitics: in run P6 a detailed route inside this session grew past the machine's
-# 47 GB in its first iteration.
+# changed. eco/eco_route.tcl routes them in detail, once for both modes, with every other
+# wire held. In run P8 a full reroute from the global routes (59 minutes, 39.7 GB) took back
+# 16 ps of the setup that this repair had estimated (+5.2 ps here, -10.7 ps at sign-off).
 #
 # Why: the flow repairs on estimates. In run P5 the sign-off command read setup -3.2 ps
 # (2 clock-gate enables), func hold -44.7 ps at FF on 295 endpoints (scan inputs and SI pins),
@@ -70,7 +70,9 @@ if {$mode eq "func"} {
 # A database that meets timing in this mode is passed on as it is, its wires untouched.
 set setup_slack [expr {$mode eq "func" ? [sta::worst_slack -max] : inf}]
 set hold_slack [sta::worst_slack -min]
-if {$setup_slack >= 0 && $hold_slack >= 0 && !$port_late} {
+set slew_violations [expr {$mode eq "func" ? [sta::max_slew_violation_count] : 0}]
+puts "eco $mode: $slew_violations slew violations"
+if {$setup_slack >= 0 && $hold_slack >= 0 && !$port_late && !$slew_violations} {
   puts "eco $mode: nothing to repair"
   set file [open $build/reports/eco_${mode}_changes.txt w]
   puts $file "changed_nets 0"
@@ -113,10 +115,18 @@ if {$port_late} {
   port_arrivals $port_pins "eco func, clock nets estimated"
 }
 
+# Slew on the extracted wires: run P8's sign-off read 336.5 ps against 320 at SS on the
+# memory port's skid_data[125] and skid_request_data[10] inputs, which the global-route
+# estimate had passed.
+if {$mode eq "func"} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+
 # Setup repair resizes and swaps only: its rebuffering needs the global routes of the nets it
 # rebuffers, which a routed database read back doesn't have (RSZ-0074 in a trial on P5).
+# Its margin of 10 ps covers the estimated parasitics of the nets that it changes.
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin 5 -max_iterations 200 -skip_buffering -skip_gate_cloning -verbose
+  repair_timing -setup -setup_margin 10 -max_iterations 200 -skip_buffering -skip_gate_cloning -verbose
 }
 # The margin covers the parasitics of the nets that the repair itself changes, which are
 # estimated until the next extraction.
