@@ -57,13 +57,81 @@ proc route_held {} {
     lappend lefs $platform/lef/$macro.lef
   }
   exec python3 scripts/def_hold.py --lef [lindex $lefs 0] $work/block.def $work/held.def >@ stdout 2>@ stderr
-  exec klayout -b -r scripts/def_hold_check.py -rd source=$work/block.def -rd held=$work/held.def \
-    -rd lefs=$lefs |& grep -v "No mapping for purpose" >@ stdout
+  set failed [catch {exec klayout -b -r scripts/def_hold_check.py -rd source=$work/block.def -rd held=$work/held.def \
+    -rd lefs=$lefs 2>@1} log]
+  set file [open $work/hold_check.log w]
+  puts $file $log
+  close $file
+  foreach line [split $log \n] {
+    if {[string match "def_hold_check:*" $line]} {
+      puts $line
+    }
+  }
+  if {$failed} {
+    hold_check_joins $log
+  }
 
   file delete -force $work/routed.odb $work/route_drc.rpt
   set command "/usr/bin/time -f 'elapsed %e s, peak %M KB' openroad -no_init -no_splash -exit\
     -threads $::env(THREADS) eco/eco_route_held.tcl 2>&1 | tee $work/route.log"
   return [catch {exec bash -o pipefail -c $command >@ stdout}]
+}
+
+# klayout's DEF reader joins a path whose first or last segment is shorter than its width,
+# and the joined path differs from the DEF's own rectangles by slivers of a few nanometres
+# (11 on M2 in run P8b, each on the track of such a path). A difference passes only when it
+# lies on the track of a path that the reader reported joining, on the same layer and within
+# 2 um of its first point.
+proc hold_check_joins {log} {
+  set joins {}
+  foreach {- layer x y} [regexp -all -inline {Joining path[^\n]*?\(layer (\S+) \([0-9/]+\), first point (-?[0-9]+),(-?[0-9]+)\)} $log] {
+    lappend joins [list $layer $x $y]
+  }
+  set layer ""
+  set unexplained 0
+  set explained 0
+  foreach line [split $log \n] {
+    if {[regexp {^def_hold_check: (\S+) \([0-9/]+\): .* (\d+) differ} $line -> layer count]} {
+      continue
+    }
+    if {[regexp {^def_hold_check: more differences} $line]} {
+      incr unexplained
+      continue
+    }
+    if {![regexp {^def_hold_check:   \((.*)\)} $line -> points]} continue
+    set xs {}
+    set ys {}
+    foreach point [split [lindex [split $points " "] 0] ";"] {
+      lassign [split $point ","] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set x_max [tcl::mathfunc::max {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set y_max [tcl::mathfunc::max {*}$ys]
+    set matched 0
+    foreach join $joins {
+      lassign $join join_layer join_x join_y
+      if {$join_layer ne $layer} continue
+      set on_row [expr {$join_y >= $y_min && $join_y <= $y_max && abs(($x_min + $x_max) / 2 - $join_x) <= 2000}]
+      set on_column [expr {$join_x >= $x_min && $join_x <= $x_max && abs(($y_min + $y_max) / 2 - $join_y) <= 2000}]
+      if {$on_row || $on_column} {
+        set matched 1
+        break
+      }
+    }
+    if {$matched} {
+      incr explained
+    } else {
+      incr unexplained
+      puts "eco route: held copy differs at $layer ($points), on no path that the reader joined"
+    }
+  }
+  if {$unexplained || !$explained} {
+    error "eco route: the held DEF differs from its source"
+  }
+  puts "eco route: the held DEF differs from its source only by $explained slivers on paths that klayout joined"
 }
 
 proc round_figures {} {

@@ -73,8 +73,11 @@ for name in sorted(layers):
     print(f"def_hold_check: {name}: {regions[0].count()} and {regions[1].count()} shapes, {difference.count()} differ ({area:.6f} um2)")
     if not difference.is_empty():
         differences += 1
-        for polygon in list(difference.each())[:5]:
+        polygons = list(difference.each())
+        for polygon in polygons[:200]:
             print(f"def_hold_check:   {polygon}")
+        if len(polygons) > 200:
+            print(f"def_hold_check: more differences on {name}")
 
 if differences:
     print(f"def_hold_check: FAIL, {differences} layers differ")
