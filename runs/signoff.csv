@@ -1,5 +1,5 @@
 name,figure,value
-cla,bench_cycles,8469
+cla,bench_cycles,8537
 cla,bench_fresh_page_cycles,64
 cla,bench_hit_read_cycle,5
 cla,bench_hit_write_cycle,5
@@ -8,17 +8,17 @@ cla,bench_miss_lines_per_kcycle,25
 cla,bench_repacks,152
 cla,bench_return_cycle,2
 cla,bench_zero_read_cycle,6
-cla,cell_area_um2,14471.6
+cla,cell_area_um2,14096.7
 cla,core_area_um2,71980.9
 cla,core_aspect,1.49754
 cla,die_area_um2,74365
 cla,excepted_endpoints,12
 cla,exceptions,6
-cla,hold_slack_ns,-0.00326
+cla,hold_slack_ns,0.002588
 cla,max_delays_ns,1
 cla,period_ns,1
-cla,power_mw,135.42
-cla,setup_slack_ns,-0.021841
+cla,power_mw,135.35
+cla,setup_slack_ns,-0.010729
 cla,synth_cells,71894
 cla,timed_endpoints,84392
-cla,wire_length_um,1.32964e+06
+cla,wire_length_um,1.34166e+06
