@@ -170,6 +170,24 @@ the figure.
      - 0
      - --
      - 252 shift-stage hold buffers (P7 1,909)
+   * - P8
+     - same, detailed route (8 threads, 54 min, 39.7 GB)
+     - detailed route
+     - -31.9
+     - -0.189
+     - -23.0 ps
+     - --
+     - 0
+     - extracted in the routed-database ECO stage
+   * - P8
+     - routed-database repair (93 hold buffers, 1 port-register driver a stage up), full reroute (59 min, 39.7 GB)
+     - sign-off
+     - -10.7
+     - -0.066
+     - +2.6 ps
+     - --
+     - 0 (drc pass)
+     - SIGNOFF FAIL: setup on 14 endpoints, slew 336.5 ps on 5 pins; 135.3 mW, IR 2.69%, port skew 45.4 ps
    * - P6 ECO 1
      - borrowing rule on P6's routed base (not signed off); extracted timing with the ECO's 649 nets unwired
      - incremental global route
@@ -190,4 +208,5 @@ the figure.
      - 88 cells added, 38 removed, 0 moved; not routed in detail (router memory)
 
 Records: `P1 <p1_first_placement.rst>`_, `P2 and P3 <p2_clean_pass.rst>`_, `P4 <p4_first_full_pass.rst>`_, `P5 and P6 <p5_second_full_pass.rst>`_,
-`P6's sign-off and P7 <p7_closure.rst>`_, `ECOs on P6 <eco_p6.rst>`_; on P6's clock tree, `scan chains restitched <scan_restitch.rst>`_.
+`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_; on P6's clock tree,
+`scan chains restitched <scan_restitch.rst>`_.

@@ -1,0 +1,63 @@
+Run P8: sign-off of the corrected flow
+======================================
+
+Run P8 started from a clean checkout with an empty build folder at commit c58689b and reached global route at -5.0 ps
+setup and -17.9 ps hold (see the P7 record). Its detailed route ran with 8 threads under the route lock: 54 minutes,
+39.7 GB, 0 router violations. The flow of commit a93b921 then repaired the routed database and routed it again in full.
+
+Routed-database repair
+----------------------
+
+On the extracted wires the routed database read setup -31.9 ps and hold -23.0 ps, so detailed routing took back
+27 ps of setup, as in run P6. The func stage first looks at the port registers on the extracted wires, since neither
+the placement nor the global-route estimate predicts their routed arrivals (on P8's tree: 342 to 436 ps at placement,
+323 to 450 ps at global route, 280.6 to 356.9 ps routed, mean 316.5 ps). One local driver with port registers more
+than 38 ps after the mean went one stage up the tree. Then the stage repaired setup by resizing and hold with 93
+buffers (239 new cells, 539 nets to route); the shift stage added 9 more. The full reroute from the global routes
+took 59 minutes at 39.7 GB and left 0 violations.
+
+::
+
+   eco func: 2205 port registers, mean 316.5 ps, 280.6 to 356.9 ps, 378 more than 20 ps late, 451 more than 20 ps early
+   eco func: 1 local drivers of late port registers moved one stage up, 0 leaf buffers removed
+   eco func: 239 new cells, 30 resized or moved, 539 nets to route again (0 had wires)
+   worst slack max 5.2
+   worst slack min 8.0
+
+Sign-off
+--------
+
+``signoff run signoff/cla.toml -j 10 --record`` in the clean clone (views committed from P8 in d7ccacf) took
+91 minutes and ended SIGNOFF FAIL. Everything passed but two classes. The other failures were the pending rows of
+run P7 that P8 no longer fails (equiv, rtl, gatesim, power, ir, hold, port skew), which are removed.
+
+====================  ===============================================  ===============================================
+check                 run P7                                           run P8
+====================  ===============================================  ===============================================
+equiv, rtl, gatesim   fail (restitch fault)                            pass
+setup at SS           -113.8 ps, 277 endpoints                         -10.7 ps, 14 endpoints (mem_rsp_data inputs)
+hold at FF            -25.4 ps, 39 endpoints                           pass (+2.6 ps)
+port skew SS/TT/FF    52.8 / 50.9 / 50.5 ps, 16 over                   45.4 / 44.1 / 43.7 ps, 0 over
+slew at SS            pass                                             336.5 ps on 5 pins of two memory-port nets
+power, IR             stopped                                          135.3 mW, 2.69% VDD, 2.68% VSS
+drc, lvs, routing     pass                                             pass
+====================  ===============================================  ===============================================
+
+The setup misses are the memory response inputs. ``mem_rsp_data[268]`` reaches ``u_memory_port.rp_rsp_data[268]``
+through 12 hold buffers and a port buffer (about 430 ps at SS), against a budget of 500 ps from the mean clock
+arrival. The repair had estimated +5.2 ps, and the full reroute took back 16 ps of it. The slew misses are the D
+inputs of ``u_memory_port.skid_data[125]`` and ``skid_request_data[10]`` (336.5 and 329.1 ps against 320 at SS,
+315.5 ps at TT), which the global-route estimate had passed and nothing repaired after it.
+
+Own checks on the same database: clock figures clk insertion 369.3 ps with the late derate (351.7 ps nominal),
+skew 93.3 ps (88.9 nominal), port spread 45.4 ps with 0 of 2,231 over, axi_clk 297.8 ps and 4.3 ps; both bad inputs
+fail. Vt mix SLVT 8.7% of 88,053 cells, its bad input fails. The scan flush passes, and its bad input fails. The
+four-state check passes and its bad input fails.
+
+Fix that followed
+-----------------
+
+The routed-database ECO no longer reroutes the block. The changed nets are routed with every other wire held as
+special wiring (eco/eco_route.tcl), so that the repair's estimate holds apart from the changed nets themselves, and
+the func stage also repairs slew on the extracted wires, with a setup margin of 10 ps for the nets that it changes
+(commit c0b0230). Run P8b applies this to P8's detailed route.
