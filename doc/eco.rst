@@ -119,24 +119,28 @@ endpoints, the added cells by master and the removed base cells are listed in ``
 for the sign-off configuration.
 
 The detailed route (``eco/eco_route.tcl``) routes only the nets that lost their wires, with every other wire of the
-block kept. In run P6 the router reached 44 GB a fifth of the way through its first iteration when it was given the
-whole block with its wires, so the script cuts the block down first. The router's search windows are 7 gcells
-(3.99 um) square. The tiles of that size that the new nets' guides and pins touch are kept, with two more tiles around
-them, and so is every cell in them and every routed net that reaches them, with all the cells of those nets, so that
-no kept wire ends at a missing pin. The other cells and nets go, and the routed nets lose their guides, which they do
-not need. The gcell grid stays whole, because the router stretches the first and last gcells of a grid to the die
-edges, and on a grid shrunk to the kept tiles its edge windows spanned most of the die. After the route, a routed net
-that the router changed is copied back only if every change lies in a tile whose neighbours are all kept, and the
-script fails otherwise. A pin without an access point (DRT-1231) makes the script take the wire of the net that the
-message names and route once more. ``eco/eco_finish.tcl`` copies the wires into the whole block with
-``dbWire::append`` and compares each copy with its source, then places the filler as the base flow's finish stage does
-and writes the database, DEF and netlist. ``ECO_ROUTE_LOCK`` names a lock file that the detailed route takes, so that
-it never runs beside another large route. ``ECO_SKIP_DETAIL_ROUTE=1`` leaves the ECO's nets with their guides only,
-for the checks that read the netlist.
+block held. Given the whole block with its wires, the router rips up and reroutes routed nets near the ones it routes
+(FIXED and dont_touch wires included), and in run P6 it reached 44 GB a fifth of the way through its first iteration.
+A special net is never touched, so the script writes the block as DEF, and ``scripts/def_hold.py`` rewrites every net
+that has a wire as a special net with the same rectangles and vias (each segment extended by half its width, as the
+regular wiring is, and the clock nets at their non-default widths). ``scripts/def_hold_check.py`` compares the two
+DEFs layer by layer in KLayout. The only differences that pass are slivers on paths that KLayout's DEF reader reports
+joining, because it joins a path whose end segment is shorter than its width. A scratch session
+(``eco/eco_route_held.tcl``) reads the held DEF, rebuilds the guides of the nets to route and routes them for at most
+six iterations. If violations are left, the held nets that they name lose their wires and join a second round. Only
+the new wires are copied into the database, and each copy is read back and compared with its source.
+``eco/eco_finish.tcl`` then places the filler as the base flow's finish stage does and writes the database, DEF and
+netlist. ``ECO_ROUTE_LOCK`` names a lock file that the route takes, so that it never runs beside another large route.
+``ECO_SKIP_DETAIL_ROUTE=1`` leaves the ECO's nets with their guides only, for the checks that read the netlist.
 
-The cut held the route of the first change at 22.6 GB, and two iterations took its violations to 259, but the third
-stopped on a pin without an access point, so neither ECO has been routed in detail yet (run record of the ECOs on
-run P6).
+The base flow's routed-database repair uses the same script for its changed nets. Note that the router does not see
+the non-default spacing of a held clock net, and it reports no conflict between two held shapes, so the sign-off DRC
+is the judge of the result.
+
+On ECO 1 on run P6's base, the earlier window method kept 300 to 430 violations. With held wires, 694 nets routed in
+two rounds with 0 violations (45 held nets released for the second round, 833 s and 9.2 GB for that round). On run
+P8's base, ECO 2 routed 190 nets in two rounds with 0 violations (830 s, 9.3 GB for the last round). See the run
+record of the ECOs on run P8.
 
 ``eco/eco_timing.tcl`` (``make ecoN-timing``, and ``make eco-base-timing`` for the base) reads the timing of a database
 on its extracted wires with the flow's func constraints at both corners.

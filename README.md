@@ -33,29 +33,36 @@ The design is **not signed off**: see Status.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | sign-off: setup -21.8 ps at SS on 7 of 40,981 endpoints, shift output hold -3.3 ps at FF on 3 AXI outputs; hold and removal met in both modes: not met | P6, `signoff run` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | sign-off: setup -10.7 ps at SS on 14 of 40,981 endpoints (`mem_rsp_data` inputs behind hold buffers); hold (+2.6 ps at FF), removal and output hold met in both modes: not met | P8, `signoff run` |
 | write throughput | 941 lines per 1,000 cycles (bar 940) | 941, checked to the cycle (16 lines in 17 cycles) | bench `test=workload` |
 | hit to memory request | within 7 cycles | 5, checked exactly | bench `test=workload` |
 | memory response to line | within 4 cycles | 2, checked exactly | bench `test=workload` |
 | cells | about 50,000 (estimate) | 72,002 at TRACKER_DEPTH 8, the smallest depth; 71,912 after the post-freeze RTL change (71,894 in P6's record) | P2, P4, P5; P6 |
 | outline | 3:2, 46% starting utilization | core 328.32 x 219.24 um, 46.0%, aspect 1.4975; die 332.64 x 223.56 um (74,365 um2) | P6, `signoff run` (goals pass) |
-| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 381.6 ps with the late derate (363.5 nominal), skew 105.2 ps, port registers 52.8 ps at SS (16 of 2,230 over): not met; axi_clk 292.8 ps and 3.8 ps, met | P7, `make clock-figures` and `signoff run` (clocks); P6: 380.4 ps, 105.5 ps, 58.8 ps |
-| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.64%, VSS 2.64% at 135.4 mW | P6, `signoff run` (ir) |
-| SLVT share | at most 35% of cells | 6.6% of 90,766 cells (routed) | P5, `make vt-mix` |
-| signal layers | M1 to M7 | routed on M2 to M7, 1,329,640 um, 0 router violations | P6 |
-| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs | P6, `signoff run` |
-| slew | 320 ps | met (nets split above 64 loads); P6 read 332 ps on 17 inputs of one 83-load net at FF | P7, `signoff run` (electrical) |
+| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 369.3 ps with the late derate (351.7 nominal) and skew 93.3 ps: not met; port registers 45.4 ps at SS (0 of 2,231 over): met; axi_clk 297.8 ps and 4.3 ps, met | P8, `make clock-figures` and `signoff run` (clocks); P7: 381.6 ps, 105.2 ps, 52.8 ps |
+| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.69%, VSS 2.68% at 135.3 mW | P8, `signoff run` (ir) |
+| SLVT share | at most 35% of cells | 8.7% of 88,053 cells (routed) | P8, `make vt-mix` |
+| signal layers | M1 to M7 | routed on M2 to M7, 1,341,700 um, 0 router violations | P8 |
+| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs | P8, `signoff run` |
+| slew | 320 ps | 336.5 ps on 5 pins of two memory-port nets at SS (315.5 ps at TT): not met | P8, `signoff run` (electrical) |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (mutant 27 now killed by `test=fill`) | `signoff run --only lock,design,bench,mutants,coverage` on commit bf3e069; P6 |
 | coverage | 90% of lines and branches | 99.8% and 99.3% | the same run |
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run is run P6's (`runs/p7_closure.rst`): **SIGNOFF FAIL**,
-with 22 checks passed (lock, size, structure, design, bench, equiv, coverage, placement, rtl, gatesim, mutants, lvs,
-grid, drc, parasitics, corners, crossings, macros, exceptions, sdc, routing, goals) and power, ir and constrained
-passing but for rows of run P5 that are now removed. Open, each in `signoff/pending` with its figure: setup -21.8 ps on
-7 endpoints, shift output hold -3.3 ps on 3 AXI outputs, slew 332 ps on one net at FF, port-register skew 58.8 ps, and
-the project's own clock figures (clk insertion and skew). The scan flush passes on P6's final netlist.
+The design is **not signed off**. The last whole sign-off run is run P8's (`runs/p8_signoff.rst`, clean checkout,
+flow of commit a93b921): **SIGNOFF FAIL**, with every check passing but two. Setup misses by 10.7 ps at SS on 14
+memory response inputs (`mem_rsp_data` to `u_memory_port.rp_rsp_data`, behind up to 12 hold buffers), and slew
+reads 336.5 ps against 320 on 5 pins of two memory-port nets at SS. Hold (+2.6 ps at FF), removal, output hold,
+port skew (45.4 ps against 50), equiv, rtl, the gate-level tests, power (135.3 mW), IR (2.69%), drc and lvs pass.
+The project's own clock figures stay open in `signoff/pending`: clk insertion 369.3 ps against 350 and skew 93.3 ps
+against 80, after three tree structures of our own were tried (`runs/p7_closure.rst`). The scan flush, the four-state
+check and the Vt mix pass on P8's final database.
+
+Both P8 misses come from the full reroute after the routed-database repair, which took back 16 ps of the setup that
+the repair had estimated, and from slew that nothing repaired after global route. The routed-database ECO now routes
+only the changed nets with every other wire held, and repairs slew on the extracted wires (commit c0b0230). Run P8b
+applies it to P8's detailed route; see the run table for how far it got.
 
 **RTL freeze**: the RTL is frozen at commit b4b21d6 with TRACKER_DEPTH 8: 72,002 synthesized cells, a core of
 328.32 x 219.24 um (46% starting utilization, 3:2, west to east the long side), die 332.64 x 223.56 um. After freeze
@@ -73,12 +80,17 @@ and the restitch stage moved a buffer that also drove `dcp_line[197]`, which the
 caught. P7's whole sign-off run ended SIGNOFF FAIL with 21 checks passed; slew and shift output hold now pass, and port
 skew read 52.8 ps (against 50). Both faults are fixed in the flow (margins back to P6's, the restitch tail rule with a
 check that fails on the old rule). Run P8, from a clean checkout with these fixes, reached global route at -5.0 ps
-setup and -17.9 ps hold with no overflow; its detailed route and sign-off have not run. Run P6 stays the best routed
-base.
+setup and -17.9 ps hold with no overflow, and is now the best routed base (its sign-off above).
 
-The two functional ECOs (`doc/eco.rst`, `runs/eco_p6.rst`) are patched, placed and globally routed on P6's base and
-pass equiv, rtl, frozen and the gate-level tests (ECO 1 316 cells, ECO 2 88 cells, at most 400); their detailed
-routes have not finished. The hand-off views and the integration notes (`doc/integration.rst`) are built from P6.
+The two functional ECOs (`doc/eco.rst`, `runs/eco_p8.rst`) are patched into run P8's final database, as the best
+routed base, and must be run again on the base that closes. ECO 1 adds 305 cells and ECO 2 76 (at most 400). Their
+changed nets are now routed with every other wire held: ECO 2 routed 190 nets with 0 violations, and ECO 1 on P6's
+base 694 nets with 0 violations, where the earlier window route kept 300 to 430. ECO 2's own equivalence check passes
+and fails on a wrong patch. Their timing does not close: on the routed ECO 2 the project's timing script reads
+-76.4 ps at SS where it reads -32.6 ps on P8's base (the sign-off command read -10.7 ps there), because the patch
+does not yet size the new cones as the base flow does. Their sign-off runs were started at the end of the session (see
+the run table). The hand-off views of P8b are committed in `views/`, and the integration notes
+(`doc/integration.rst`) still give P6's figures.
 
 `make ci` took 15 minutes with 4 threads in a clean clone of commit d01efb3, beside a detailed route (bench 14 of 14, mutants, coverage, the early sign-off run on the placed database, the floorplan check and its faulty input), against an aim of 20 minutes.
 
