@@ -61,3 +61,35 @@ The routed-database ECO no longer reroutes the block. The changed nets are route
 special wiring (eco/eco_route.tcl), so that the repair's estimate holds apart from the changed nets themselves, and
 the func stage also repairs slew on the extracted wires, with a setup margin of 10 ps for the nets that it changes
 (commit c0b0230). Run P8b applies this to P8's detailed route.
+
+Run P8b: the held-wire route
+----------------------------
+
+Run P8b took P8's detailed route (``5_route.odb``, copied, so that the stages before it were not run again) through the
+flow of commit a290b1b in the clean clone at commit c0b0230 and later, 8 threads. The func stage found 4 slew
+violations on the extracted wires, repaired slew with 10 buffers, setup by resizing with a 10 ps margin and hold with
+277 buffers (287 new cells, 45 resized or moved, 660 nets to route); the shift stage added 10 hold buffers. The changed
+nets were then routed with every other wire held:
+
+::
+
+   eco route: the held DEF differs from its source only by 11 slivers on paths that klayout joined
+   eco route: round 1 of 674 nets: 15 router violations, 1143 s, peak 27.1 GB; 14 held nets in the way (0 clock nets) are routed again
+   eco route: 688 nets routed in 2 rounds with every other wire held, 1 violations left; last round 1 router violations, 1046 s, peak 21.2 GB
+
+The first attempt stopped on the held-DEF check: 11 slivers of 6 x 18 nm on M2 differed, each on the track of a path
+that KLayout's DEF reader had joined because its end segment is shorter than its width. The check now passes such a
+sliver only on a joined path, and fails when one of them loses its join. The route stage took 39 minutes at 28.4 GB,
+against 59 minutes at 39.7 GB for P8's full reroute. One violation is left: M2 metal spacing of 15 x 18 nm between
+``net30999`` and the obstruction of ``u_repack_engine.gen_half[1].u_buffer_ram``, which names no held net, so no
+further round was run.
+
+=======================================  ==================  ==================
+figure                                   run P8              run P8b
+=======================================  ==================  ==================
+repair estimate, setup / hold            +5.2 / +8.0 ps      +10.8 / +8.0 ps
+slew violations on the extracted wires   not repaired        4, repaired
+nets routed again                        every net           688
+route stage                              59 min, 39.7 GB     39 min, 28.4 GB
+router violations left                   0                   1 (M2 spacing to an SRAM)
+=======================================  ==================  ==================
