@@ -1,8 +1,8 @@
 # Timing repair on the routed database, as an ECO: one mode a session (ECO_MODE func or
 # shift), against the routed wires' extracted parasitics, then the global routes of what
-# changed. eco/eco_route.tcl routes them in detail, once for both modes, with every other
-# wire held. In run P8 a full reroute from the global routes (59 minutes, 39.7 GB) took back
-# 16 ps of the setup that this repair had estimated (+5.2 ps here, -10.7 ps at sign-off).
+# changed. flow/route_eco_detail.tcl routes every net again from the global routes, once for
+# both modes. In run P8 that took back 16 ps of the setup that this repair had estimated
+# (+5.2 ps here, -10.7 ps at sign-off), hence the 10 ps setup margin below.
 #
 # Why: the flow repairs on estimates. In run P5 the sign-off command read setup -3.2 ps
 # (2 clock-gate enables), func hold -44.7 ps at FF on 295 endpoints (scan inputs and SI pins),
