@@ -188,6 +188,15 @@ the figure.
      - --
      - 0 (drc pass)
      - SIGNOFF FAIL: setup on 14 endpoints, slew 336.5 ps on 5 pins; 135.3 mW, IR 2.69%, port skew 45.4 ps
+   * - P8b
+     - P8's detailed route, repair with slew, held-wire route of 688 nets (39 min, 28.4 GB)
+     - GDS
+     - +10.8 (estimate)
+     - 0 (estimate)
+     - +8.0 ps (estimate)
+     - --
+     - 1 router; drc --seed 1 fails (11 wires missing in GDS, 31,584 rule markers)
+     - not a candidate; whole sign-off killed (memory) after 13 checks passed
    * - P6 ECO 1
      - borrowing rule on P6's routed base (not signed off); extracted timing with the ECO's 649 nets unwired
      - incremental global route

@@ -93,3 +93,23 @@ nets routed again                        every net           688
 route stage                              59 min, 39.7 GB     39 min, 28.4 GB
 router violations left                   0                   1 (M2 spacing to an SRAM)
 =======================================  ==================  ==================
+
+P8b's whole sign-off run (``-j 14``) was killed by the kernel's out-of-memory killer after 30 minutes, while two ECO
+routes, an ECO sign-off run and a DRC run shared the machine; the checks up to then (lock, rebuilt, size, structure,
+design, bench, coverage, equiv, crossings, mutants, rtl, gatesim, grid) had passed. A DRC run with ``--seed 1`` on
+P8b's GDS then failed, and the same seed on P8's GDS passed (710 s), so the held-wire route is the cause:
+
+::
+
+   FAIL  drc          2 of 9 items passed, 793 s
+        fail gds/wires: 11 wires, vias or pins of the database are missing from the GDS: on M2 at 324.336 17.865 um, ...
+        fail rule/M2.S.6: 283 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (276.62, 123.33) ...
+        fail rule/M3.S.6: 1876 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (274.31, 120.56) ...
+        fail rule/V1.M2.EN.2: 29401 of 'enclosure of V1 by M2 on one side : 5nm' at (278.87, 125.59) ...
+
+The 11 missing wires are the paths that KLayout's DEF reader joins (the GDS step logged 14 such paths for P8b and none
+for P8): they come from P8's first detailed route, whose wires P8b keeps and P8's full reroute replaced. The rule
+errors (also 3 M2.S.2, 2 M4.S.2 and 19 V1.S.3) cluster around x 274 to 283 um, y 116 to 126 um, which we have not yet
+traced to the copied wires or to held shapes. So the base flow's full reroute is the default again (commit 8489953),
+and the held route stays an option (``ROUTE_ECO_HELD=1``) and the ECOs' route. P8b's timing on the extracted wires
+was started in a run of its own (``--only parasitics,corners,slack,electrical``); see the run table.
