@@ -37,7 +37,7 @@ Sign-off
 --------
 
 ``signoff run signoff/cla_eco2.toml`` was started after ECO 2's route and stopped again after its first checks, to keep
-memory for the base after an out-of-memory kill; ECO 1's route was still in its rounds. Neither ECO has a sign-off run on
-P8's base. The held-wire route failed the sign-off DRC on the base (run P8b in the P8 record), so the ECO layouts need
-that check before they are trusted. ECO 2's scan flush passed, and its own equivalence check passed and failed on the
-wrong patch.
+memory for the base after an out-of-memory kill; ECO 1's route was still in its rounds. Neither ECO has a sign-off run
+on P8's base. The held-wire route failed the sign-off DRC on the base (run P8b in the P8 record), so the ECO layouts
+need that check before they are trusted. ECO 2's scan flush passed, and its own equivalence check passed and failed on
+the wrong patch.
