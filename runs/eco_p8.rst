@@ -13,13 +13,15 @@ figure                                 ECO 1 (borrowing rule)      ECO 2 (early 
 =====================================  ==========================  ==========================
 cells added (goal ``eco_cells``)       305 (P6's base: 316)        76 (69 patch, 7 repair)
 base cells removed, moved              344, 0                      38, 0
-nets routed, rounds                    see below                   190, 2 rounds
-router violations left                 see below                   0
-route, last round                      see below                   830 s, 9.3 GB
-own equivalence check                  see below                   equivalent
+nets routed, rounds                    677, 3 rounds               190, 2 rounds
+router violations left                 0                           0
+route, last round                      1,031 s, 9.1 GB             830 s, 9.3 GB
+own equivalence check                  not run on P8's base        equivalent
 =====================================  ==========================  ==========================
 
 In ECO 2's first round 5 violations were left against 5 held nets, which lost their wires and joined the second round.
+ECO 1 left 55 violations after its first round (38 held nets released) and 4 after its second (1 more); the whole
+route stage took 3,325 s at 9.8 GB.
 On ECO 1 on P6's base the same script routed 694 nets in two rounds with 0 violations, where the window method of the
 run record on P6 had kept 300 to 430.
 
