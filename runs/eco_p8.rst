@@ -29,7 +29,8 @@ Timing
 ------
 
 The ECOs' timing does not close. ``eco/eco_timing.tcl`` reads the routed ECO 2 database at -76.4 ps setup (TNS
--2.83 ns) and +1.2 ps hold at SS and FF, with ``u_memory_port.ret_data[392]`` the worst endpoint. The same script
+-2.83 ns) and +1.2 ps hold at SS and FF, with ``u_memory_port.ret_data[392]`` the worst endpoint. The routed ECO 1 reads -117.4 ps (TNS -2.19 ns) and
+-2.4 ps hold in the same script. The same script
 reads P8's base at -32.6 ps (TNS -1.29 ns) and +2.6 ps, where the sign-off command read -10.7 ps, so the script is
 about 22 ps more pessimistic than sign-off and ECO 2 costs about 44 ps at its own endpoints. The patch's timing repair
 works on global-route estimates and added 7 cells; it does not yet repair the new cones to the base's sizes. This is

@@ -191,12 +191,12 @@ the figure.
    * - P8b
      - P8's detailed route, repair with slew, held-wire route of 688 nets (39 min, 28.4 GB)
      - GDS
-     - +10.8 (estimate)
-     - 0 (estimate)
-     - +8.0 ps (estimate)
+     - -1.9 (sign-off slack)
+     - -0.006
+     - -2.6 ps (1 SI pin)
      - --
      - 1 router; drc --seed 1 fails (11 wires missing in GDS, 31,584 rule markers)
-     - not a candidate; whole sign-off killed (memory) after 13 checks passed
+     - not a candidate (DRC); slew 321.9 ps on 2 pins; whole sign-off killed (memory) after 13 checks passed
    * - P6 ECO 1
      - borrowing rule on P6's routed base (not signed off); extracted timing with the ECO's 649 nets unwired
      - incremental global route

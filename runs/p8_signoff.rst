@@ -111,5 +111,17 @@ The 11 missing wires are the paths that KLayout's DEF reader joins (the GDS step
 for P8): they come from P8's first detailed route, whose wires P8b keeps and P8's full reroute replaced. The rule
 errors (also 3 M2.S.2, 2 M4.S.2 and 19 V1.S.3) cluster around x 274 to 283 um, y 116 to 126 um, which we have not yet
 traced to the copied wires or to held shapes. So the base flow's full reroute is the default again (commit 8489953),
-and the held route stays an option (``ROUTE_ECO_HELD=1``) and the ECOs' route. P8b's timing on the extracted wires
-was started in a run of its own (``--only parasitics,corners,slack,electrical``); see the run table.
+and the held route stays an option (``ROUTE_ECO_HELD=1``) and the ECOs' route. P8b's timing on the extracted wires,
+in a run of its own (``--only parasitics,corners,slack,electrical``, 25 minutes), came much closer than P8's:
+
+=========================  =======================================  =======================================
+check                      run P8 (full reroute)                    run P8b (held route)
+=========================  =======================================  =======================================
+setup at SS                -10.7 ps, 14 endpoints                   -1.9 ps, 8 endpoints (mem_rsp_data)
+hold at FF                 +2.6 ps                                  -2.6 ps, 1 endpoint (an SI pin)
+slew at SS                 336.5 ps, 5 pins                         321.9 ps, 2 pins (skid_data[125])
+=========================  =======================================  =======================================
+
+DRC with ``--seed 1`` (710 s) and ``--seed 2`` (652 s) on P8's GDS both passed. With the default draw, the deck has
+run on three draws of 157 of the die's 782 windows each on P8; the draws may overlap, which the command does not
+report.
