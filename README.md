@@ -60,9 +60,15 @@ against 80, after three tree structures of our own were tried (`runs/p7_closure.
 check and the Vt mix pass on P8's final database.
 
 Both P8 misses come from the full reroute after the routed-database repair, which took back 16 ps of the setup that
-the repair had estimated, and from slew that nothing repaired after global route. The routed-database ECO now routes
-only the changed nets with every other wire held, and repairs slew on the extracted wires (commit c0b0230). Run P8b
-applies it to P8's detailed route; see the run table for how far it got.
+the repair had estimated, and from slew that nothing repaired after global route. The routed-database repair now
+repairs slew on the extracted wires and keeps a 10 ps setup margin. Run P8b tried routing only the changed nets with
+every other wire held (39 minutes and 28.4 GB against 59 minutes and 39.7 GB). Its timing came closer (setup -1.9 ps on
+8 endpoints, hold -2.6 ps on one SI pin, slew 321.9 ps on 2 pins, from the sign-off command's timing checks alone), but
+a DRC run with `--seed 1` failed on its GDS: 11 short wires that KLayout's DEF reader joins were missing, and 31,584
+spacing and V1 enclosure markers lay near x 274 to 283 um, where P8 passes the same windows. So the full reroute stays
+the base flow's default until that fault is found, and run P8 stays the best routed base. P8b's whole sign-off run was
+killed by the out-of-memory killer (`runs/p8_signoff.rst`). DRC with `--seed 1` and `--seed 2` on P8 passed, so the
+deck has run on three draws of 157 of the 782 windows there.
 
 **RTL freeze**: the RTL is frozen at commit b4b21d6 with TRACKER_DEPTH 8: 72,002 synthesized cells, a core of
 328.32 x 219.24 um (46% starting utilization, 3:2, west to east the long side), die 332.64 x 223.56 um. After freeze
@@ -84,13 +90,15 @@ setup and -17.9 ps hold with no overflow, and is now the best routed base (its s
 
 The two functional ECOs (`doc/eco.rst`, `runs/eco_p8.rst`) are patched into run P8's final database, as the best
 routed base, and must be run again on the base that closes. ECO 1 adds 305 cells and ECO 2 76 (at most 400). Their
-changed nets are now routed with every other wire held: ECO 2 routed 190 nets with 0 violations, and ECO 1 on P6's
-base 694 nets with 0 violations, where the earlier window route kept 300 to 430. ECO 2's own equivalence check passes
-and fails on a wrong patch. Their timing does not close: on the routed ECO 2 the project's timing script reads
--76.4 ps at SS where it reads -32.6 ps on P8's base (the sign-off command read -10.7 ps there), because the patch
-does not yet size the new cones as the base flow does. Their sign-off runs were started at the end of the session (see
-the run table). The hand-off views of P8b are committed in `views/`, and the integration notes
-(`doc/integration.rst`) still give P6's figures.
+changed nets are now routed with every other wire held: ECO 1 routed 677 nets and ECO 2 190 nets with 0 router
+violations, where the earlier window route kept 300 to 430 on P6's base. The same method failed DRC on the base (run
+P8b), so the ECO layouts need the sign-off DRC before they are trusted. ECO 2's own equivalence check passes and fails
+on a wrong patch, and its scan flush passes. Their timing does not close: on the routed ECOs the project's timing
+script reads -117.4 ps (ECO 1) and -76.4 ps (ECO 2) at SS where it reads -32.6 ps on P8's base (the sign-off command
+read -10.7 ps there), because the patch does not yet size the new cones as the base flow does. Their sign-off runs
+were started and stopped again to keep memory for the base, so neither ECO has a sign-off run on P8's base. The
+hand-off views of P8 are committed in `views/`, and the integration notes (`doc/integration.rst`) still give P6's
+figures.
 
 `make ci` took 15 minutes with 4 threads in a clean clone of commit d01efb3, beside a detailed route (bench 14 of 14, mutants, coverage, the early sign-off run on the placed database, the floorplan check and its faulty input), against an aim of 20 minutes.
 
