@@ -95,7 +95,7 @@ violations, where the earlier window route kept 300 to 430 on P6's base. The sam
 P8b), so the ECO layouts need the sign-off DRC before they are trusted. ECO 2's own equivalence check passes and fails
 on a wrong patch, and its scan flush passes. Their timing does not close: on the routed ECOs the project's timing
 script reads -117.4 ps (ECO 1) and -76.4 ps (ECO 2) at SS where it reads -32.6 ps on P8's base (the sign-off command
-read -10.7 ps there), because the patch does not yet size the new cones as the base flow does. Their sign-off runs
+read -10.7 ps there), which we have not traced yet (the patch's own timing repair works on global-route estimates). Their sign-off runs
 were started and stopped again to keep memory for the base, so neither ECO has a sign-off run on P8's base. The
 hand-off views of P8 are committed in `views/`, and the integration notes (`doc/integration.rst`) still give P6's
 figures.
