@@ -133,7 +133,9 @@ the new wires are copied into the database, and each copy is read back and compa
 netlist. ``ECO_ROUTE_LOCK`` names a lock file that the route takes, so that it never runs beside another large route.
 ``ECO_SKIP_DETAIL_ROUTE=1`` leaves the ECO's nets with their guides only, for the checks that read the netlist.
 
-The base flow's routed-database repair uses the same script for its changed nets. Note that the router does not see
+The base flow's routed-database repair uses the same script for its changed nets when ``ROUTE_ECO_HELD=1`` is
+set. It is not the default, because on run P8b its GDS lost 11 short wires that KLayout's DEF reader joins and the
+sign-off DRC found spacing and via enclosure errors in windows that pass on the fully rerouted run P8. Note that the router does not see
 the non-default spacing of a held clock net, and it reports no conflict between two held shapes, so the sign-off DRC
 is the judge of the result.
 
