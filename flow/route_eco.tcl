@@ -33,14 +33,17 @@ file mkdir $build/reports
 set block [ord::get_db_block]
 
 # Parasitics of the routed wires, one extraction read for both corners, as the views and
-# the sign-off command read them.
-define_process_corner -ext_model_index 0 X
+# the sign-off command read them. The extraction runs in a session of its own
+# (flow/extract.tcl), since it drops the router's patches from every wire of the database
+# that it reads, and this database keeps the wires that are not rerouted.
 proc extracted_parasitics {} {
-  global build platform flow_corners
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/eco.spef
+  global build flow_corners input
+  set spef $build/eco_$::env(ECO_MODE).spef
+  file delete -force $spef
+  exec env EXTRACT_INPUT=$input EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    flow/extract.tcl > $build/logs/extract_$::env(ECO_MODE)_[file rootname [file tail $input]].log 2>@1
   foreach corner $flow_corners {
-    read_spef -corner $corner $build/eco.spef
+    read_spef -corner $corner $spef
   }
 }
 extracted_parasitics
@@ -67,12 +70,16 @@ if {$mode eq "func"} {
   }
 }
 
-# A database that meets timing in this mode is passed on as it is, its wires untouched.
+# A database that meets timing in this mode with the repair's margins (below) is passed on
+# as it is, its wires untouched. In run P8b the repair's own session read the routed result
+# as met, where sign-off read setup -1.9 ps and slew 321.9 ps, so a second round judges by
+# the margins, not by zero.
 set setup_slack [expr {$mode eq "func" ? [sta::worst_slack -max] : inf}]
 set hold_slack [sta::worst_slack -min]
 set slew_violations [expr {$mode eq "func" ? [sta::max_slew_violation_count] : 0}]
-puts "eco $mode: $slew_violations slew violations"
-if {$setup_slack >= 0 && $hold_slack >= 0 && !$port_late && !$slew_violations} {
+set slew_ratio [expr {$mode eq "func" ? [sta::max_slew_check_slack_limit] : inf}]
+puts "eco $mode: $slew_violations slew violations, least slew slack [format %.3f $slew_ratio] of the limit"
+if {$setup_slack >= 10 && $hold_slack >= 8 && !$port_late && $slew_ratio >= 0.10} {
   puts "eco $mode: nothing to repair"
   set file [open $build/reports/eco_${mode}_changes.txt w]
   puts $file "changed_nets 0"
