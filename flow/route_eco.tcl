@@ -17,18 +17,10 @@ set mode $::env(ECO_MODE)
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 
-if {$mode eq "func"} {
-  # the flow's constraints: func mode with scan_en free, so that SI paths are timed
-  load_stage $input
-} elseif {$mode eq "shift"} {
-  # sign-off's shift mode as it stands
-  read_db $input
-  read_sdc constraints/cla_shift.sdc
-  source $platform/setRC.tcl
-  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*}]
-} else {
+if {$mode ni {func shift}} {
   error "eco: ECO_MODE is func or shift, not $mode"
 }
+read_db $input
 file mkdir $build/reports
 set block [ord::get_db_block]
 
@@ -47,6 +39,24 @@ proc extracted_parasitics {} {
   }
 }
 extracted_parasitics
+
+# The constraints come after the parasitics: the port budgets count from the register
+# nearest the mean clock arrival, which the SDC picks when it is read. Read before the
+# parasitics, it picked one 38 ps after the slow corner's mean on run P8b's final database,
+# and this session read -34.3 ps at mem_rsp_data[135] where sign-off read -1.9; read after
+# them, -2.0 ps.
+if {$mode eq "func"} {
+  # the flow's constraints: func mode with scan_en free, so that SI paths are timed
+  read_sdc constraints/cla_func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+} else {
+  # sign-off's shift mode as it stands
+  read_sdc constraints/cla_shift.sdc
+}
+source $platform/setRC.tcl
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*}]
+puts "eco $mode: port budgets from [array names ::clock_arrival::chosen]"
 puts "eco $mode: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
