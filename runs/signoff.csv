@@ -8,17 +8,17 @@ cla,bench_miss_lines_per_kcycle,25
 cla,bench_repacks,152
 cla,bench_return_cycle,2
 cla,bench_zero_read_cycle,6
-cla,cell_area_um2,14096.7
+cla,cell_area_um2,14098.8
 cla,core_area_um2,71980.9
 cla,core_aspect,1.49754
 cla,die_area_um2,74365
 cla,excepted_endpoints,12
 cla,exceptions,6
-cla,hold_slack_ns,0.002588
+cla,hold_slack_ns,0.008033
 cla,max_delays_ns,1
 cla,period_ns,1
-cla,power_mw,135.35
-cla,setup_slack_ns,-0.010729
+cla,power_mw,135.345
+cla,setup_slack_ns,0.009286
 cla,synth_cells,71894
 cla,timed_endpoints,84392
-cla,wire_length_um,1.34166e+06
+cla,wire_length_um,1.34159e+06
