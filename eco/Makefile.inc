@@ -60,7 +60,9 @@ eco1-synth eco2-synth: eco%-synth: eco%-src
 # The netlist is linked in a session of its own, whose database the patch reads beside the base.
 # The patch ends at the incremental global route. The detailed route (eco/eco_route.tcl) holds
 # every other wire as special wiring and takes the lock named by ECO_ROUTE_LOCK, if any, so
-# that it never runs beside another large route. The finish stage adds filler.
+# that it never runs beside another large route. The repair then works on the extracted wires
+# of that route, and the nets that it changed are routed again in the same way. The finish
+# stage adds filler.
 ECO_ROUTE_LOCK ?=
 ECO_LOCKED = $(if $(ECO_ROUTE_LOCK),flock $(ECO_ROUTE_LOCK))
 eco1-phys eco2-phys: eco%-phys:
@@ -70,20 +72,34 @@ eco1-phys eco2-phys: eco%-phys:
 	set -o pipefail; ECO=eco$* ECO_START=$(ECO_START) ECO_OUT=build/eco$* ECO_SCOPE="$(ECO_SCOPE_eco$*)" \
 	  ECO_NETLIST_ODB=build/eco$*/synth/netlist.odb BUILD=build/eco$* THREADS=$(ECO_THREADS) \
 	  $(ECO_STAGE) eco/eco_patch.tcl 2>&1 | tee build/eco$*/logs/patch.log
-	$(MAKE) -f eco/Makefile.inc eco$*-route
+	$(MAKE) -f eco/Makefile.inc eco$*-route eco$*-repair eco$*-finish eco$*-timing
 
-.PHONY: eco1-route eco2-route eco1-timing eco2-timing
-# ECO_SKIP_DETAIL_ROUTE=1 leaves the ECO's nets with their global routes only.
+.PHONY: eco1-route eco2-route eco1-repair eco2-repair eco1-finish eco2-finish eco1-timing eco2-timing
+# ECO_SKIP_DETAIL_ROUTE=1 leaves the ECO's nets with their global routes only, and skips the
+# repair, which needs extracted wires.
 ECO_SKIP_DETAIL_ROUTE ?= 0
+ECO_ROUTE = set -o pipefail; ECO_ROUTE_INPUT=build/eco$*/$(1) ECO_ROUTE_OUTPUT=build/eco$*/$(2) \
+  ECO_ROUTE_WORK=build/eco$*/$(3) BUILD=build/eco$* THREADS=$(ECO_THREADS) \
+  $(ECO_LOCKED) $(ECO_STAGE) eco/eco_route.tcl 2>&1 | tee build/eco$*/logs/$(3).log
 eco1-route eco2-route: eco%-route:
 ifneq ($(ECO_SKIP_DETAIL_ROUTE),1)
-	set -o pipefail; ECO_ROUTE_INPUT=build/eco$*/5_eco_groute.odb ECO_ROUTE_OUTPUT=build/eco$*/5_eco_route.odb \
-	  ECO_ROUTE_WORK=build/eco$*/route BUILD=build/eco$* THREADS=$(ECO_THREADS) \
-	  $(ECO_LOCKED) $(ECO_STAGE) eco/eco_route.tcl 2>&1 | tee build/eco$*/logs/route.log
+	$(call ECO_ROUTE,5_eco_groute.odb,5_eco_route.odb,route)
 endif
-	set -o pipefail; ECO_OUT=build/eco$* BUILD=build/eco$* THREADS=$(ECO_THREADS) ECO_SKIP_DETAIL_ROUTE=$(ECO_SKIP_DETAIL_ROUTE) \
-	  $(ECO_STAGE) eco/eco_finish.tcl 2>&1 | tee build/eco$*/logs/finish.log
-	$(MAKE) -f eco/Makefile.inc eco$*-timing
+
+# Repair on the routed patch (ECO_REPAIR_INPUT), then the held route of what it changed
+ECO_REPAIR_INPUT ?= build/eco$*/5_eco_route.odb
+eco1-repair eco2-repair: eco%-repair:
+ifneq ($(ECO_SKIP_DETAIL_ROUTE),1)
+	set -o pipefail; ECO_START=$(ECO_START) ECO_REPAIR_INPUT=$(ECO_REPAIR_INPUT) \
+	  ECO_REPAIR_OUTPUT=build/eco$*/5_eco_repair_groute.odb BUILD=build/eco$* THREADS=$(ECO_THREADS) \
+	  $(ECO_STAGE) eco/eco_repair.tcl 2>&1 | tee build/eco$*/logs/repair.log
+	$(call ECO_ROUTE,5_eco_repair_groute.odb,5_eco_repair_route.odb,repair_route)
+endif
+
+eco1-finish eco2-finish: eco%-finish:
+	set -o pipefail; ECO_OUT=build/eco$* BUILD=build/eco$* THREADS=$(ECO_THREADS) \
+	  ECO_FINISH_INPUT=build/eco$*/$(if $(filter 1,$(ECO_SKIP_DETAIL_ROUTE)),5_eco_groute.odb,5_eco_repair_route.odb) \
+	  ECO_SKIP_DETAIL_ROUTE=$(ECO_SKIP_DETAIL_ROUTE) $(ECO_STAGE) eco/eco_finish.tcl 2>&1 | tee build/eco$*/logs/finish.log
 
 # timing of the ECO database on its extracted wires, the base's in build/flow/reports
 eco1-timing eco2-timing: eco%-timing:

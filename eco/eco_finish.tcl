@@ -9,10 +9,8 @@ set out $::env(ECO_OUT)
 set skip_route [expr {[info exists ::env(ECO_SKIP_DETAIL_ROUTE)] && $::env(ECO_SKIP_DETAIL_ROUTE) eq "1"}]
 if {$skip_route} {
   puts "eco finish: WARNING the detailed route was skipped, so the ECO's nets have guides but no wires"
-  load_stage $out/5_eco_groute.odb
-} else {
-  load_stage $out/5_eco_route.odb
 }
+load_stage $::env(ECO_FINISH_INPUT)
 set block [ord::get_db_block]
 
 # Every signal net with two pins or more has a wire.

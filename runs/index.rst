@@ -197,6 +197,24 @@ the figure.
      - --
      - 1 router; drc --seed 1 fails (11 wires missing in GDS, 31,584 rule markers)
      - not a candidate (DRC); slew 321.9 ps on 2 pins; whole sign-off killed (memory) after 13 checks passed
+   * - P9
+     - P8's stages to detailed route, repair extracting in its own session and reading the SDC after the SPEF, two held-route rounds
+     - GDS
+     - +10.1 (repair session)
+     - --
+     - +8.0 ps (repair session)
+     - --
+     - 0 router
+     - build folder lost with the machine before sign-off; no sign-off figures
+   * - P10
+     - clean clone of b5e5e92, empty build folder, 8 threads; the same flow as P9; sign-off at ddd93a7 (-j 12, 4,890 s)
+     - sign-off
+     - +9.3
+     - 0
+     - +8.0 ps
+     - 0
+     - 0 router (drc pass, 157 windows)
+     - SIGNOFF FAIL: slack only on its stale setup row (removed), slew 321.9 ps on 2 pins open; 135.35 mW, IR 2.69%, port skew 44.6 ps
    * - P6 ECO 1
      - borrowing rule on P6's routed base (not signed off); extracted timing with the ECO's 649 nets unwired
      - incremental global route
@@ -217,5 +235,5 @@ the figure.
      - 88 cells added, 38 removed, 0 moved; not routed in detail (router memory)
 
 Records: `P1 <p1_first_placement.rst>`_, `P2 and P3 <p2_clean_pass.rst>`_, `P4 <p4_first_full_pass.rst>`_, `P5 and P6 <p5_second_full_pass.rst>`_,
-`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_, `ECOs on P8 <eco_p8.rst>`_; on P6's clock tree,
+`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `P9 and P10 <p10_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_, `ECOs on P8 <eco_p8.rst>`_; on P6's clock tree,
 `scan chains restitched <scan_restitch.rst>`_.

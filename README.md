@@ -33,42 +33,40 @@ The design is **not signed off**: see Status.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | sign-off: setup -10.7 ps at SS on 14 of 40,981 endpoints (`mem_rsp_data` inputs behind hold buffers); hold (+2.6 ps at FF), removal and output hold met in both modes: not met | P8, `signoff run` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | sign-off: setup +9.3 ps at SS, hold +8.0 ps at FF in both modes, removal and output hold met: met | P10, `signoff run` (P8: -10.7 ps) |
 | write throughput | 941 lines per 1,000 cycles (bar 940) | 941, checked to the cycle (16 lines in 17 cycles) | bench `test=workload` |
 | hit to memory request | within 7 cycles | 5, checked exactly | bench `test=workload` |
 | memory response to line | within 4 cycles | 2, checked exactly | bench `test=workload` |
 | cells | about 50,000 (estimate) | 72,002 at TRACKER_DEPTH 8, the smallest depth; 71,912 after the post-freeze RTL change (71,894 in P6's record) | P2, P4, P5; P6 |
 | outline | 3:2, 46% starting utilization | core 328.32 x 219.24 um, 46.0%, aspect 1.4975; die 332.64 x 223.56 um (74,365 um2) | P6, `signoff run` (goals pass) |
-| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 369.3 ps with the late derate (351.7 nominal) and skew 93.3 ps: not met; port registers 45.4 ps at SS (0 of 2,231 over): met; axi_clk 297.8 ps and 4.3 ps, met | P8, `make clock-figures` and `signoff run` (clocks); P7: 381.6 ps, 105.2 ps, 52.8 ps |
-| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.69%, VSS 2.68% at 135.3 mW | P8, `signoff run` (ir) |
-| SLVT share | at most 35% of cells | 8.7% of 88,053 cells (routed) | P8, `make vt-mix` |
+| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 368.4 ps with the late derate (350.9 nominal) and skew 92.3 ps: not met; port registers 44.6 ps (0 of 2,231 over): met; axi_clk 298.0 ps, met | P10, `make clock-figures` and `signoff run` (clocks); P8: 369.3 ps, 93.3 ps |
+| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.69% at 135.35 mW | P10, `signoff run` (ir) |
+| SLVT share | at most 35% of cells | 8.7% of 88,080 cells (routed) | P10, `make vt-mix` |
 | signal layers | M1 to M7 | routed on M2 to M7, 1,341,700 um, 0 router violations | P8 |
-| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs | P8, `signoff run` |
-| slew | 320 ps | 336.5 ps on 5 pins of two memory-port nets at SS (315.5 ps at TT): not met | P8, `signoff run` (electrical) |
+| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs; `--seed` draws not yet run on P10 (P8: seeds 1 and 2 pass) | P10, `signoff run` |
+| slew | 320 ps | 321.9 ps on 2 pins of one memory-port net at SS (`skid_data[125]`): not met | P10, `signoff run` (electrical); P8: 336.5 ps on 5 pins |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (mutant 27 now killed by `test=fill`) | `signoff run --only lock,design,bench,mutants,coverage` on commit bf3e069; P6 |
 | coverage | 90% of lines and branches | 99.8% and 99.3% | the same run |
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run is run P8's (`runs/p8_signoff.rst`, clean checkout,
-flow of commit a93b921): **SIGNOFF FAIL**, with every check passing but two. Setup misses by 10.7 ps at SS on 14
-memory response inputs (`mem_rsp_data` to `u_memory_port.rp_rsp_data`, behind up to 12 hold buffers), and slew
-reads 336.5 ps against 320 on 5 pins of two memory-port nets at SS. Hold (+2.6 ps at FF), removal, output hold,
-port skew (45.4 ps against 50), equiv, rtl, the gate-level tests, power (135.3 mW), IR (2.69%), drc and lvs pass.
-The project's own clock figures stay open in `signoff/pending`: clk insertion 369.3 ps against 350 and skew 93.3 ps
-against 80, after three tree structures of our own were tried (`runs/p7_closure.rst`). The scan flush, the four-state
-check and the Vt mix pass on P8's final database.
+The design is **not signed off**. The last whole sign-off run is run P10's (`runs/p10_signoff.rst`): a clean clone
+of commit b5e5e92 with an empty build folder, the flow with THREADS=8, the views committed as ddd93a7 and
+`signoff run --record` at ddd93a7. It printed **SIGNOFF FAIL** with 27 checks passed. Setup (+9.3 ps at SS) and hold
+(+8.0 ps at FF) are met in both modes, so `slack` failed only on its stale pending row for setup, which is now
+removed (commit cc2b154). The one open class of the sign-off command is slew: 321.9 ps against 320 at SS on 2 pins of
+one memory-port net (`u_memory_port.skid_data[125]`), which the routed-database repair read as repaired on its own
+extraction; that 1.9 ps gap is not traced. drc (157 of 782 windows), lvs, equiv, gatesim, rtl, clocks (port
+spread 44.6 ps), power (135.35 mW), ir (2.69%) and the rest pass. The project's own clock figures stay open in
+`signoff/pending`: clk insertion 368.4 ps against 350 and skew 92.3 ps against 80 (P10), after three tree
+structures of our own were tried (`runs/p7_closure.rst`). The Vt mix (8.7% SLVT) and the scan flush pass on P10. Not yet run on P10:
+the DRC draws with `--seed`, the floorplan and four-state checks.
 
-Both P8 misses come from the full reroute after the routed-database repair, which took back 16 ps of the setup that
-the repair had estimated, and from slew that nothing repaired after global route. The routed-database repair now
-repairs slew on the extracted wires and keeps a 10 ps setup margin. Run P8b tried routing only the changed nets with
-every other wire held (39 minutes and 28.4 GB against 59 minutes and 39.7 GB). Its timing came closer (setup -1.9 ps on
-8 endpoints, hold -2.6 ps on one SI pin, slew 321.9 ps on 2 pins, from the sign-off command's timing checks alone), but
-a DRC run with `--seed 1` failed on its GDS: 11 short wires that KLayout's DEF reader joins were missing, and 31,584
-spacing and V1 enclosure markers lay near x 274 to 283 um, where P8 passes the same windows. So the full reroute stays
-the base flow's default until that fault is found, and run P8 stays the best routed base. P8b's whole sign-off run was
-killed by the out-of-memory killer (`runs/p8_signoff.rst`). DRC with `--seed 1` and `--seed 2` on P8 passed, so the
-deck has run on three draws of 157 of the 782 windows there.
+Run P10's routed-database repair extracts in a session of its own and reads the constraints after the parasitics
+(`runs/p10_signoff.rst`). The first fixed run P8b's DRC failure: extracting in the session that wrote the database
+dropped the router's via patches from every kept wire. The second fixed a port budget that counted from a register
+picked on unannotated delays. With both, only the changed nets are routed again with every other wire held (697 and
+61 nets, 0 violations, 29.5 GB peak against 39.7 GB for a full reroute).
 
 **RTL freeze**: the RTL is frozen at commit b4b21d6 with TRACKER_DEPTH 8: 72,002 synthesized cells, a core of
 328.32 x 219.24 um (46% starting utilization, 3:2, west to east the long side), die 332.64 x 223.56 um. After freeze
@@ -86,9 +84,9 @@ and the restitch stage moved a buffer that also drove `dcp_line[197]`, which the
 caught. P7's whole sign-off run ended SIGNOFF FAIL with 21 checks passed; slew and shift output hold now pass, and port
 skew read 52.8 ps (against 50). Both faults are fixed in the flow (margins back to P6's, the restitch tail rule with a
 check that fails on the old rule). Run P8, from a clean checkout with these fixes, reached global route at -5.0 ps
-setup and -17.9 ps hold with no overflow, and is now the best routed base (its sign-off above).
+setup and -17.9 ps hold with no overflow, and was the best routed base until P10.
 
-The two functional ECOs (`doc/eco.rst`, `runs/eco_p8.rst`) are patched into run P8's final database, as the best
+The two functional ECOs (`doc/eco.rst`, `runs/eco_p8.rst`) were patched into run P8's final database, then the best
 routed base, and must be run again on the base that closes. ECO 1 adds 305 cells and ECO 2 76 (at most 400). Their
 changed nets are now routed with every other wire held: ECO 1 routed 677 nets and ECO 2 190 nets with 0 router
 violations, where the earlier window route kept 300 to 430 on P6's base. The same method failed DRC on the base (run
