@@ -81,6 +81,12 @@ own script:
    pass  clk      port spread   44.6 ps from the mean (limit 50 ps, 0 of 2231 port registers over)
    pass  axi_clk  insertion    298.0 ps late derate (limit 420 ps, 89 sinks)
 
+With the setup row removed (commit cc2b154), ``signoff run --only parasitics,corners,slack,electrical`` on the same
+database (commit e902cf1, -j 8) printed PASS for parasitics, corners and slack (setup +9.3 ps, hold +8.0 ps) and
+OPEN for electrical (slew), so slew is the one class of the sign-off command left open on P10::
+
+   SIGNOFF PARTIAL cla (not signed off): 3 passed; open: electrical
+
 ``make vt-mix`` (SLVT 8.7% of 88,080 cells) and ``make scan-flush`` pass on P10's database. Not run on P10 in this
 session: the DRC draws ``--seed 1`` and ``--seed 2``, the floorplan and four-state checks,
 and the two ECOs (``eco/eco_repair.tcl``, the post-route repair of an ECO, is written and not yet run).
