@@ -90,3 +90,14 @@ OPEN for electrical (slew), so slew is the one class of the sign-off command lef
 ``make vt-mix`` (SLVT 8.7% of 88,080 cells) and ``make scan-flush`` pass on P10's database. Not run on P10 in this
 session: the DRC draws ``--seed 1`` and ``--seed 2``, the floorplan and four-state checks,
 and the two ECOs (``eco/eco_repair.tcl``, the post-route repair of an ECO, is written and not yet run).
+
+Cause of the slew miss
+----------------------
+
+Read on P10's ``6_final.odb``: the two pins over the limit are loads of net17033, whose driver ``place17033``
+(BUFx5_ASAP7_75t_L, a buffer of the placement stage) stands at x 327.2 um, while its loads
+(``u_memory_port.skid_data[125]`` D, ``_104151_`` A2, ``_106161_`` A) stand at x 212.2 to 246.1 um, so the net
+carries about 115 um of wire. The second repair round read the violation on its extraction (least slew slack -0.006
+of the limit) and ended with 1 buffer in 4 nets, but not along this wire: on a routed database read back the repair
+has no global route for the net to buffer along. The fix, a buffer part way along this wire (or a placement that
+keeps the driver near its loads), is not yet made.

@@ -55,8 +55,8 @@ of commit b5e5e92 with an empty build folder, the flow with THREADS=8, the views
 `signoff run --record` at ddd93a7. It printed **SIGNOFF FAIL** with 27 checks passed. Setup (+9.3 ps at SS) and hold
 (+8.0 ps at FF) are met in both modes, so `slack` failed only on its stale pending row for setup, which is now
 removed (commit cc2b154). The one open class of the sign-off command is slew: 321.9 ps against 320 at SS on 2 pins of
-one memory-port net (`u_memory_port.skid_data[125]`), which the routed-database repair read as repaired on its own
-extraction; that 1.9 ps gap is not traced. drc (157 of 782 windows), lvs, equiv, gatesim, rtl, clocks (port
+one memory-port net (`u_memory_port.skid_data[125]`), driven by a placement buffer about 115 um away, which the routed-database repair cannot
+buffer along its routed wire (cause in `runs/p10_signoff.rst`; the fix is not yet made). drc (157 of 782 windows), lvs, equiv, gatesim, rtl, clocks (port
 spread 44.6 ps), power (135.35 mW), ir (2.69%) and the rest pass. The project's own clock figures stay open in
 `signoff/pending`: clk insertion 368.4 ps against 350 and skew 92.3 ps against 80 (P10), after three tree
 structures of our own were tried (`runs/p7_closure.rst`). The Vt mix (8.7% SLVT) and the scan flush pass on P10. Not yet run on P10:
