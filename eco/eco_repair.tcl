@@ -124,9 +124,10 @@ foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.10 M7 0.10} {
 global_route -start_incremental
 
 # electrical repair
-# repair_design alone would take the nets it changes at wire-load estimates (EST-0027). With
-# the routed source set, as repair_timing sets it, they are estimated from their global routes.
-est::set_parasitics_src detailed_routing
+# On the extracted wires, as the base flow's routed-database repair does. With the parasitics
+# source set to the routes (est::set_parasitics_src detailed_routing), ECO 2 on run P10 stopped
+# here: the repair built a net's tree from global routes that a routed database read back
+# doesn't have (RSZ-0074 on net4718).
 repair_design -slew_margin 10 -cap_margin 10
 keep_start_widths repair_design
 report_state "after repair_design"
