@@ -88,8 +88,8 @@ OPEN for electrical (slew), so slew is the one class of the sign-off command lef
    SIGNOFF PARTIAL cla (not signed off): 3 passed; open: electrical
 
 ``make vt-mix`` (SLVT 8.7% of 88,080 cells) and ``make scan-flush`` pass on P10's database. ``signoff run --only drc --seed 1`` (its own --out, -j 3, commit e902cf1) passed on P10's GDS: 157 more windows,
-so the deck has run on two draws of 157 of the 782 windows there. Not run on P10 in this
-session: the draw ``--seed 2`` (started), the floorplan and four-state checks,
+and ``--seed 2`` (-j 4, commit 44a5e4f) passed too, so the deck has run on three draws of 157 of the 782 windows
+there (at most 471 windows; the draws may overlap). Not run on P10 in this session: the floorplan and four-state checks,
 and the two ECOs (``eco/eco_repair.tcl``, the post-route repair of an ECO, is written and not yet run).
 
 Cause of the slew miss

@@ -43,7 +43,7 @@ The design is **not signed off**: see Status.
 | static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.69% at 135.35 mW | P10, `signoff run` (ir) |
 | SLVT share | at most 35% of cells | 8.7% of 88,080 cells (routed) | P10, `make vt-mix` |
 | signal layers | M1 to M7 | routed on M2 to M7, 1,341,700 um, 0 router violations | P8 |
-| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows) and with `--seed 1`, PASS lvs; `--seed 2` not yet run on P10 (P8: seeds 1 and 2 pass) | P10, `signoff run` |
+| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows) and with `--seed 1` and `--seed 2`, PASS lvs | P10, `signoff run` |
 | slew | 320 ps | 321.9 ps on 2 pins of one memory-port net at SS (`skid_data[125]`): not met | P10, `signoff run` (electrical); P8: 336.5 ps on 5 pins |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (mutant 27 now killed by `test=fill`) | `signoff run --only lock,design,bench,mutants,coverage` on commit bf3e069; P6 |
 | coverage | 90% of lines and branches | 99.8% and 99.3% | the same run |
@@ -59,8 +59,7 @@ one memory-port net (`u_memory_port.skid_data[125]`), driven by a placement buff
 buffer along its routed wire (cause in `runs/p10_signoff.rst`; the fix is not yet made). drc (157 of 782 windows), lvs, equiv, gatesim, rtl, clocks (port
 spread 44.6 ps), power (135.35 mW), ir (2.69%) and the rest pass. The project's own clock figures stay open in
 `signoff/pending`: clk insertion 368.4 ps against 350 and skew 92.3 ps against 80 (P10), after three tree
-structures of our own were tried (`runs/p7_closure.rst`). The Vt mix (8.7% SLVT) and the scan flush pass on P10. DRC with `--seed 1` passes on P10. Not yet run on P10:
-the draw `--seed 2`, the floorplan and four-state checks.
+structures of our own were tried (`runs/p7_closure.rst`). The Vt mix (8.7% SLVT) and the scan flush pass on P10. DRC with `--seed 1` and `--seed 2` passes on P10. Not yet run on P10: the floorplan and four-state checks.
 
 Run P10's routed-database repair extracts in a session of its own and reads the constraints after the parasitics
 (`runs/p10_signoff.rst`). The first fixed run P8b's DRC failure: extracting in the session that wrote the database
