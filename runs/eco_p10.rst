@@ -24,6 +24,18 @@ Patch, route and repair
    cells                    eco_cells 80 (added 80, moved 0, removed 38, Vt swaps 109); SLVT 8.7% -> 8.9%
    nets routed again        13
 
-The repair's figures are its own session's, on the extraction of the routed patch and the estimates of what it
-changed. The held route of the 13 nets, the finish, the ECO's timing script, its equivalence, scan flush and sign-off
-had not finished when this record was written; ECO 2 on P10 has no sign-off run.
+   repair route             293 nets without a wire (the 13 changed and the nets that the incremental global
+                            route left unwired; not traced) in 1 round, 0 violations, 2,178 s, 21.7 GB peak
+   finish                   0 nets without a wire
+
+Timing of the routed ECO 2 in the project's timing script (``eco/eco_timing.tcl``, extracted wires, SDC after the
+SPEF)::
+
+   tns max -48.8
+   worst slack max -10.8
+   worst slack min 8.0
+
+against -76.4 ps for ECO 2 on P8's base without this repair (``runs/eco_p8.rst``). Setup at SS still misses by
+10.8 ps in that script: the repair's session read +10.2 ps on estimates for what it changed, and the route of 293 nets
+took back about 21 ps; not yet traced by path. ECO 2's equivalence, scan flush and sign-off were not run on P10, and
+ECO 1 was not run on P10.

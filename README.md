@@ -93,7 +93,7 @@ P8b), so the ECO layouts need the sign-off DRC before they are trusted. ECO 2's 
 on a wrong patch, and its scan flush passes. Their timing does not close: on the routed ECOs the project's timing
 script reads -117.4 ps (ECO 1) and -76.4 ps (ECO 2) at SS where it reads -32.6 ps on P8's base (the sign-off command
 read -10.7 ps there), which we have not traced yet (the patch's own timing repair works on global-route estimates). Their sign-off runs
-were started and stopped again to keep memory for the base, so neither ECO has a sign-off run on P8's base. A repair stage for a routed ECO (`eco/eco_repair.tcl`: extraction in its own session, the SDC after the SPEF, slew, setup on the ECO's cells, Vt swaps of start cells and hold, every start cell locked, then a held route of what it changed) ran on ECO 2 on run P10's base (`runs/eco_p10.rst`): its session took setup from -78.9 ps to +10.2 ps and hold to +8.0 ps with 109 Vt swaps of start cells and 4 hold buffers, 80 cells added and none moved; its route, timing and sign-off have not finished. The hand-off views of P10 are committed in `views/`, and the integration notes (`doc/integration.rst`) still give P6's
+were started and stopped again to keep memory for the base, so neither ECO has a sign-off run on P8's base. A repair stage for a routed ECO (`eco/eco_repair.tcl`: extraction in its own session, the SDC after the SPEF, slew, setup on the ECO's cells, Vt swaps of start cells and hold, every start cell locked, then a held route of what it changed) ran on ECO 2 on run P10's base (`runs/eco_p10.rst`): its session took setup from -78.9 ps to +10.2 ps and hold to +8.0 ps with 109 Vt swaps of start cells and 4 hold buffers, 80 cells added and none moved; after its held route (293 nets, 0 violations) the project's timing script reads -10.8 ps setup and +8.0 ps hold on the routed ECO 2 (on P8's base without the repair: -76.4 ps); ECO 2's equivalence and sign-off and all of ECO 1 were not run on P10. The hand-off views of P10 are committed in `views/`, and the integration notes (`doc/integration.rst`) still give P6's
 figures.
 
 `make ci` took 15 minutes with 4 threads in a clean clone of commit d01efb3, beside a detailed route (bench 14 of 14, mutants, coverage, the early sign-off run on the placed database, the floorplan check and its faulty input), against an aim of 20 minutes.
