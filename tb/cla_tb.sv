@@ -173,6 +173,12 @@ module cla_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // Number of the clk edge at the current time, the value that cycle holds while that edge's processes run. It
+  // serves processes on axi_aclk, which rises in a later delta of the same time step than clk.
+  function automatic longint clock_edge();
+    return longint'($rtoi($realtime / period_ns));
+  endfunction
+
   function automatic void error(string text);
     errors++;
     if (errors <= 30) $display("ERROR cycle %0d: %s", cycle, text);

@@ -45,6 +45,8 @@ module cla_tb_axi (
     logic [1:0]  response;
     logic [1:0]  read_response;
     logic        completed;
+    logic [63:0] present_cycle;
+    logic [63:0] data_cycle;
   } result_t;
 
   // Commands run one at a time in the clocked process below, which samples the handshakes as the slave's flops
@@ -66,6 +68,7 @@ module cla_tb_axi (
   bit       address_done = 1'b0;
   bit       data_done = 1'b0;
   bit       read_address_done = 1'b0;
+  bit       read_data_seen = 1'b0;
   bit       write_finished = 1'b0;
   bit       read_finished = 1'b0;
 
@@ -146,6 +149,22 @@ module cla_tb_axi (
     completed = result.completed;
   endtask
 
+  // a read with the first clk edge that sees its address valid and the edge at which its data is first seen
+  task automatic read_with_window(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                                  output bit completed, output longint present_cycle, output longint data_cycle);
+    command_t command;
+    result_t result;
+    command = '0;
+    command.kind = READ;
+    command.address = address;
+    execute(command, result);
+    data = result.data;
+    response = result.response;
+    completed = result.completed;
+    present_cycle = longint'(result.present_cycle);
+    data_cycle = longint'(result.data_cycle);
+  endtask
+
   // a write and a read presented in the same cycle
   task automatic write_and_read(input logic [11:0] write_address, input logic [31:0] data,
                                 input logic [11:0] read_address, output logic [31:0] read_data,
@@ -217,6 +236,10 @@ module cla_tb_axi (
         if (axi_awvalid && axi_awready) address_done = 1'b1;
         if (axi_wvalid && axi_wready) data_done = 1'b1;
         if (axi_arvalid && axi_arready) read_address_done = 1'b1;
+        if (axi_rvalid && read_address_done && !read_data_seen) begin
+          read_data_seen = 1'b1;
+          outcome.data_cycle = 64'(cla_tb.clock_edge());
+        end
         if (axi_bvalid && axi_bready && !write_finished) begin
           outcome.response = axi_bresp;
           write_finished = 1'b1;
@@ -245,7 +268,10 @@ module cla_tb_axi (
       data_done = current.kind == READ;
       write_finished = current.kind == READ;
       read_address_done = current.kind == WRITE;
+      read_data_seen = 1'b0;
       read_finished = current.kind == WRITE;
+      // The address goes out after this edge, so the clk edge halfway to the next axi_aclk edge already sees it.
+      outcome.present_cycle = 64'(cla_tb.clock_edge() + 1);
       axi_awaddr <= current.address;
       axi_wdata <= current.data;
       axi_wstrb <= current.strobe;

@@ -396,6 +396,9 @@ module cla_tb_directed;
     cla_tb.wait_cycles(20);
     cla_tb.u_software.write_register(cla_tb.u_software.REG_IRQ_STATUS, 32'h1);
     cla_tb.u_software.expect_register(cla_tb.u_software.REG_IRQ_STATUS, 32'h1, 32'h1, "with class errors still arriving");
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++)
+      cla_tb.u_software.check_event_counter(cla_tb.u_software.REG_CLASS_ERRORS, "while class errors stream in");
     cla_tb.u_host.wait_done();
     cla_tb.wait_cycles(10);
     cla_tb.u_software.expect_register(cla_tb.u_software.REG_CLASS_ERRORS, 32'd307);
@@ -432,42 +435,27 @@ module cla_tb_directed;
     if (!valid || region != old_region)
       error($sformatf("RELEASED_POP gave valid %b region %h, expected %h", valid, region, old_region));
 
-    // Counter reads that meet their events: while writes and reads stream in one a cycle, every read of WRITES and
-    // READS is a snapshot no smaller than the one before and no larger than the requests accepted by its response
-    begin
-      longint last_writes;
-      longint last_reads;
-      last_writes = 0;
-      last_reads = 0;
-      /*verilator unroll_disable*/
-      for (int k = 0; k < 400; k++) begin
-        logic [45:0] addr;
-        addr = at(pages[k % 8], k % 64);
-        if (k % 3 == 0) cla_tb.u_software.send_read(addr);
-        else cla_tb.u_software.send_write(addr, cla_tb.u_software.fitting_class(addr));
-      end
-      /*verilator unroll_disable*/
-      for (int k = 0; k < 12; k++) begin
-        cla_tb.u_software.read_register(k % 2 == 0 ? cla_tb.u_software.REG_WRITES : cla_tb.u_software.REG_READS, value);
-        if (k % 2 == 0) begin
-          if (longint'(value) < last_writes || longint'(value) > cla_tb.u_scoreboard.writes)
-            error($sformatf("WRITES read %0d while writes stream in, after %0d and with %0d accepted", value,
-                            last_writes, cla_tb.u_scoreboard.writes));
-          last_writes = longint'(value);
-        end else begin
-          if (longint'(value) < last_reads || longint'(value) > cla_tb.u_scoreboard.reads)
-            error($sformatf("READS read %0d while reads stream in, after %0d and with %0d accepted", value,
-                            last_reads, cla_tb.u_scoreboard.reads));
-          last_reads = longint'(value);
-        end
-      end
-      cla_tb.u_host.wait_done();
-      cla_tb.wait_cycles(10);
+    // counter reads while requests stream in
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 400; k++) begin
+      logic [45:0] addr;
+      addr = at(pages[k % 8], k % 64);
+      if (k % 3 == 0) cla_tb.u_software.send_read(addr);
+      else if (k % 7 == 5) cla_tb.u_software.send_write(addr, 9 + (k / 7) % 7);
+      else cla_tb.u_software.send_write(addr, cla_tb.u_software.fitting_class(addr));
     end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 24; k++) begin
+      cla_tb.u_software.check_event_counter(k % 3 == 0 ? cla_tb.u_software.REG_WRITES
+                                            : (k % 3 == 1 ? cla_tb.u_software.REG_READS
+                                               : cla_tb.u_software.REG_CLASS_ERRORS), "while requests stream in");
+    end
+    cla_tb.u_host.wait_done();
+    cla_tb.wait_cycles(10);
 
     // reads and writes counted
-    cla_tb.u_software.expect_register(cla_tb.u_software.REG_WRITES, 32'(cla_tb.u_scoreboard.writes), '1, "WRITES");
-    cla_tb.u_software.expect_register(cla_tb.u_software.REG_READS, 32'(cla_tb.u_scoreboard.reads), '1, "READS");
+    cla_tb.u_software.check_event_counter(cla_tb.u_software.REG_WRITES, "after the stream");
+    cla_tb.u_software.check_event_counter(cla_tb.u_software.REG_READS, "after the stream");
     foreach (pages[p]) begin
       /*verilator unroll_disable*/
       for (int j = 0; j < 64; j += 5) cla_tb.u_software.send_read(at(pages[p], j));

@@ -171,8 +171,8 @@ module cla_tb_resets;
     end
     cla_tb.u_host.wait_done();
     cla_tb.wait_cycles(20);
-    cla_tb.u_software.expect_register(cla_tb.u_software.REG_READS, 32'(cla_tb.u_scoreboard.reads), '1, "READS after reset");
-    cla_tb.u_software.expect_register(cla_tb.u_software.REG_WRITES, 32'(cla_tb.u_scoreboard.writes), '1, "WRITES after reset");
+    cla_tb.u_software.check_event_counter(cla_tb.u_software.REG_READS, "after reset");
+    cla_tb.u_software.check_event_counter(cla_tb.u_software.REG_WRITES, "after reset");
 
     // a second core reset while a long repack writes its new bins, with reads parked on it
     cla_tb.u_memory.latency_min = 5;
@@ -360,10 +360,9 @@ module cla_tb_resets;
 
     while (!background_done) @(posedge cla_tb.clk);
     cla_tb.wait_cycles(20);
-    cla_tb.u_software.expect_register(cla_tb.u_software.REG_WRITES, 32'(cla_tb.u_scoreboard.writes), '1, "WRITES");
-    cla_tb.u_software.expect_register(cla_tb.u_software.REG_READS, 32'(cla_tb.u_scoreboard.reads), '1, "READS");
-    cla_tb.u_software.expect_register(cla_tb.u_software.REG_CLASS_ERRORS, 32'(cla_tb.u_scoreboard.class_errors), '1,
-                                      "CLASS_ERRORS");
+    cla_tb.u_software.check_event_counter(cla_tb.u_software.REG_WRITES, "after the AXI resets");
+    cla_tb.u_software.check_event_counter(cla_tb.u_software.REG_READS, "after the AXI resets");
+    cla_tb.u_software.check_event_counter(cla_tb.u_software.REG_CLASS_ERRORS, "after the AXI resets");
   endtask
 
   initial begin : run_reset_core

@@ -44,6 +44,11 @@ module cla_tb_scoreboard (
   longint class_errors = 0;
   longint returns = 0;
 
+  // acceptance cycle of every counted event, oldest first
+  longint write_cycles [$];
+  longint read_cycles [$];
+  longint class_error_cycles [$];
+
   // acceptance record for throughput and latency figures
   bit      record_edges = 1'b0;
   longint  accept_edges [$];
@@ -100,6 +105,33 @@ module cla_tb_scoreboard (
     return outstanding.num();
   endfunction
 
+  // events in the log accepted at an edge before the given one
+  function automatic longint accepted_before(ref longint accepted [$], input longint edge_cycle);
+    int low;
+    int high;
+    low = 0;
+    high = accepted.size();
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (accepted[middle] < edge_cycle) low = middle + 1;
+      else high = middle;
+    end
+    return longint'(low);
+  endfunction
+
+  function automatic longint writes_before(longint edge_cycle);
+    return accepted_before(write_cycles, edge_cycle);
+  endfunction
+
+  function automatic longint reads_before(longint edge_cycle);
+    return accepted_before(read_cycles, edge_cycle);
+  endfunction
+
+  function automatic longint class_errors_before(longint edge_cycle);
+    return accepted_before(class_error_cycles, edge_cycle);
+  endfunction
+
   function automatic void list_outstanding();
     int shown;
     shown = 0;
@@ -140,6 +172,9 @@ module cla_tb_scoreboard (
       writes = 0;
       reads = 0;
       class_errors = 0;
+      write_cycles.delete();
+      read_cycles.delete();
+      class_error_cycles.delete();
     end
     if (in_reset && cmp_ready) error("cmp_ready high during core reset");
     if (in_reset && dcp_valid) error("dcp_valid high during core reset");
@@ -158,12 +193,14 @@ module cla_tb_scoreboard (
       if (cmp_write) begin
         if (cmp_class > 4'd8) begin
           class_errors++;
+          class_error_cycles.push_back(cycle);
         end else begin
           line_t entry;
           entry.line_class = cmp_class;
           entry.data = keep_granules(cmp_line, int'(cmp_class));
           lines[cmp_addr] = entry;
           writes++;
+          write_cycles.push_back(cycle);
           cla_tb.u_software.model_write(cmp_addr, int'(cmp_class), cmp_line);
         end
       end else begin
@@ -177,6 +214,7 @@ module cla_tb_scoreboard (
         entry.accepted = 64'(cycle);
         outstanding[int'(cmp_tag)] = entry;
         reads++;
+        read_cycles.push_back(cycle);
         cla_tb.u_software.model_read(cmp_addr, int'(cmp_tag), int'(entry.line_class));
       end
     end

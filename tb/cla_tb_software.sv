@@ -616,18 +616,105 @@ module cla_tb_software;
              model_writes, model_repack_bins, model_reads, model_pops);
   endfunction
 
+  // counters of accepted requests against the scoreboard's acceptance cycles
+  longint window_reads_exact = 0;
+  longint window_reads_spanning = 0;
+  longint snapshot_offset_low = 0;
+  longint snapshot_offset_high = 1 << 20;
+
+  function automatic longint accepted_before(logic [11:0] address, longint edge_cycle);
+    case (address)
+      REG_WRITES:       return cla_tb.u_scoreboard.writes_before(edge_cycle);
+      REG_READS:        return cla_tb.u_scoreboard.reads_before(edge_cycle);
+      REG_CLASS_ERRORS: return cla_tb.u_scoreboard.class_errors_before(edge_cycle);
+      default:          return -1;
+    endcase
+  endfunction
+
+  function automatic string counter_name(logic [11:0] address);
+    case (address)
+      REG_WRITES:       return "WRITES";
+      REG_READS:        return "READS";
+      REG_CLASS_ERRORS: return "CLASS_ERRORS";
+      default:          return $sformatf("register %h", address);
+    endcase
+  endfunction
+
+  // A counter read returns the count at one clk edge from the first that sees its address valid up to the edge at
+  // which its data is first seen. Every request accepted before that first edge is in it, and none accepted at the
+  // data edge or later. With no acceptance in between, the value is exact.
+  task automatic check_event_counter(logic [11:0] address, string what = "");
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          completed;
+    longint      present_cycle;
+    longint      data_cycle;
+    longint      lowest;
+    longint      highest;
+    longint      first_fit;
+    longint      last_fit;
+
+    cla_tb.u_axi.read_with_window(address, data, response, completed, present_cycle, data_cycle);
+    if (!completed || response !== OKAY) begin
+      error($sformatf("read of %s %s did not complete (response %b)", counter_name(address), what, response));
+      return;
+    end
+    lowest = accepted_before(address, present_cycle);
+    highest = accepted_before(address, data_cycle);
+
+    if (lowest == highest) begin
+      window_reads_exact++;
+      if (longint'(data) != lowest)
+        error($sformatf("%s %s reads %0d, expected exactly %0d (accepted before the address at cycle %0d, none from then until the data at cycle %0d)",
+                        counter_name(address), what, data, lowest, present_cycle, data_cycle));
+      return;
+    end
+
+    window_reads_spanning++;
+    if (longint'(data) < lowest || longint'(data) > highest) begin
+      error($sformatf("%s %s reads %0d, expected %0d to %0d (accepted before the address at cycle %0d and before the data at cycle %0d)",
+                      counter_name(address), what, data, lowest, highest, present_cycle, data_cycle));
+      return;
+    end
+
+    // edges whose count the value matches, as offsets from the address
+    first_fit = -1;
+    last_fit = -1;
+    /*verilator unroll_disable*/
+    for (longint edge_cycle = present_cycle; edge_cycle <= data_cycle; edge_cycle++) begin
+      if (accepted_before(address, edge_cycle) == longint'(data)) begin
+        if (first_fit < 0) first_fit = edge_cycle - present_cycle;
+        last_fit = edge_cycle - present_cycle;
+      end
+    end
+    if (first_fit > snapshot_offset_low) snapshot_offset_low = first_fit;
+    if (last_fit < snapshot_offset_high) snapshot_offset_high = last_fit;
+  endtask
+
+  function automatic void report_counter_windows();
+    if (window_reads_spanning == 0)
+      $display("counter windows: %0d reads exact, none with requests accepted in their window", window_reads_exact);
+    else if (snapshot_offset_low <= snapshot_offset_high)
+      $display("counter windows: %0d reads exact, %0d with requests accepted in their window, all matching a snapshot %0d to %0d cycles after the address",
+               window_reads_exact, window_reads_spanning, snapshot_offset_low, snapshot_offset_high);
+    else
+      $display("counter windows: %0d reads exact, %0d with requests accepted in their window, matching no single snapshot offset",
+               window_reads_exact, window_reads_spanning);
+  endfunction
+
   // Event counters once the block is idle: accepted requests from the scoreboard, repacks and relocations from the
   // layout model, and one miss for every metadata fill that the memory side saw.
   task automatic check_counters();
-    expect_register(REG_WRITES, 32'(cla_tb.u_scoreboard.writes), '1, "WRITES at the end");
-    expect_register(REG_READS, 32'(cla_tb.u_scoreboard.reads), '1, "READS at the end");
-    expect_register(REG_CLASS_ERRORS, 32'(cla_tb.u_scoreboard.class_errors), '1, "CLASS_ERRORS at the end");
+    check_event_counter(REG_WRITES, "at the end");
+    check_event_counter(REG_READS, "at the end");
+    check_event_counter(REG_CLASS_ERRORS, "at the end");
     expect_register(REG_REPACKS, 32'(model_repacks), '1, "REPACKS at the end");
     expect_register(REG_RELOCATIONS, 32'(model_relocations), '1, "RELOCATIONS at the end");
     expect_register(REG_MISSES, 32'(cla_tb.u_memory.fills_total), '1, "MISSES at the end");
     $display("counters: %0d writes, %0d reads, %0d class errors, %0d repacks, %0d relocations, %0d misses",
              cla_tb.u_scoreboard.writes, cla_tb.u_scoreboard.reads, cla_tb.u_scoreboard.class_errors, model_repacks,
              model_relocations, cla_tb.u_memory.fills_total);
+    report_counter_windows();
   endtask
 
   // Page set-up runs in one process of its own, so that its loops are compiled once rather than at every call.
@@ -837,8 +924,14 @@ module cla_tb_software;
     logic [31:0] status;
     bit valid;
     int region;
+    int round;
+    round = 0;
     service_running = 1'b1;
     while (service_enable) begin
+      check_event_counter(round % 3 == 0 ? REG_WRITES : (round % 3 == 1 ? REG_READS : REG_CLASS_ERRORS),
+                          "during traffic");
+      round++;
+
       read_register(REG_QUEUE_STATUS, status);
       /*verilator unroll_disable*/
       for (int k = 0; k < int'(status[11:8]); k++) begin

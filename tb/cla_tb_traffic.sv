@@ -320,10 +320,9 @@ module cla_tb_traffic;
     cla_tb.u_software.stop_service();
     cla_tb.wait_cycles(20);
 
-    cla_tb.u_software.expect_register(cla_tb.u_software.REG_WRITES, 32'(cla_tb.u_scoreboard.writes), '1, "WRITES");
-    cla_tb.u_software.expect_register(cla_tb.u_software.REG_READS, 32'(cla_tb.u_scoreboard.reads), '1, "READS");
-    cla_tb.u_software.expect_register(cla_tb.u_software.REG_CLASS_ERRORS, 32'(cla_tb.u_scoreboard.class_errors), '1,
-                                      "CLASS_ERRORS");
+    cla_tb.u_software.check_event_counter(cla_tb.u_software.REG_WRITES, "after the traffic");
+    cla_tb.u_software.check_event_counter(cla_tb.u_software.REG_READS, "after the traffic");
+    cla_tb.u_software.check_event_counter(cla_tb.u_software.REG_CLASS_ERRORS, "after the traffic");
     cla_tb.u_software.expect_register(cla_tb.u_software.REG_IRQ_STATUS, 32'h1, 32'h1, "class_error bit");
     cla_tb.u_software.read_register(cla_tb.u_software.REG_REPACKS, value);
     $display("random: %0d repacks", value);
