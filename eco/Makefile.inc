@@ -86,19 +86,31 @@ ifneq ($(ECO_SKIP_DETAIL_ROUTE),1)
 	$(call ECO_ROUTE,5_eco_groute.odb,5_eco_route.odb,route)
 endif
 
-# Repair on the routed patch (ECO_REPAIR_INPUT), then the held route of what it changed
-ECO_REPAIR_INPUT ?= build/eco$*/5_eco_route.odb
+# Repair on the routed patch, then the held route of what it changed, in two rounds as in the
+# base flow: on ECO 2 of run P10 the first round's session read +10.2 ps of setup and its
+# routed result -10.8 ps, so the second round repairs on the new wires. A round that finds
+# nothing to repair changes no net, and its route is skipped.
+ECO_REPAIR_ROUNDS ?= 2
+ECO_REPAIR = set -o pipefail; ECO_START=$(ECO_START) ECO_REPAIR_INPUT=build/eco$*/$(1) \
+  ECO_REPAIR_OUTPUT=build/eco$*/$(2) ECO_REPAIR_ROUND=$(4) BUILD=build/eco$* THREADS=$(ECO_THREADS) \
+  $(ECO_STAGE) eco/eco_repair.tcl 2>&1 | tee build/eco$*/logs/repair$(4).log; \
+  if grep -qx "nets_to_route 0" build/eco$*/reports/eco_repair$(4)_cells.txt; then \
+    cp build/eco$*/$(2) build/eco$*/$(3); \
+  else \
+    $(call ECO_ROUTE,$(2),$(3),repair$(4)_route); \
+  fi
+ECO_REPAIR_LAST = $(if $(filter 2,$(ECO_REPAIR_ROUNDS)),5_eco_repair2_route.odb,5_eco_repair_route.odb)
 eco1-repair eco2-repair: eco%-repair:
 ifneq ($(ECO_SKIP_DETAIL_ROUTE),1)
-	set -o pipefail; ECO_START=$(ECO_START) ECO_REPAIR_INPUT=$(ECO_REPAIR_INPUT) \
-	  ECO_REPAIR_OUTPUT=build/eco$*/5_eco_repair_groute.odb BUILD=build/eco$* THREADS=$(ECO_THREADS) \
-	  $(ECO_STAGE) eco/eco_repair.tcl 2>&1 | tee build/eco$*/logs/repair.log
-	$(call ECO_ROUTE,5_eco_repair_groute.odb,5_eco_repair_route.odb,repair_route)
+	$(call ECO_REPAIR,5_eco_route.odb,5_eco_repair_groute.odb,5_eco_repair_route.odb,1)
+ifeq ($(ECO_REPAIR_ROUNDS),2)
+	$(call ECO_REPAIR,5_eco_repair_route.odb,5_eco_repair2_groute.odb,5_eco_repair2_route.odb,2)
+endif
 endif
 
 eco1-finish eco2-finish: eco%-finish:
 	set -o pipefail; ECO_OUT=build/eco$* BUILD=build/eco$* THREADS=$(ECO_THREADS) \
-	  ECO_FINISH_INPUT=build/eco$*/$(if $(filter 1,$(ECO_SKIP_DETAIL_ROUTE)),5_eco_groute.odb,5_eco_repair_route.odb) \
+	  ECO_FINISH_INPUT=build/eco$*/$(if $(filter 1,$(ECO_SKIP_DETAIL_ROUTE)),5_eco_groute.odb,$(ECO_REPAIR_LAST)) \
 	  ECO_SKIP_DETAIL_ROUTE=$(ECO_SKIP_DETAIL_ROUTE) $(ECO_STAGE) eco/eco_finish.tcl 2>&1 | tee build/eco$*/logs/finish.log
 
 # timing of the ECO database on its extracted wires, the base's in build/flow/reports

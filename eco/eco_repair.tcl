@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 set input $::env(ECO_REPAIR_INPUT)
 set output $::env(ECO_REPAIR_OUTPUT)
 set reports $build/reports
+set round [expr {[info exists ::env(ECO_REPAIR_ROUND)] ? $::env(ECO_REPAIR_ROUND) : 1}]
 set cell_budget 400
 file mkdir $reports $build/logs
 
@@ -29,10 +30,10 @@ set block [ord::get_db_block]
 # extracted parasitics
 # The extraction runs in a session of its own, because it drops the router's patch shapes
 # from every wire of the database that it reads (flow/extract.tcl).
-set spef $build/eco_repair.spef
+set spef $build/eco_repair${round}.spef
 file delete -force $spef
 exec env EXTRACT_INPUT=$input EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-  flow/extract.tcl > $build/logs/repair_extract.log 2>@1
+  flow/extract.tcl > $build/logs/repair${round}_extract.log 2>@1
 foreach corner $flow_corners {
   read_spef -corner $corner $spef
 }
@@ -130,6 +131,8 @@ global_route -start_incremental
 # doesn't have (RSZ-0074 on net4718).
 repair_design -slew_margin 10 -cap_margin 10
 keep_start_widths repair_design
+source flow/slew_buffers.tcl
+buffer_slew_nets $reports/eco_repair${round}_slew.rpt 304
 report_state "after repair_design"
 
 # setup on the ECO's cells
@@ -233,10 +236,10 @@ foreach name [dict keys $changed] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set file [open $reports/repair_rerouted_nets.txt w]
+set file [open $reports/repair${round}_rerouted_nets.txt w]
 puts $file [join [lsort [dict keys $changed]] \n]
 close $file
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_repair_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_repair${round}_congestion.rpt
 
 # cells against the start
 set added 0
@@ -264,7 +267,7 @@ dict for {name -} $start_places {
     incr removed
   }
 }
-set report $reports/eco_repair_cells.txt
+set report $reports/eco_repair${round}_cells.txt
 set file [open $report w]
 puts $file "cells_added [expr {$added}]"
 puts $file "cells_added_by_repair [llength $new_cells]"
@@ -285,7 +288,7 @@ if {$added + [llength $moved] > $cell_budget} {
 }
 
 # timing on the extracted wires and the estimates of the changed nets
-set report $reports/eco_repair_timing.txt
+set report $reports/eco_repair${round}_timing.txt
 report_tns -digits 1 > $report
 report_wns -digits 1 >> $report
 report_worst_slack -max -digits 1 >> $report

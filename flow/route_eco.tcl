@@ -139,6 +139,13 @@ if {$mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
 }
 
+# Slew that repair_design leaves on the extracted wires (flow/slew_buffers.tcl): every net
+# with a pin within 5% of the 320 ps limit at SS gets a buffer midway to its far loads.
+source flow/slew_buffers.tcl
+if {$mode eq "func"} {
+  buffer_slew_nets $build/reports/eco_func_slew_[file rootname [file tail $output]].rpt 304
+}
+
 # Setup repair resizes and swaps only: its rebuffering needs the global routes of the nets it
 # rebuffers, which a routed database read back doesn't have (RSZ-0074 in a trial on P5).
 # Its margin of 10 ps covers the estimated parasitics of the nets that it changes.
