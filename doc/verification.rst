@@ -96,13 +96,14 @@ resets                                       no transfer is accepted on any port
                                              ``dcp_valid`` and ``mem_req_valid`` are low in core reset, and no
                                              request is accepted within 256 cycles of a core reset or while a
                                              response to a read from before it is outstanding
-counters                                     at the end of every run but ``reset_core``, ``WRITES``, ``READS``
-                                             and ``CLASS_ERRORS`` equal the scoreboard's counts, ``REPACKS`` and
-                                             ``RELOCATIONS`` the layout model's, and ``MISSES`` the metadata
-                                             fills seen at the memory side. Directed cases also check them
-                                             case by case. A counter read while its events stream in is no smaller
-                                             than the read before it and no larger than the requests accepted
-                                             by its response (see Not covered)
+counters                                     a read of ``WRITES``, ``READS`` or ``CLASS_ERRORS`` holds every
+                                             request accepted before the first clk edge that sees its address
+                                             valid and none accepted at or after the edge where its data is
+                                             first seen, by the scoreboard's acceptance cycles, and is exact when
+                                             no request is accepted between the two (see Not covered).
+                                             ``REPACKS`` and ``RELOCATIONS`` equal the layout model's counts and
+                                             ``MISSES`` the metadata fills seen at the memory side, at the end of
+                                             every run but ``reset_core`` and case by case in directed cases
 layout                                       memory-side writes, repack reads and bins, read addresses and
                                              released regions as the layout model predicts them (see above)
 clocks                                       ``axi_aclk`` is low while both resets are asserted (from the third
@@ -143,8 +144,9 @@ plusargs                                             what it does
                                                      Four phases of 1,000 requests with different
                                                      ``mem_req_ready``, ``dcp_ready``, gap and latency settings:
                                                      half reads, some class errors, writes that fit and writes of
-                                                     any class. Every line is read at the end and the counters
-                                                     are compared.
+                                                     any class. The software loop reads one event counter in
+                                                     every round. Every line is read at the end and the
+                                                     counters are compared.
 ``+test=random +seed=3``                             With ``+pages=3 +hot_lines=6 +requests=800``: three pages
                                                      and six hot lines, so that repacks, parked reads and a full
                                                      tracker are frequent.
@@ -199,8 +201,9 @@ plusargs                                             what it does
 ``+test=axi``                                        Every register, byte strobes, unmapped addresses, writes to
                                                      read-only registers, a write and a read in one cycle,
                                                      ``CONTROL.enable``, the region queues, class errors, interrupt
-                                                     enables and clears, the event counters (also read while their
-                                                     events stream in), and ``axi_aclk`` in ``test_mode``.
+                                                     enables and clears, the event counters (also read while
+                                                     requests and class errors stream in), and
+                                                     ``axi_aclk`` in ``test_mode``.
 ===================================================  ==========================================================
 
 Review cases
@@ -265,36 +268,43 @@ The bench is built and run from the repository root as follows (scratch in ``bui
 
 ``+trace_from=N`` and ``+trace_to=N`` print the ports cycle by cycle, and ``+trace_axi`` prints the AXI handshakes.
 
-All eleven runs pass on the RTL as it stands, in the sign-off command's bench check on commit bf3e069 (signoff 1.6d,
-CPU seconds from Verilator's report, ``+period_ns=1``), with no bench entry in ``signoff/pending``:
+All eleven runs pass on the RTL as it stands, in the sign-off command's bench check on commit 93fc103 (signoff 1.6d,
+CPU seconds from Verilator's report, ``+period_ns=1``), with no bench entry in ``signoff/pending``. The command was::
+
+    signoff run signoff/cla.toml --only lock,design,bench --out /var/cache/cla-bench-helper -j 4
+
+It gave PASS for lock (2 of 2 items), design (14 of 14) and bench (14 of 14), and SIGNOFF PARTIAL because the other
+checks were left out.
 
 ===================================================  ======  =======  =======  ========================================
 run                                                  result  cycles   seconds  figures
 ===================================================  ======  =======  =======  ========================================
-``test=workload``                                    pass    8,537    0.11     ``lines_per_kcycle`` 941,
+``test=workload``                                    pass    8,537    0.09     ``lines_per_kcycle`` 941,
                                                                                ``miss_lines_per_kcycle`` 25, hit in
                                                                                cycle 5, return in cycle 2, class 0
                                                                                return in cycle 6
-``test=random,seed=1``                               pass    61,977   0.69     152 repacks, 4 relocations
-``test=random,seed=2``                               pass    66,471   0.81     181 repacks, 5 relocations
-``test=random,seed=3,pages=3,hot_lines=6,...``       pass    35,529   0.41     125 repacks, 1 relocation
+``test=random,seed=1``                               pass    63,553   0.62     134 repacks, 4 relocations
+``test=random,seed=2``                               pass    66,655   0.39     180 repacks, 5 relocations
+``test=random,seed=3,pages=3,hot_lines=6,...``       pass    36,715   0.25     119 repacks, 1 relocation
 ``test=reset_core``                                  pass    5,873    0.07
-``test=reset_axi``                                   pass    4,879    0.07     write taken 3.5 and 4.0 axi_clk periods
+``test=reset_axi``                                   pass    4,879    0.03     write taken 3.5 and 4.0 axi_clk periods
                                                                                after the reset
-``test=repack``                                      pass    26,099   0.33     44 released regions popped in order
-``test=miss``                                        pass    123,283  2.07     3,072 victim rounds
-``test=fill``                                        pass    15,997   0.28     256 fills, one for each page
-``test=review``                                      pass    5,961    0.08     ``fresh_page_cycles`` 64
-``test=axi``                                         pass    3,081    0.04
+``test=repack``                                      pass    26,099   0.31     44 released regions popped in order
+``test=miss``                                        pass    123,283  1.10     3,072 victim rounds
+``test=fill``                                        pass    15,997   0.21     256 fills, one for each page
+``test=review``                                      pass    5,961    0.04     ``fresh_page_cycles`` 64
+``test=axi``                                         pass    2,931    0.04
 ===================================================  ======  =======  =======  ========================================
 
-Across the eleven runs the layout model matched 17,889 host writes and 22,145 repack bins at the memory port, and
-checked the bin address of 10,366 reads.
+Across the eleven runs the layout model matched 17,887 host writes and 21,083 repack bins at the memory port, and
+checked the bin address of 10,378 reads. The random runs and ``axi`` read the three request counters 2,727 times, 305
+of them with requests accepted inside the read's window (see Not covered).
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-Both come from the sign-off command, run from the repository root on commit bf3e069::
+Both come from the sign-off command, run from the repository root on commit bf3e069, before the counter reads were
+checked against their windows (commit 93fc103). They have not been run on the bench as it now stands::
 
     signoff run signoff/cla.toml --only lock,design,bench,mutants,coverage --out build/signoff_mut2 -j 3
 
@@ -379,17 +389,57 @@ Not covered
 Output values while their valid is low are not checked, because the interface specification leaves them open. The
 metadata records that the block writes back are checked for their format everywhere, but against the layout model only
 in directed cases, because an eviction can come after younger writes to its page have been accepted. The same-cycle
-orderings of the interface specification (``FREE_PUSH`` and a relocation, ``RELEASED_POP`` and a release, a counter
-read and its event) are reached by sweeps of one cycle, since the ports cannot show in which cycle the block acts.
+orderings of the interface specification for ``FREE_PUSH`` and a relocation, and for ``RELEASED_POP`` and a release,
+are reached by sweeps of one cycle, since the ports cannot show in which cycle the block acts.
 
 Cycles are checked exactly where the specifications fix them: the hit and return latencies, the class 0 return, the
-workload's 17 cycles a run and the fresh page's 64. For the following they give no cycle, and the bench holds them to
-the bounds that they give:
+workload's 17 cycles a run, the fresh page's 64, and the cycle in which a request counter counts. For the counters the
+specifications give these rules:
 
-- A counter read while its events stream in. The interface specification orders a read against an event in the same
-  cycle, but says neither in which cycle after an accepted request the event counts nor in which clk cycle after its
-  AXI handshake a read takes its snapshot. The read is held between the previous read and the requests accepted by
-  its response, and the counters are compared exactly once the block is idle.
+======================================================  =====================================================
+section                                                 rule
+======================================================  =====================================================
+interface specification, Registers                      ``WRITES`` counts writes accepted with a legal class,
+                                                        ``READS`` reads accepted and ``CLASS_ERRORS`` writes
+                                                        dropped for an illegal class
+interface specification, Streams                        a transfer happens at the rising clk edge at which
+                                                        valid and ready are both high
+specification, Pipeline and Writes                      cycle 0 is that edge and holds the class range check,
+                                                        so a dropped write counts at its acceptance too
+interface specification, Registers                      counters count on the core clock and read as a 32-bit
+                                                        snapshot
+interface specification, Ordering where requests meet   a counter read and its event in one cycle return the
+                                                        value before the event
+======================================================  =====================================================
+
+An event of the three request counters is therefore fixed to the clk edge at which its request is accepted, and the
+scoreboard keeps that edge for every request. Neither document says in which clk cycle a read takes its snapshot,
+counted from its address valid or from its address handshake, so the read's own cycle, which the ordering rule needs,
+is not fixed. AXI4-Lite lets a slave act on an address before it raises ``axi_arready``, so the earliest snapshot is
+taken at the first clk edge that sees ``axi_arvalid``, and a request accepted before that edge must be in the value.
+The data must be stable when ``axi_rvalid`` is first seen, so a request accepted at that edge or later must not be in
+it. The bench holds each read to this window, to the cycle at both ends, and compares it exactly when no request is
+accepted inside the window. That covers every read at the end of a run, and 2,422 of the 2,727 reads of the random and
+``axi`` runs on commit 93fc103, most of them during traffic.
+
+The other 305 reads stay bounded. A sentence in the interface specification such as "a counter read returns the count
+before the clk edge of its address handshake" would make them exact. On that commit every one of them matched the
+count before the second clk edge after its address became valid, which is the edge before its handshake at the slave's
+present timing. A rule that placed the snapshot at the handshake edge would therefore fail on the RTL as it stands,
+because the request accepted at the edge before the handshake is missing from the value (17 errors in ``axi`` with
+that window).
+
+Two temporary copies of the bench, not committed, show that the check fails on a wrong expectation. With the count of
+an exact read taken one clk edge early, ``random +seed=1`` failed with 7 errors and ``axi`` with 1 (for example
+``WRITES during traffic reads 577, expected exactly 576``). With every lower bound raised by one, they failed with 976
+and 17 errors.
+
+For the following the specifications give no cycle, and the bench holds them to the bounds that they give:
+
+- ``REPACKS``, ``RELOCATIONS`` and ``MISSES`` while their events happen. These events are not seen at the ports in a
+  fixed cycle. A repack ends after its metadata update and the memory port's acceptance of its last reissued read, a
+  relocation may count at its take of a region or at the end of its repack, and a miss is found in TS. Neither
+  document gives the cycle in which they count, so they are compared only when the block is idle.
 - The first request after a core reset. ``cmp_ready`` waits for the sweep, for the old responses and for
   ``CONTROL.enable``, and the release through the synchronizer has no fixed length at the ports, so no request may be
   accepted within 256 cycles of the reset's end.
