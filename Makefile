@@ -51,9 +51,10 @@ signoff-base:
 	signoff run signoff/cla.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/cla | tee build/signoff_cla.log
 	tail -1 build/signoff_cla.log | grep -Eq "SIGNOFF (PASS|OPEN)"
 
+# -k runs every own check even after one fails; the target still fails then
 signoff-own:
-	$(MAKE) xcheck xcheck-selftest
-	$(MAKE) -f flow/Makefile.inc check-floorplan check-floorplan-bad clock-figures clock-figures-bad clock-figures-port-bad \
+	$(MAKE) -k xcheck xcheck-selftest
+	$(MAKE) -k -f flow/Makefile.inc check-floorplan check-floorplan-bad clock-figures clock-figures-bad clock-figures-port-bad \
 	  vt-mix vt-mix-bad scan-flush scan-flush-bad THREADS=$(THREADS)
 
 signoff-eco:
