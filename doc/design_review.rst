@@ -72,17 +72,17 @@ First review
      - East-edge outputs budgeted from the clock port leave 102 ps.
      - rejected as stated
      - Port budgets count from the mean clock arrival at the registers, so the tree's latency cancels. The port registers must sit within 5% of the period of the mean, and east-edge flops are sized for 20 fF.
-     - sign-off ``sdc`` check: passed in run P5. Sign-off ``clocks`` check: failed in run P5 (port registers up to 79.7 ps from the mean arrival, against 50 ps), so no run has passed the case yet
+     - sign-off ``sdc`` check: passed in runs P5, P10 and P11. Sign-off ``clocks`` check: failed in run P5 (79.7 ps against 50 ps), passed in runs P10 and P11 (port registers within 44.6 ps of the mean): passed
    * - DR-12
      - A divider balanced with the core sinks puts axi_clk at 440 to 570 ps, over 420 ps.
      - medium
      - The divider is placed beside the clock entry, driven from the first root buffer, outside the core skew group.
-     - own clock-figures script on the routed tree: axi_clk 267.6 ps in run P5 and 277.2 ps in run P6, within 420 ps, but the script fails in both runs on clk's insertion and skew, so no run has passed the case yet
+     - own clock-figures script on the routed tree, axi_clk lines: 298.0 ps insertion and 4.5 ps skew with the late derate in run P11, within 420 ps and 80 ps: passed for this case. The script as a whole fails on clk's insertion and skew (pending)
    * - DR-13
      - The plan's cell area matches a tracker depth of 16, not the depth near 28 that 50,000 cells need, so the core starts above 46%.
      - medium
      - The outline is derived from the synthesized netlist once TRACKER_DEPTH is chosen.
-     - floorplan check (utilization): passed in run P5
+     - floorplan check (utilization 45.98%): passed in runs P5 and P11
 
 Second review
 -------------
@@ -146,12 +146,12 @@ early). A fresh review was given only the requirements and that section, and it 
      - Skew is judged under one derate, so OCV on the unshared part of the tree (about 30 ps at 5% on 300 ps) is not in the 80 ps figure, and skew at FF is not defined.
      - defect
      - The skew figure stays the specification's spread of arrivals under one derate. OCV on the unshared paths is what the sign-off slack checks judge, at SS and FF with the SDC's 5% derates and the clock path credit, so a tree that passes the figure and breaks timing fails there.
-     - sign-off ``slack``: run P6 setup -21.8 ps at SS, hold met at FF; run P7 setup -113.8 ps, hold -25.4 ps at FF: open
+     - sign-off ``slack``: run P6 setup -21.8 ps at SS; run P7 -113.8 ps and hold -25.4 ps at FF; runs P10 and P11 setup and hold met in both modes (P11: setup +9.1 ps at SS, hold +8.0 ps at FF): passed
    * - CT-2
      - An ICG and a BUFx4f local driver in the same place have different delays that shift differently between corners, so a tree trimmed at SS can drift at FF.
      - risk
      - None in the tree. The trim works at SS. Hold at FF between gated and free flops is judged by the sign-off hold check.
-     - sign-off ``slack`` hold at FF: run P7 -25.4 ps on 39 memory port endpoints (no routed-database repair): open
+     - sign-off ``slack`` hold at FF: run P7 -25.4 ps on 39 memory port endpoints (no routed-database repair); runs P10 and P11 +8.0 ps in both modes: passed
    * - CT-3
      - Each gate's enable fans out to clones across the block and loses the gate's early clock.
      - risk
@@ -166,7 +166,7 @@ early). A fresh review was given only the requirements and that section, and it 
      - 5% of the period is 50 ps on clk and 100 ps on axi_clk, the latency cancels only at one corner, and no per-edge budget is shown.
      - defect
      - The budgets count from the mean clock arrival at each corner (constraints, both modes), so the latency cancels at every corner. The per-edge budgets are in the integration notes.
-     - sign-off ``clocks`` port skew: run P6 58.8 ps against 50 (P5: 79.7 ps); run P7's own figure 52.8 ps: open
+     - sign-off ``clocks`` port skew: run P6 58.8 ps against 50 (P5: 79.7 ps); runs P10 and P11 44.6 ps, 0 of 2,231 port registers over: passed
    * - CT-6
      - The axi_clk tree is not described.
      - defect
@@ -186,12 +186,12 @@ early). A fresh review was given only the requirements and that section, and it 
      - No spare room is kept in the tree for the ECOs.
      - risk
      - Local drivers average about 6 flops against a limit of 16, so ECO flops can join an existing driver near them.
-     - the ECOs' sign-off runs: open
+     - the ECOs' sign-off runs: not yet run on a closed base, open
    * - CT-10
      - Clock routing rules (layers, width, spacing) are missing.
      - risk
      - Clock nets route on M4 to M7 with default rules. A non-default rule was not applied.
-     - run P7: skew 71 ps at the tree stage (placement estimates) and 100.1 ps routed (nominal): open
+     - run P7: skew 71 ps at the tree stage (placement estimates) and 100.1 ps routed (nominal); runs P10 and P11 92.3 ps with the late derate against 80 ps: open
    * - CT-11
      - The section's figures rest on placement estimates without derate.
      - question
