@@ -215,6 +215,15 @@ the figure.
      - 0
      - 0 router (drc pass, 157 windows)
      - SIGNOFF FAIL: slack only on its stale setup row (removed), slew 321.9 ps on 2 pins open; 135.35 mW, IR 2.69%, port skew 44.6 ps
+   * - P11
+     - clean clone, empty build folder, 8 threads; P10's stages to detailed route, then the repair with slew buffers on the extracted wires (b43f648); first sign-off at 9ef1fe3 (-j 7, 4,919 s)
+     - sign-off
+     - +9.1
+     - 0
+     - +8.0 ps
+     - 0
+     - 0 router (drc pass, 157 windows)
+     - SIGNOFF FAIL only on the stale slew row (removed); 28 passed; slew 297.1 ps; 135.34 mW, IR 2.69%, port skew 44.6 ps
    * - P6 ECO 1
      - borrowing rule on P6's routed base (not signed off); extracted timing with the ECO's 649 nets unwired
      - incremental global route
@@ -235,5 +244,5 @@ the figure.
      - 88 cells added, 38 removed, 0 moved; not routed in detail (router memory)
 
 Records: `P1 <p1_first_placement.rst>`_, `P2 and P3 <p2_clean_pass.rst>`_, `P4 <p4_first_full_pass.rst>`_, `P5 and P6 <p5_second_full_pass.rst>`_,
-`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `P9 and P10 <p10_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_, `ECOs on P8 <eco_p8.rst>`_, `ECO 2 on P10 <eco_p10.rst>`_; on P6's clock tree,
+`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `P9 and P10 <p10_signoff.rst>`_, `P11 <p11_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_, `ECOs on P8 <eco_p8.rst>`_, `ECO 2 on P10 <eco_p10.rst>`_; on P6's clock tree,
 `scan chains restitched <scan_restitch.rst>`_.

@@ -7,9 +7,9 @@ longer fits beside its buddy, the block rewrites the page through a one-page buf
 which cuts the line out of its bin for the decompressor. It is one flat ASAP7 block with 18 SRAM macros, clocked at
 1.0 GHz so that one line per cycle carries the channel's 64 GB/s.
 
-![Layout of run P8: cells shaded by unit, SRAM macros named by group and way, the clock entry and the upper levels of the clock tree](doc/images/cla_layout.png)
+![Layout of run P11: cells shaded by unit, SRAM macros named by group and way, the clock entry and the upper levels of the clock tree](doc/images/cla_layout.png)
 
-The picture shows run P8 after detailed routing, the routed-database repair and the full reroute (flow of commit a93b921). The 16 metadata cache RAMs (class high, class
+The picture shows run P11 after detailed routing and the two rounds of the routed-database repair with their held routes (flow of commit b43f648). The 16 metadata cache RAMs (class high, class
 low, state and tag, one of each per way) sit along the north edge and the repack engine's two buffer RAMs at the east
 edge. Cells are shaded by unit. Flops carry their unit in their names, and every other cell takes the unit that most of
 the cells it shares a net with carry, so the shading follows the logic cones. The clock enters at the `clk` pin on the
@@ -18,12 +18,12 @@ toward the root) down to the loads of its 16 level-4 buffers (`clkbuf_4_*`). The
 below, 16 x 9 um where the tag RAMs of ways 1 and 3 meet the logic, with the signal wires by layer and the power grid
 left out.
 
-![Wiring detail of run P8 at the tag RAMs of ways 1 and 3, M2 to M7](doc/images/cla_wiring.png)
+![Wiring detail of run P11 at the tag RAMs of ways 1 and 3, M2 to M7](doc/images/cla_wiring.png)
 
 Both pictures are generated from the run's DEF by `scripts/layout_picture.py`:
 
 ```
-make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P8 COMMIT=a93b921 \
+make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P11 COMMIT=b43f648 \
   TREE_DRIVERS='clk_root_buffer$$|clkbuf_[0-9]+_.*clk_root$$'
 ```
 
@@ -33,39 +33,38 @@ The design is **not signed off**: see Status.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | sign-off: setup +9.3 ps at SS, hold +8.0 ps at FF in both modes, removal and output hold met: met | P10, `signoff run` (P8: -10.7 ps) |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | sign-off: setup +9.1 ps at SS, hold +8.0 ps at FF in both modes, removal and output hold met: met | P11, `signoff run` (P10: +9.3 ps; P8: -10.7 ps) |
 | write throughput | 941 lines per 1,000 cycles (bar 940) | 941, checked to the cycle (16 lines in 17 cycles) | bench `test=workload` |
 | hit to memory request | within 7 cycles | 5, checked exactly | bench `test=workload` |
 | memory response to line | within 4 cycles | 2, checked exactly | bench `test=workload` |
 | cells | about 50,000 (estimate) | 72,002 at TRACKER_DEPTH 8, the smallest depth; 71,912 after the post-freeze RTL change (71,894 in P6's record) | P2, P4, P5; P6 |
 | outline | 3:2, 46% starting utilization | core 328.32 x 219.24 um, 46.0%, aspect 1.4975; die 332.64 x 223.56 um (74,365 um2) | P6, `signoff run` (goals pass) |
-| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 368.4 ps with the late derate (350.9 nominal) and skew 92.3 ps: not met; port registers 44.6 ps (0 of 2,231 over): met; axi_clk 298.0 ps, met | P10, `make clock-figures` and `signoff run` (clocks); P8: 369.3 ps, 93.3 ps |
-| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.69% at 135.35 mW | P10, `signoff run` (ir) |
-| SLVT share | at most 35% of cells | 8.7% of 88,080 cells (routed) | P10, `make vt-mix` |
-| signal layers | M1 to M7 | routed on M2 to M7, 1,341,700 um, 0 router violations | P8 |
-| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows) and with `--seed 1` and `--seed 2`, PASS lvs | P10, `signoff run` |
-| slew | 320 ps | 321.9 ps on 2 pins of one memory-port net at SS (`skid_data[125]`): not met | P10, `signoff run` (electrical); P8: 336.5 ps on 5 pins |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (mutant 27 now killed by `test=fill`) | `signoff run --only lock,design,bench,mutants,coverage` on commit bf3e069; P6 |
-| coverage | 90% of lines and branches | 99.8% and 99.3% | the same run |
+| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 368.4 ps with the late derate (350.9 nominal) and skew 92.3 ps: not met; port registers 44.6 ps (0 of 2,231 over): met; axi_clk 298.0 ps, met | P11 (P10's tree), `make clock-figures` and `signoff run` (clocks); P8: 369.3 ps, 93.3 ps |
+| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.69%, VSS 2.68% at 135.34 mW | P11, `signoff run` (ir) |
+| SLVT share | at most 35% of cells | 8.7% of 88,083 cells (routed) | P11, `make vt-mix` |
+| signal layers | M1 to M7 | routed on M2 to M7, 1,341,400 um, 0 router violations | P11 |
+| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs; on P10 also with `--seed 1` and `--seed 2` | P11, `signoff run`; P10 |
+| slew | 320 ps | 297.1 ps at SS, 0 pins over: met | P11, `signoff run` (electrical); P10: 321.9 ps on 2 pins, P8: 336.5 ps on 5 |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (mutant 27 killed by `test=fill`) | `signoff run --only lock,design,bench,mutants,coverage` on commit 2f9a548, and P11's sign-off |
+| coverage | 90% of lines and branches | 99.8% and 99.3% | the same runs |
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run is run P10's (`runs/p10_signoff.rst`): a clean clone
-of commit b5e5e92 with an empty build folder, the flow with THREADS=8, the views committed as ddd93a7 and
-`signoff run --record` at ddd93a7. It printed **SIGNOFF FAIL** with 27 checks passed. Setup (+9.3 ps at SS) and hold
-(+8.0 ps at FF) are met in both modes, so `slack` failed only on its stale pending row for setup, which is now
-removed (commit cc2b154). The one open class of the sign-off command is slew: 321.9 ps against 320 at SS on 2 pins of
-one memory-port net (`u_memory_port.skid_data[125]`), driven by a placement buffer about 115 um away, which the routed-database repair cannot
-buffer along its routed wire (cause in `runs/p10_signoff.rst`; the fix is not yet made). drc (157 of 782 windows), lvs, equiv, gatesim, rtl, clocks (port
-spread 44.6 ps), power (135.35 mW), ir (2.69%) and the rest pass. The project's own clock figures stay open in
-`signoff/pending`: clk insertion 368.4 ps against 350 and skew 92.3 ps against 80 (P10), after three tree
-structures of our own were tried (`runs/p7_closure.rst`). The Vt mix (8.7% SLVT) and the scan flush pass on P10. DRC with `--seed 1` and `--seed 2` passes on P10. Not yet run on P10: the floorplan and four-state checks.
+The design is **not signed off**. The latest base is run P11 (`runs/p11_signoff.rst`): a clean clone with an empty
+build folder, the flow with THREADS=8 through the detailed route at commit 8bc023b and from the routed-database repair
+on at b43f648, views committed as 1f27161. The repair now buffers every net that its extraction reads within 5% of
+the 320 ps slew limit, midway to its far loads, which cured run P10's slew miss (321.9 ps on two loads of one
+memory-port net, a wire that `repair_design`'s own estimate had passed). P11's first whole sign-off run
+(`signoff run --record` at 9ef1fe3) printed **SIGNOFF FAIL** with 28 checks passed, and its one failure was the stale
+pending row for slew: worst slew 297.1 ps, setup +9.1 ps at SS, hold +8.0 ps at FF in both modes, port skew 44.6 ps,
+IR 2.69%, 135.34 mW, drc (157 of 782 windows), lvs, equiv, gatesim and rtl pass. The row is removed (2449b58), and a
+second whole run on the same database is recorded in `runs/p11_signoff.rst`.
 
-Run P10's routed-database repair extracts in a session of its own and reads the constraints after the parasitics
-(`runs/p10_signoff.rst`). The first fixed run P8b's DRC failure: extracting in the session that wrote the database
-dropped the router's via patches from every kept wire. The second fixed a port budget that counted from a register
-picked on unannotated delays. With both, only the changed nets are routed again with every other wire held (697 and
-61 nets, 0 violations, 29.5 GB peak against 39.7 GB for a full reroute).
+The project's own checks ran on P11's database: the four-state check, the floorplan check (45.98%), the Vt mix
+(8.7% SLVT) and the scan flush pass, and each fails on its bad input. The clock figures stay open in
+`signoff/pending`: clk insertion 368.4 ps against 350 and skew 92.3 ps against 80, with the late derate, after three
+tree structures of our own were tried (`runs/p7_closure.rst`). These two rows are the project's own limits, which the
+sign-off command does not judge.
 
 **RTL freeze**: the RTL is frozen at commit b4b21d6 with TRACKER_DEPTH 8: 72,002 synthesized cells, a core of
 328.32 x 219.24 um (46% starting utilization, 3:2, west to east the long side), die 332.64 x 223.56 um. After freeze
