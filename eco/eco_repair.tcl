@@ -241,6 +241,18 @@ puts $file [join [lsort [dict keys $changed]] \n]
 close $file
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_repair${round}_congestion.rpt
 
+# nets without a wire
+# The incremental global route also takes the wires of nets on Vt-swapped cells: ECO 2's
+# second round on run P11 changed no net but left 95 without a wire after 31 swaps. The
+# held route draws every one of them, so a round routes whenever any is left.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr unwired
+  }
+}
+
 # cells against the start
 set added 0
 set moved {}
@@ -275,7 +287,8 @@ puts $file "cells_removed $removed"
 puts $file "cells_moved [llength $moved]"
 puts $file "cells_resized $resized"
 puts $file "cells_resized_vt_only $swapped"
-puts $file "nets_to_route [dict size $changed]"
+puts $file "nets_changed [dict size $changed]"
+puts $file "nets_to_route $unwired"
 puts $file "eco_cells [expr {$added + [llength $moved]}]"
 close $file
 puts [exec cat $report]
