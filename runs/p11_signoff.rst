@@ -60,8 +60,24 @@ is over the limit any more::
    figures: setup_slack_ns=0.009105 hold_slack_ns=0.008033 power_mw=135.34 wire_length_um=1.3414e+06
 
 The row is removed (commit 2449b58). Against P10, the worst slew went from 321.9 ps on two pins to 297.1 ps, setup
-from +9.3 ps to +9.1 ps, and hold stayed at +8.0 ps. A second whole run on the same database at 2449b58 follows
-below.
+from +9.3 ps to +9.1 ps, and hold stayed at +8.0 ps.
+
+The second whole run read the same database from a clean clone of 2449b58 whose build folder is P11's
+(``signoff run signoff/cla.toml -j 8 --record``, 5,096 s, beside the ECOs). It printed **SIGNOFF PASS**, and its
+figures are the ones in ``runs/signoff.csv``::
+
+   PASS electrical   13 of 13 items passed
+   PASS slack        45 of 45 items passed
+   PASS clocks, constrained, sdc, ir, routing, drc, lvs, equiv, gatesim, rtl, bench, mutants, coverage, ...
+   SIGNOFF PASS cla: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The figures are the first run's (setup 9.105 ps, hold 8.033 ps, 135.34 mW, 1,341,400 um of wire).
+
+DRC on other windows
+--------------------
+
+``signoff run signoff/cla.toml --only drc --seed 1`` (its own --out, -j 3) and ``--seed 2`` passed on P11's GDS, so the deck has run on
+three draws of 157 of the 782 windows there (at most 471 windows, the draws may overlap).
 
 Own checks on the same database
 -------------------------------

@@ -5,10 +5,10 @@ cla,bench_hit_read_cycle,5
 cla,bench_hit_write_cycle,5
 cla,bench_lines_per_kcycle,941
 cla,bench_miss_lines_per_kcycle,25
-cla,bench_repacks,152
+cla,bench_repacks,134
 cla,bench_return_cycle,2
 cla,bench_zero_read_cycle,6
-cla,cell_area_um2,14098.8
+cla,cell_area_um2,14099.3
 cla,core_area_um2,71980.9
 cla,core_aspect,1.49754
 cla,die_area_um2,74365
@@ -17,8 +17,8 @@ cla,exceptions,6
 cla,hold_slack_ns,0.008033
 cla,max_delays_ns,1
 cla,period_ns,1
-cla,power_mw,135.345
-cla,setup_slack_ns,0.009286
+cla,power_mw,135.343
+cla,setup_slack_ns,0.009105
 cla,synth_cells,71894
 cla,timed_endpoints,84392
-cla,wire_length_um,1.34159e+06
+cla,wire_length_um,1.34141e+06

@@ -27,7 +27,7 @@ make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P11 COMMIT=b43f
   TREE_DRIVERS='clk_root_buffer$$|clkbuf_[0-9]+_.*clk_root$$'
 ```
 
-The design is **not signed off**: see Status.
+The base level passes the sign-off command (SIGNOFF PASS, run P11); two own clock-tree figures and the ECOs' sign-off stay open: see Status.
 
 ## Targets and results
 
@@ -43,28 +43,29 @@ The design is **not signed off**: see Status.
 | static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.69%, VSS 2.68% at 135.34 mW | P11, `signoff run` (ir) |
 | SLVT share | at most 35% of cells | 8.7% of 88,083 cells (routed) | P11, `make vt-mix` |
 | signal layers | M1 to M7 | routed on M2 to M7, 1,341,400 um, 0 router violations | P11 |
-| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs; on P10 also with `--seed 1` and `--seed 2` | P11, `signoff run`; P10 |
+| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows, and with `--seed 1` and `--seed 2`), PASS lvs | P11, `signoff run` |
 | slew | 320 ps | 297.1 ps at SS, 0 pins over: met | P11, `signoff run` (electrical); P10: 321.9 ps on 2 pins, P8: 336.5 ps on 5 |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (mutant 27 killed by `test=fill`) | `signoff run --only lock,design,bench,mutants,coverage` on commit 2f9a548, and P11's sign-off |
 | coverage | 90% of lines and branches | 99.8% and 99.3% | the same runs |
 
 ## Status
 
-The design is **not signed off**. The latest base is run P11 (`runs/p11_signoff.rst`): a clean clone with an empty
-build folder, the flow with THREADS=8 through the detailed route at commit 8bc023b and from the routed-database repair
-on at b43f648, views committed as 1f27161. The repair now buffers every net that its extraction reads within 5% of
-the 320 ps slew limit, midway to its far loads, which cured run P10's slew miss (321.9 ps on two loads of one
-memory-port net, a wire that `repair_design`'s own estimate had passed). P11's first whole sign-off run
-(`signoff run --record` at 9ef1fe3) printed **SIGNOFF FAIL** with 28 checks passed, and its one failure was the stale
-pending row for slew: worst slew 297.1 ps, setup +9.1 ps at SS, hold +8.0 ps at FF in both modes, port skew 44.6 ps,
-IR 2.69%, 135.34 mW, drc (157 of 782 windows), lvs, equiv, gatesim and rtl pass. The row is removed (2449b58), and a
-second whole run on the same database is recorded in `runs/p11_signoff.rst`.
+The base level `cla` passes the sign-off command on run P11 (`runs/p11_signoff.rst`): **SIGNOFF PASS**,
+29 checks passed, recorded in `runs/signoff.csv` (`signoff run signoff/cla.toml --record` at commit 2449b58, on the
+database that a clean clone built from an empty build folder with THREADS=8, through the detailed route at commit
+8bc023b and from the routed-database repair on at b43f648; views committed as 1f27161). Setup +9.1 ps at SS and hold
++8.0 ps at FF in both modes, worst slew 297.1 ps, port skew 44.6 ps, IR 2.69%, 135.34 mW; drc passed on its 157
+windows and on two more draws (`--seed 1`, `--seed 2`). The repair now buffers every net that its extraction reads
+within 5% of the 320 ps slew limit, midway to its far loads, which cured run P10's slew miss (321.9 ps on two loads of
+one memory-port net). P11's first whole run (at 9ef1fe3) had failed only on the stale pending row for slew, which was
+then removed.
 
-The project's own checks ran on P11's database: the four-state check, the floorplan check (45.98%), the Vt mix
-(8.7% SLVT) and the scan flush pass, and each fails on its bad input. The clock figures stay open in
-`signoff/pending`: clk insertion 368.4 ps against 350 and skew 92.3 ps against 80, with the late derate, after three
-tree structures of our own were tried (`runs/p7_closure.rst`). These two rows are the project's own limits, which the
-sign-off command does not judge.
+The design as a whole is **not signed off**, because two of the project's own scripts fail and the ECOs have no
+passing sign-off run yet. The own checks ran on P11's database: the four-state check, the floorplan check (45.98%),
+the Vt mix (8.7% SLVT) and the scan flush pass, and each fails on its bad input. The clock figures fail: clk insertion
+368.4 ps against 350 and skew 92.3 ps against 80, with the late derate. They stay in `signoff/pending` (keys without a
+colon, which the sign-off command does not judge) with their best figure and cause, after three tree structures of
+our own (`runs/p7_closure.rst`).
 
 **RTL freeze**: the RTL is frozen at commit b4b21d6 with TRACKER_DEPTH 8: 72,002 synthesized cells, a core of
 328.32 x 219.24 um (46% starting utilization, 3:2, west to east the long side), die 332.64 x 223.56 um. After freeze
