@@ -223,7 +223,16 @@ the figure.
      - +8.0 ps
      - 0
      - 0 router (drc pass, 157 windows)
-     - SIGNOFF FAIL only on the stale slew row (removed); 28 passed; slew 297.1 ps; 135.34 mW, IR 2.69%, port skew 44.6 ps
+     - first run SIGNOFF FAIL only on the stale slew row (removed); second run at 2449b58 SIGNOFF PASS, 29 passed; slew 297.1 ps; 135.34 mW, IR 2.69%, port skew 44.6 ps
+   * - P11 ECO 1
+     - borrowing rule on P11's base, two repair rounds on extracted wires
+     - routed ECO
+     - +10.3
+     - 0
+     - +8.0 ps
+     - 0
+     - 0 router (sign-off running)
+     - eco_cells 346 (0 moved); own equivalence pass, scan flush pass
    * - P6 ECO 1
      - borrowing rule on P6's routed base (not signed off); extracted timing with the ECO's 649 nets unwired
      - incremental global route
@@ -244,5 +253,5 @@ the figure.
      - 88 cells added, 38 removed, 0 moved; not routed in detail (router memory)
 
 Records: `P1 <p1_first_placement.rst>`_, `P2 and P3 <p2_clean_pass.rst>`_, `P4 <p4_first_full_pass.rst>`_, `P5 and P6 <p5_second_full_pass.rst>`_,
-`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `P9 and P10 <p10_signoff.rst>`_, `P11 <p11_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_, `ECOs on P8 <eco_p8.rst>`_, `ECO 2 on P10 <eco_p10.rst>`_; on P6's clock tree,
+`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `P9 and P10 <p10_signoff.rst>`_, `P11 <p11_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_, `ECOs on P8 <eco_p8.rst>`_, `ECO 2 on P10 <eco_p10.rst>`_, `ECOs on P11 <eco_p11.rst>`_; on P6's clock tree,
 `scan chains restitched <scan_restitch.rst>`_.

@@ -1,0 +1,51 @@
+ECOs on run P11's base
+======================
+
+Both ECOs were patched into run P11's final database, the base that passes the sign-off command, in the clean clone
+that built it (``make -f eco/Makefile.inc ecoN-phys ecoN-gds ecoN-equiv ecoN-equiv-bad ecoN-scan-flush
+ECO_THREADS=4 ECO_ROUTE_LOCK=...``, flow of commit b43f648). Each routed patch is repaired in two rounds, each on
+its own extraction and followed by a held route of what it changed (``eco/eco_repair.tcl``, ``eco/Makefile.inc``).
+
+ECO 1, borrowing rule
+---------------------
+
+::
+
+   patch                    305 cells added, 344 base cells removed, 0 moved; 640 nets to route
+   held route               682 nets in 3 rounds, 2 router violations left (2,382 s, 8.5 GB peak)
+   repair 1, before         setup -74.9 ps, TNS -598.2 ps, hold +2.2 ps, 39 slew violations (session)
+   repair 1, after          6 slew buffers (ECO cells driving 21 to 25 um), setup +10.2 ps after 38 Vt swaps of
+                            start cells, hold +8.0 ps; 40 cells added by the repair, 76 nets changed
+   repair 1 route           166 nets in 2 rounds, 0 violations (1,754 s, 10.0 GB peak)
+   repair 2, before         setup +10.3 ps, hold +6.9 ps, 0 slew violations
+   repair 2, after          1 hold buffer, hold +8.0 ps; 2 nets routed, 0 violations
+   cells                    eco_cells 346 of 400 (added 346, moved 0, removed 344, Vt swaps 38)
+   finish                   0 nets without a wire
+
+The project's timing script on the routed ECO 1 (``eco/eco_timing.tcl``, extracted wires, SDC after the SPEF) reads
+setup +10.3 ps and hold +8.0 ps, with no negative slack, where it read -117.4 ps on P8's base without the repair. The
+own equivalence check of the ECO netlist against the resynthesized patched RTL passes ("Networks are equivalent"), and
+the same check on a wrong patch fails as it must. The scan flush passes. Its whole sign-off run (``signoff run signoff/cla_eco1.toml -j 6 --record``) was started at 01:00 beside ECO 2's
+route and had not ended when this record was written.
+
+ECO 2, early release
+--------------------
+
+::
+
+   patch                    69 patch cells and 7 repair buffers added, 38 base cells removed, 0 moved; 185 nets
+   held route               190 nets in 2 rounds, 0 violations (1,786 s, 10.4 GB peak)
+   repair 1, before         setup -76.3 ps, TNS -2,054.8 ps, hold +6.3 ps, 0 slew violations (session)
+   repair 1, after          setup +10.0 ps after 100 Vt swaps of start cells, hold +8.0 ps (4 hold buffers);
+                            eco_cells 80, 13 nets changed
+   repair 1 route           270 nets in 1 round, 0 violations (1,733 s, 21.7 GB peak)
+   repair 2                 setup -9.4 ps, TNS -36.1 ps, hold +8.0 ps before (the routed first round took back
+                            about 19 ps); +7.7 ps after 31 more Vt swaps, short of the 10 ps margin; no net changed
+
+The second round's repair changed no net, so its route was skipped, and the finish stage stopped on 95 nets without a
+wire. The incremental global route of the repair takes the wires of nets on Vt-swapped cells, and the held route
+draws every net without a wire, which is why the first round routed more nets than it changed (as on P10: 293 nets for
+13). The repair now counts the nets without a wire and routes whenever there is one (commit 2ef2a90). ECO 2's second
+route ran again by hand from the same database, and was killed once by the kernel for memory beside ECO 1's sign-off
+run. At the time of writing that route was running, so ECO 2 has no routed timing, equivalence, scan flush or sign-off
+on P11 yet.

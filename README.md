@@ -85,16 +85,16 @@ skew read 52.8 ps (against 50). Both faults are fixed in the flow (margins back 
 check that fails on the old rule). Run P8, from a clean checkout with these fixes, reached global route at -5.0 ps
 setup and -17.9 ps hold with no overflow, and was the best routed base until P10.
 
-The two functional ECOs (`doc/eco.rst`, `runs/eco_p8.rst`) were patched into run P8's final database, then the best
-routed base, and must be run again on the base that closes. ECO 1 adds 305 cells and ECO 2 76 (at most 400). Their
-changed nets are now routed with every other wire held: ECO 1 routed 677 nets and ECO 2 190 nets with 0 router
-violations, where the earlier window route kept 300 to 430 on P6's base. The same method failed DRC on the base (run
-P8b), so the ECO layouts need the sign-off DRC before they are trusted. ECO 2's own equivalence check passes and fails
-on a wrong patch, and its scan flush passes. Their timing does not close: on the routed ECOs the project's timing
-script reads -117.4 ps (ECO 1) and -76.4 ps (ECO 2) at SS where it reads -32.6 ps on P8's base (the sign-off command
-read -10.7 ps there), which we have not traced yet (the patch's own timing repair works on global-route estimates). Their sign-off runs
-were started and stopped again to keep memory for the base, so neither ECO has a sign-off run on P8's base. A repair stage for a routed ECO (`eco/eco_repair.tcl`: extraction in its own session, the SDC after the SPEF, slew, setup on the ECO's cells, Vt swaps of start cells and hold, every start cell locked, then a held route of what it changed) ran on ECO 2 on run P10's base (`runs/eco_p10.rst`): its session took setup from -78.9 ps to +10.2 ps and hold to +8.0 ps with 109 Vt swaps of start cells and 4 hold buffers, 80 cells added and none moved; after its held route (293 nets, 0 violations) the project's timing script reads -10.8 ps setup and +8.0 ps hold on the routed ECO 2 (on P8's base without the repair: -76.4 ps); ECO 2's equivalence and sign-off and all of ECO 1 were not run on P10. The hand-off views of P10 are committed in `views/`, and the integration notes (`doc/integration.rst`) still give P6's
-figures.
+The two functional ECOs (`doc/eco.rst`) were patched into run P11's final database, the base that passes the
+sign-off command (`runs/eco_p11.rst`). Each routed patch is now repaired in two rounds on its own extraction, each
+followed by a held route of what changed. ECO 1 (borrowing rule) adds 346 cells and moves none (at most 400); on its
+routed database the project's timing script reads setup +10.3 ps and hold +8.0 ps (on P8's base without the repair:
+-117.4 ps), its own equivalence check passes and fails on a wrong patch, and its scan flush passes; its whole sign-off
+run had not ended when this was written. ECO 2 (early release, 80 cells) read -9.4 ps in its second repair round,
+which Vt swaps took to +7.7 ps; that round's route first did not run, because the incremental global route had taken
+the wires of nets on swapped cells (fixed, commit 2ef2a90), and had not finished when this was written. Neither ECO
+has a passing sign-off run yet. The hand-off views of P11 are committed in `views/`, and the integration notes
+(`doc/integration.rst`) give P11's figures.
 
 `make ci` took 15 minutes with 4 threads in a clean clone of commit d01efb3, beside a detailed route (bench 14 of 14, mutants, coverage, the early sign-off run on the placed database, the floorplan check and its faulty input), against an aim of 20 minutes.
 
