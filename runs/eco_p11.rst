@@ -46,6 +46,17 @@ The second round's repair changed no net, so its route was skipped, and the fini
 wire. The incremental global route of the repair takes the wires of nets on Vt-swapped cells, and the held route
 draws every net without a wire, which is why the first round routed more nets than it changed (as on P10: 293 nets for
 13). The repair now counts the nets without a wire and routes whenever there is one (commit 2ef2a90). ECO 2's second
-route ran again by hand from the same database, and was killed once by the kernel for memory beside ECO 1's sign-off
-run. At the time of writing that route was running, so ECO 2 has no routed timing, equivalence, scan flush or sign-off
-on P11 yet.
+route ran again by hand from the same database (it was killed once by the kernel for memory beside ECO 1's sign-off
+run): 95 nets in 1 round, 0 violations (856 s, 13.9 GB peak), then the finish stage (0 nets without a wire), GDS,
+timing, equivalence and scan flush.
+
+::
+
+   cells                    eco_cells 80 of 400 (added 80, moved 0, removed 38, Vt swaps 131)
+   routed timing            setup +6.6 ps, hold +8.0 ps, no negative slack (eco/eco_timing.tcl)
+   equivalence              own check passes; fails on a wrong patch as it must
+   scan flush               passes
+
+The second round's session estimate (+7.7 ps) fell to +6.6 ps once routed, inside the 10 ps margin, and P10's ECO 2
+read -10.8 ps with one round. ECO 2's whole sign-off run (``signoff run signoff/cla_eco2.toml -j 7 --record``) was
+started at 01:33 and had not ended when this record was written.

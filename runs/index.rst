@@ -233,6 +233,15 @@ the figure.
      - 0
      - 0 router (sign-off running)
      - eco_cells 346 (0 moved); own equivalence pass, scan flush pass
+   * - P11 ECO 2
+     - early release on P11's base, two repair rounds on extracted wires
+     - routed ECO
+     - +6.6
+     - 0
+     - +8.0 ps
+     - 0
+     - 0 router (sign-off running)
+     - eco_cells 80 (0 moved, 131 Vt swaps); own equivalence pass, scan flush pass
    * - P6 ECO 1
      - borrowing rule on P6's routed base (not signed off); extracted timing with the ECO's 649 nets unwired
      - incremental global route

@@ -90,9 +90,10 @@ sign-off command (`runs/eco_p11.rst`). Each routed patch is now repaired in two 
 followed by a held route of what changed. ECO 1 (borrowing rule) adds 346 cells and moves none (at most 400); on its
 routed database the project's timing script reads setup +10.3 ps and hold +8.0 ps (on P8's base without the repair:
 -117.4 ps), its own equivalence check passes and fails on a wrong patch, and its scan flush passes; its whole sign-off
-run had not ended when this was written. ECO 2 (early release, 80 cells) read -9.4 ps in its second repair round,
-which Vt swaps took to +7.7 ps; that round's route first did not run, because the incremental global route had taken
-the wires of nets on swapped cells (fixed, commit 2ef2a90), and had not finished when this was written. Neither ECO
+run had not ended when this was written. ECO 2 (early release, 80 cells, none moved) reads setup +6.6 ps and hold
++8.0 ps routed (P10's ECO 2 with one round: -10.8 ps), and its equivalence check and scan flush pass. Its second
+round's route first did not run, because the incremental global route had taken the wires of nets on Vt-swapped cells
+while the repair counted only the nets it changed (fixed, commit 2ef2a90); the route then ran by hand. Neither ECO
 has a passing sign-off run yet. The hand-off views of P11 are committed in `views/`, and the integration notes
 (`doc/integration.rst`) give P11's figures.
 
