@@ -25,8 +25,22 @@ ECO 1, borrowing rule
 The project's timing script on the routed ECO 1 (``eco/eco_timing.tcl``, extracted wires, SDC after the SPEF) reads
 setup +10.3 ps and hold +8.0 ps, with no negative slack, where it read -117.4 ps on P8's base without the repair. The
 own equivalence check of the ECO netlist against the resynthesized patched RTL passes ("Networks are equivalent"), and
-the same check on a wrong patch fails as it must. The scan flush passes. Its whole sign-off run (``signoff run signoff/cla_eco1.toml -j 6 --record``) was started at 01:00 beside ECO 2's
-route and had not ended when this record was written.
+the same check on a wrong patch fails as it must. The scan flush passes. Its whole sign-off run (``signoff run signoff/cla_eco1.toml -j 6 --record``, 5,119 s, beside ECO 2's route and
+sign-off) printed **SIGNOFF FAIL** with 27 checks passed, on three classes::
+
+   fail shorts (lvs, routing): _017217_ to net20415 on M2 at 99.720 124.821 um, _017170_ to net4223 on M2 at
+        155.421 125.469 um
+   fail port_skew/func/SS/clk: 0.050412 ns (at most 0.05), u_repack_engine.page[0]$_DFF_P_/CLK at 0.3497,
+        mean 0.2993; 1 of 2231 port registers over
+   PASS slack (setup +10.3 ps at SS, hold +6.2 ps), electrical, equiv, rtl, gatesim, frozen, drc, ir, goals
+        (eco_cells 346), faults
+
+The two shorts are the two router violations that the patch's held route left after its third round. The later
+routes of the repair drew only the nets that the repair changed or unwired, so nothing routed them again, and the
+flow went on. The port register ``u_repack_engine.page[0]`` is clocked 8.9 ps later than on the base (340.8 ps),
+and the first held route had routed the clock net ``clk_local_130`` again as a net in the way. Both causes are in the
+ECO route stage: a held route must end with no violation or stop the ECO, and clock nets must stay held. Neither fix is
+made yet. The figures are recorded in ``runs/signoff.csv`` under ``cla_eco1``.
 
 ECO 2, early release
 --------------------
