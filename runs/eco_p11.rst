@@ -37,10 +37,11 @@ sign-off) printed **SIGNOFF FAIL** with 27 checks passed, on three classes::
 
 The two shorts are the two router violations that the patch's held route left after its third round. The later
 routes of the repair drew only the nets that the repair changed or unwired, so nothing routed them again, and the
-flow went on. The port register ``u_repack_engine.page[0]`` is clocked 8.9 ps later than on the base (340.8 ps),
-and the first held route had routed the clock net ``clk_local_130`` again as a net in the way. Both causes are in the
-ECO route stage: a held route must end with no violation or stop the ECO, and clock nets must stay held. Neither fix is
-made yet. The figures are recorded in ``runs/signoff.csv`` under ``cla_eco1``.
+flow went on. The port register ``u_repack_engine.page[0]`` is clocked 8.9 ps later than on the base (340.8 ps). Its clock net
+is ``u_repack_engine.record_clk_split_20``, behind a record gate of the repack engine, which the borrowing rule's cone
+touches. It is not the clock net ``clk_local_130`` that the first held route routed again as a net in the way, so
+the cause of the later arrival is not traced yet. The held route must end with no violation or stop the ECO, and the
+port-register spread must be checked in the repair. Neither fix is made yet. The figures are recorded in ``runs/signoff.csv`` under ``cla_eco1``.
 
 ECO 2, early release
 --------------------
