@@ -89,8 +89,9 @@ The two functional ECOs (`doc/eco.rst`) were patched into run P11's final databa
 sign-off command (`runs/eco_p11.rst`). Each routed patch is now repaired in two rounds on its own extraction, each
 followed by a held route of what changed. ECO 1 (borrowing rule) adds 346 cells and moves none (at most 400); on its
 routed database the project's timing script reads setup +10.3 ps and hold +8.0 ps (on P8's base without the repair:
--117.4 ps), its own equivalence check passes and fails on a wrong patch, and its scan flush passes; its whole sign-off
-run had not ended when this was written. ECO 2 (early release, 80 cells, none moved) reads setup +6.6 ps and hold
+-117.4 ps), its own equivalence check passes and fails on a wrong patch, and its scan flush passes. Its whole sign-off run
+printed SIGNOFF FAIL with 27 passed (setup +10.3 ps, hold +6.2 ps, eco_cells 346): two M2 shorts that the patch's held
+route left and the flow did not stop on, and a port register 50.4 ps from the mean against 50 (cause not traced). ECO 2 (early release, 80 cells, none moved) reads setup +6.6 ps and hold
 +8.0 ps routed (P10's ECO 2 with one round: -10.8 ps), and its equivalence check and scan flush pass. Its second
 round's route first did not run, because the incremental global route had taken the wires of nets on Vt-swapped cells
 while the repair counted only the nets it changed (fixed, commit 2ef2a90); the route then ran by hand. Neither ECO
