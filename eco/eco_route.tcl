@@ -257,3 +257,9 @@ close $file
 puts "eco route: [llength $to_route] nets routed in [expr {$rounds + 1}] rounds with every other wire held,\
   $violations violations left; last round [round_figures]"
 write_db $output
+
+# A violation left stops the stage, database written for a look. ECO 1 on run P11 went on
+# with two and failed sign-off on the two M2 shorts.
+if {$violations} {
+  error "eco route: $violations router violations left after [expr {$rounds + 1}] rounds, see $work/route_drc.rpt"
+}
