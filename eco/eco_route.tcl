@@ -256,10 +256,11 @@ set violations [llength [regexp -all -inline {violation type} [read $file]]]
 close $file
 puts "eco route: [llength $to_route] nets routed in [expr {$rounds + 1}] rounds with every other wire held,\
   $violations violations left; last round [round_figures]"
-write_db $output
-
-# A violation left stops the stage, database written for a look. ECO 1 on run P11 went on
-# with two and failed sign-off on the two M2 shorts.
+# A violation left stops the stage. Its database goes beside the output, not in its place, so
+# that make does not take it for the stage's result. ECO 1 on run P11 went on with two and
+# failed sign-off on the two M2 shorts.
 if {$violations} {
+  write_db [file rootname $output]_violations.odb
   error "eco route: $violations router violations left after [expr {$rounds + 1}] rounds, see $work/route_drc.rpt"
 }
+write_db $output
