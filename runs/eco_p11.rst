@@ -73,5 +73,11 @@ timing, equivalence and scan flush.
    scan flush               passes
 
 The second round's session estimate (+7.7 ps) fell to +6.6 ps once routed, inside the 10 ps margin, and P10's ECO 2
-read -10.8 ps with one round. ECO 2's whole sign-off run (``signoff run signoff/cla_eco2.toml -j 7 --record``) was
-started at 01:33 and had not ended when this record was written.
+read -10.8 ps with one round. ECO 2's whole sign-off run (``signoff run signoff/cla_eco2.toml -j 7 --record``, 4,686 s, beside ECO 1's
+sign-off) printed **SIGNOFF PASS**::
+
+   figures: setup_slack_ns=0.006616 hold_slack_ns=0.006468 power_mw=135.37 wire_length_um=1.3424e+06 eco_cells=80
+   SIGNOFF PASS cla_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Its figures are recorded in ``runs/signoff.csv`` under ``cla_eco2``. No view of ECO 2 is built or listed under
+[[rebuilt]] yet.

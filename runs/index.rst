@@ -226,22 +226,22 @@ the figure.
      - first run SIGNOFF FAIL only on the stale slew row (removed); second run at 2449b58 SIGNOFF PASS, 29 passed; slew 297.1 ps; 135.34 mW, IR 2.69%, port skew 44.6 ps
    * - P11 ECO 1
      - borrowing rule on P11's base, two repair rounds on extracted wires
-     - routed ECO
+     - sign-off
      - +10.3
      - 0
-     - +8.0 ps
+     - +6.2 ps
      - 0
-     - 0 router (sign-off running)
-     - eco_cells 346 (0 moved); own equivalence pass, scan flush pass
+     - 2 M2 shorts
+     - SIGNOFF FAIL, 27 passed: 2 shorts, port skew 50.4 ps; eco_cells 346 (0 moved); own equivalence pass, scan flush pass
    * - P11 ECO 2
      - early release on P11's base, two repair rounds on extracted wires
-     - routed ECO
+     - sign-off
      - +6.6
      - 0
-     - +8.0 ps
+     - +6.5 ps
      - 0
-     - 0 router (sign-off running)
-     - eco_cells 80 (0 moved, 131 Vt swaps); own equivalence pass, scan flush pass
+     - 0 router (drc pass)
+     - SIGNOFF PASS, 30 passed; eco_cells 80 (0 moved, 131 Vt swaps); own equivalence pass, scan flush pass
    * - P6 ECO 1
      - borrowing rule on P6's routed base (not signed off); extracted timing with the ECO's 649 nets unwired
      - incremental global route

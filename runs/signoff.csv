@@ -46,3 +46,27 @@ cla_eco1,setup_slack_ns,0.010287
 cla_eco1,synth_cells,72024
 cla_eco1,timed_endpoints,84392
 cla_eco1,wire_length_um,1.34572e+06
+cla_eco2,bench_cycles,8537
+cla_eco2,bench_fresh_page_cycles,64
+cla_eco2,bench_hit_read_cycle,5
+cla_eco2,bench_hit_write_cycle,5
+cla_eco2,bench_lines_per_kcycle,941
+cla_eco2,bench_miss_lines_per_kcycle,25
+cla_eco2,bench_repacks,165
+cla_eco2,bench_return_cycle,2
+cla_eco2,bench_zero_read_cycle,6
+cla_eco2,cell_area_um2,14103.3
+cla_eco2,core_area_um2,71980.9
+cla_eco2,core_aspect,1.49754
+cla_eco2,die_area_um2,74365
+cla_eco2,eco_cells,80
+cla_eco2,excepted_endpoints,12
+cla_eco2,exceptions,6
+cla_eco2,hold_slack_ns,0.006468
+cla_eco2,max_delays_ns,1
+cla_eco2,period_ns,1
+cla_eco2,power_mw,135.369
+cla_eco2,setup_slack_ns,0.006616
+cla_eco2,synth_cells,72128
+cla_eco2,timed_endpoints,84392
+cla_eco2,wire_length_um,1.34238e+06

@@ -27,7 +27,7 @@ make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P11 COMMIT=b43f
   TREE_DRIVERS='clk_root_buffer$$|clkbuf_[0-9]+_.*clk_root$$'
 ```
 
-The base level passes the sign-off command (SIGNOFF PASS, run P11); two own clock-tree figures and the ECOs' sign-off stay open: see Status.
+The base level passes the sign-off command (SIGNOFF PASS, run P11); ECO 2 passes too; two own clock-tree figures and ECO 1's sign-off stay open: see Status.
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ within 5% of the 320 ps slew limit, midway to its far loads, which cured run P10
 one memory-port net). P11's first whole run (at 9ef1fe3) had failed only on the stale pending row for slew, which was
 then removed.
 
-The design as a whole is **not signed off**, because two of the project's own scripts fail and the ECOs have no
+The design as a whole is **not signed off**, because two of the project's own scripts fail and ECO 1 has no
 passing sign-off run yet. The own checks ran on P11's database: the four-state check, the floorplan check (45.98%),
 the Vt mix (8.7% SLVT) and the scan flush pass, and each fails on its bad input. The clock figures fail: clk insertion
 368.4 ps against 350 and skew 92.3 ps against 80, with the late derate. They stay in `signoff/pending` (keys without a
@@ -94,8 +94,10 @@ printed SIGNOFF FAIL with 27 passed (setup +10.3 ps, hold +6.2 ps, eco_cells 346
 route left and the flow did not stop on, and a port register 50.4 ps from the mean against 50 (cause not traced). ECO 2 (early release, 80 cells, none moved) reads setup +6.6 ps and hold
 +8.0 ps routed (P10's ECO 2 with one round: -10.8 ps), and its equivalence check and scan flush pass. Its second
 round's route first did not run, because the incremental global route had taken the wires of nets on Vt-swapped cells
-while the repair counted only the nets it changed (fixed, commit 2ef2a90); the route then ran by hand. Neither ECO
-has a passing sign-off run yet. The hand-off views of P11 are committed in `views/`, and the integration notes
+while the repair counted only the nets it changed (fixed, commit 2ef2a90); the route then ran by hand. ECO 2's whole
+sign-off run printed **SIGNOFF PASS** (`signoff run signoff/cla_eco2.toml --record`, 30 passed, setup +6.6 ps, hold
++6.5 ps, 80 cells; figures under `cla_eco2` in `runs/signoff.csv`). ECO 1 has no passing sign-off run, and neither
+ECO has its hand-off views built yet. The hand-off views of P11 are committed in `views/`, and the integration notes
 (`doc/integration.rst`) give P11's figures.
 
 `make ci` took 15 minutes with 4 threads in a clean clone of commit d01efb3, beside a detailed route (bench 14 of 14, mutants, coverage, the early sign-off run on the placed database, the floorplan check and its faulty input), against an aim of 20 minutes.
