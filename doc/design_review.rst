@@ -186,7 +186,7 @@ early). A fresh review was given only the requirements and that section, and it 
      - No spare room is kept in the tree for the ECOs.
      - risk
      - Local drivers average about 6 flops against a limit of 16, so ECO flops can join an existing driver near them.
-     - the ECOs' sign-off runs: not yet run on a closed base, open
+     - the ECOs' sign-off runs on run P11's base: ECO 2 SIGNOFF PASS, ECO 1 SIGNOFF FAIL (two shorts, port skew 50.4 ps): open
    * - CT-10
      - Clock routing rules (layers, width, spacing) are missing.
      - risk
