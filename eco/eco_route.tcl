@@ -56,7 +56,18 @@ proc route_held {} {
   foreach macro $macro_masters {
     lappend lefs $platform/lef/$macro.lef
   }
-  exec python3 scripts/def_hold.py --lef [lindex $lefs 0] $work/block.def $work/held.def >@ stdout 2>@ stderr
+  # Nets with a non-default rule (the clock trunks) keep its spacing on the clock layers.
+  set tech [ord::get_db_tech]
+  set low [[$tech findLayer M4] getRoutingLevel]
+  set high [[$tech findLayer [lindex $::signal_layers 1]] getRoutingLevel]
+  set rule_layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
+      lappend rule_layers [$layer getName]
+    }
+  }
+  exec python3 scripts/def_hold.py --lef [lindex $lefs 0] --rule-layers [join $rule_layers ,] \
+    $work/block.def $work/held.def >@ stdout 2>@ stderr
   set failed [catch {exec klayout -b -r scripts/def_hold_check.py -rd source=$work/block.def -rd held=$work/held.def \
     -rd lefs=$lefs 2>@1} log]
   set file [open $work/hold_check.log w]
@@ -148,7 +159,8 @@ proc round_figures {} {
 # A held wire can block a pin of a net to route, and the router then either stops on the pin
 # (DRT-1231, as on ECO 1's window route) or keeps shorts against the held wire through every
 # iteration (72 on ECO 1, 56 of them M2 shorts). The held nets that the message or the
-# violations name lose their wires and join the route, at most twice.
+# violations name lose their wires and join the route, at most four times: on ECO 1 of run
+# P11 two rounds of release left 2 shorts, each against a held net not yet released.
 proc held_nets {names} {
   global block
   set nets {}
@@ -162,6 +174,7 @@ proc held_nets {names} {
 }
 
 set rounds 0
+set max_releases 4
 while 1 {
   set failed [route_held]
   set names {}
@@ -183,10 +196,10 @@ while 1 {
     close $file
   }
   set released [held_nets $names]
-  if {$failed && (![llength $released] || $rounds == 2)} {
+  if {$failed && (![llength $released] || $rounds == $max_releases)} {
     error "eco route: the scratch route failed, see $work/route.log"
   }
-  if {![llength $released] || $rounds == 2} {
+  if {![llength $released] || $rounds == $max_releases} {
     break
   }
   incr rounds

@@ -9,8 +9,9 @@ ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 
 def read_tech(lef_file):
-    """Default width of each routing layer in microns, and the layers of each via."""
+    """Default width and spacing of each routing layer in microns, and the layers of each via."""
     widths = {}
+    spacings = {}
     via_layers = {}
     layer = None
     via = None
@@ -30,9 +31,12 @@ def read_tech(lef_file):
             layer_type = words[1]
         elif layer and layer_type == "ROUTING" and words[0] == "WIDTH" and layer not in widths:
             widths[layer] = float(words[1])
+        elif (layer and layer_type == "ROUTING" and words[0] == "SPACING" and len(words) >= 3
+              and words[2] == ";" and layer not in spacings):
+            spacings[layer] = float(words[1])
         elif via and words[0] == "LAYER":
             via_layers[via].append(words[1])
-    return widths, via_layers
+    return widths, spacings, via_layers
 
 
 def tokens_of(text):
@@ -170,6 +174,31 @@ class Net:
             return (layer, x0 - half, y0 - start_extension, x0 + half, y1 + end_extension, mask)
         raise ValueError(f"{self.name}: diagonal segment on {layer}")
 
+    def spacing_strips(self, layers):
+        """Strips beside each wire of a net with a non-default rule, as wide as its rule's spacing
+        exceeds the layer's, on the given layers. A held net is special, and the router keeps
+        only the default spacing to special wiring, so without them new wires run beside the
+        clock trunk at half its rule's spacing (ECO 1 on run P11: 2.4 fF on clknet_0_clk_root,
+        6 to 9 ps later at a third of the registers)."""
+        if not self.rule:
+            return []
+        spacing = self.tech["rule_spacings"].get(self.rule, {})
+        strips = []
+        rects, _ = self.shapes()
+        for layer, xl, yl, xh, yh, _ in rects:
+            if layer not in layers or layer not in spacing:
+                continue
+            extra = spacing[layer] - self.tech["spacings"][layer]
+            if extra <= 0:
+                continue
+            if xh - xl >= yh - yl:
+                strips.append((layer, xl, yh, xh, yh + extra))
+                strips.append((layer, xl, yl - extra, xh, yl))
+            else:
+                strips.append((layer, xh, yl, xh + extra, yh))
+                strips.append((layer, xl - extra, yl, xl, yh))
+        return strips
+
     def special(self):
         """The net as a SPECIALNETS statement."""
         rects, vias = self.shapes()
@@ -204,11 +233,14 @@ def rect_path(name, layer, xl, yl, xh, yh, mask):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="technology LEF")
+    parser.add_argument("--rule-layers", default="",
+                        help="layers, comma-separated, on which held nets keep their rule's spacing")
     parser.add_argument("source", help="routed DEF")
     parser.add_argument("target", help="DEF with held nets as special nets")
     args = parser.parse_args()
 
-    widths, via_layers = read_tech(args.lef)
+    widths, spacings, via_layers = read_tech(args.lef)
+    rule_layers = [name for name in args.rule_layers.split(",") if name]
     lines = open(args.source).read().split("\n")
     dbu = None
     for line in lines:
@@ -217,8 +249,10 @@ def main():
             break
     tech = {
         "widths": {layer: round(width * dbu) for layer, width in widths.items()},
+        "spacings": {layer: round(spacing * dbu) for layer, spacing in spacings.items()},
         "via_layers": dict(via_layers),
         "rules": {},
+        "rule_spacings": {},
     }
 
     # vias and rules of the DEF itself
@@ -243,12 +277,17 @@ def main():
         elif section == "NONDEFAULTRULES" and words[0] == "-":
             rule = words[1]
             tech["rules"][rule] = {}
+            tech["rule_spacings"][rule] = {}
         elif section == "NONDEFAULTRULES" and words[0] == "+" and words[1] == "LAYER" and "WIDTH" in words:
             tech["rules"][rule][words[2]] = int(words[words.index("WIDTH") + 1])
+            if "SPACING" in words:
+                tech["rule_spacings"][rule][words[2]] = int(words[words.index("SPACING") + 1])
 
     # sections around the nets
     begin_special = end_special = begin_nets = end_nets = None
     for index, line in enumerate(lines):
+        if line.startswith("BLOCKAGES "):
+            sys.exit("def_hold: the DEF has blockages already, which this script does not merge")
         if line.startswith("SPECIALNETS "):
             begin_special = index
         elif line.startswith("END SPECIALNETS"):
@@ -261,6 +300,7 @@ def main():
         sys.exit("def_hold: no NETS section")
 
     held = []
+    strips = []
     regular = []
     held_count = regular_count = rect_count = via_count = 0
     statement = []
@@ -272,6 +312,7 @@ def main():
             continue
         net = Net(words, tech)
         if net.wiring:
+            strips.extend(net.spacing_strips(rule_layers))
             text, rects, vias = net.special()
             held.extend(text)
             held_count += 1
@@ -283,14 +324,21 @@ def main():
         statement = []
         words = []
 
+    # The strips go in as routing blockages ahead of the special nets.
+    blockages = [f"BLOCKAGES {len(strips)} ;"]
+    blockages += [f"    - LAYER {layer} RECT ( {xl} {yl} ) ( {xh} {yh} ) ;" for layer, xl, yl, xh, yh in strips]
+    blockages.append("END BLOCKAGES")
+    blockage_text = "\n".join(blockages) + "\n" if strips else ""
     with open(args.target, "w") as out:
         if begin_special is None:
             out.write("\n".join(lines[:begin_nets]) + "\n")
+            out.write(blockage_text)
             out.write(f"SPECIALNETS {held_count} ;\n")
             special_count = held_count
         else:
             special_count = int(lines[begin_special].split()[1]) + held_count
             out.write("\n".join(lines[:begin_special]) + "\n")
+            out.write(blockage_text)
             out.write(f"SPECIALNETS {special_count} ;\n")
             out.write("\n".join(lines[begin_special + 1:end_special]) + "\n")
         out.write("\n".join(held) + "\n")
@@ -302,7 +350,8 @@ def main():
             out.write("\n".join(regular) + "\n")
         out.write("\n".join(lines[end_nets:]))
     print(f"def_hold: {held_count} nets held as special wiring ({rect_count} rectangles, {via_count} vias), "
-          f"{regular_count} nets left regular")
+          f"{regular_count} nets left regular, {len(strips)} spacing strips beside nets with a rule "
+          f"on {','.join(rule_layers) or 'no layer'}")
 
 
 if __name__ == "__main__":

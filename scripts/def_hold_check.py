@@ -45,6 +45,7 @@ def load(path):
     config.produce_pins = False
     config.produce_lef_pins = False
     config.produce_obstructions = False
+    config.produce_blockages = False
     config.special_routing_suffix = config.routing_suffix
     config.special_routing_datatype = config.routing_datatype
     layout = pya.Layout()
