@@ -59,5 +59,6 @@ signoff-own:
 
 signoff-eco:
 	$(MAKE) eco1 eco2 THREADS=$(THREADS)
+	$(MAKE) -f flow/Makefile.inc views-eco1 views-eco2 THREADS=$(THREADS)
 	signoff run signoff/cla_eco1.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/cla_eco1 | tee build/signoff_cla_eco1.log
 	signoff run signoff/cla_eco2.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/cla_eco2 | tee build/signoff_cla_eco2.log

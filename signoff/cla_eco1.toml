@@ -76,3 +76,28 @@ max = 400
 name = "fit_rule"
 build = "cp rtl/cla_pkg.sv build/eco1/src/rtl/cla_pkg.sv"
 fails = "bench:run/test=review"
+
+# Hand-off views of the ECO database, built by make views-eco1 and committed by make views-commit-eco1
+[[rebuilt]]
+committed = "views/eco1/cla.lef"
+built = "build/eco1/views/cla.lef"
+
+[[rebuilt]]
+committed = "views/eco1/cla_slow.lib"
+built = "build/eco1/views/cla_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco1/cla_typical.lib"
+built = "build/eco1/views/cla_typical.lib"
+
+[[rebuilt]]
+committed = "views/eco1/cla_fast.lib"
+built = "build/eco1/views/cla_fast.lib"
+
+[[rebuilt]]
+committed = "views/eco1/cla_func.sdc"
+built = "build/eco1/views/cla_func.sdc"
+
+[[rebuilt]]
+committed = "views/eco1/cla_shift.sdc"
+built = "build/eco1/views/cla_shift.sdc"

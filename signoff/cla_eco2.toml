@@ -76,3 +76,28 @@ max = 400
 name = "release_condition"
 build = "cp rtl/cla_read_tracker.sv build/eco2/src/rtl/cla_read_tracker.sv"
 fails = "bench:run/test=review"
+
+# Hand-off views of the ECO database, built by make views-eco2 and committed by make views-commit-eco2
+[[rebuilt]]
+committed = "views/eco2/cla.lef"
+built = "build/eco2/views/cla.lef"
+
+[[rebuilt]]
+committed = "views/eco2/cla_slow.lib"
+built = "build/eco2/views/cla_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco2/cla_typical.lib"
+built = "build/eco2/views/cla_typical.lib"
+
+[[rebuilt]]
+committed = "views/eco2/cla_fast.lib"
+built = "build/eco2/views/cla_fast.lib"
+
+[[rebuilt]]
+committed = "views/eco2/cla_func.sdc"
+built = "build/eco2/views/cla_func.sdc"
+
+[[rebuilt]]
+committed = "views/eco2/cla_shift.sdc"
+built = "build/eco2/views/cla_shift.sdc"
