@@ -39,26 +39,34 @@ ci:
 	$(MAKE) -f flow/Makefile.inc check-floorplan check-floorplan-bad THREADS=$(THREADS)
 
 # Full rebuild and sign-off: base design to GDS and views, the sign-off command, the project's own checks, then the
-# two functional ECOs on the base routed database. Each part is also a target of its own.
+# two functional ECOs on the base routed database. Each part is also a target of its own. Run alone, make signoff
+# takes them one after the other; make -j 3 signoff SIGNOFF_JOBS=7 runs the base sign-off, the own checks and the
+# two ECO builds side by side once the base is built, then the two ECO sign-offs side by side. The ECOs' detailed
+# routes never run together (ECO_ROUTE_LOCK).
+.PHONY: base-build signoff-eco1 signoff-eco2
 signoff: signoff-base signoff-own signoff-eco
 
 # The whole pass routes in detail even a global route that the route stage would refuse (ROUTE_ANYWAY=1),
-# so that sign-off judges the layout; the route log then says so. The whole sign-off run writes its figures to
-# runs/signoff.csv (--record), which the record check reads from the commit.
-signoff-base:
+# so that sign-off judges the layout; the route log then says so.
+base-build:
 	$(MAKE) -f flow/Makefile.inc gds views THREADS=$(THREADS) ROUTE_ANYWAY=1
 	$(MAKE) power-sources
+
+# A whole sign-off run writes its figures to runs/signoff.csv (--record), which the record check reads from the
+# commit.
+signoff-base: base-build
 	signoff run signoff/cla.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/cla | tee build/signoff_cla.log
 	tail -1 build/signoff_cla.log | grep -Eq "SIGNOFF (PASS|OPEN)"
 
 # -k runs every own check even after one fails; the target still fails then
-signoff-own:
+signoff-own: base-build
 	$(MAKE) -k xcheck xcheck-selftest
 	$(MAKE) -k -f flow/Makefile.inc check-floorplan check-floorplan-bad clock-figures clock-figures-bad clock-figures-port-bad \
 	  vt-mix vt-mix-bad scan-flush scan-flush-bad THREADS=$(THREADS)
 
-signoff-eco:
-	$(MAKE) eco1 eco2 THREADS=$(THREADS)
-	$(MAKE) -f flow/Makefile.inc views-eco1 views-eco2 THREADS=$(THREADS)
-	signoff run signoff/cla_eco1.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/cla_eco1 | tee build/signoff_cla_eco1.log
-	signoff run signoff/cla_eco2.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/cla_eco2 | tee build/signoff_cla_eco2.log
+signoff-eco: signoff-eco1 signoff-eco2
+signoff-eco1 signoff-eco2: signoff-eco%: base-build
+	$(MAKE) eco$* THREADS=$(THREADS)
+	$(MAKE) -f flow/Makefile.inc views-eco$* THREADS=$(THREADS)
+	signoff run signoff/cla_eco$*.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/cla_eco$* | tee build/signoff_cla_eco$*.log
+	tail -1 build/signoff_cla_eco$*.log | grep -Eq "SIGNOFF (PASS|OPEN)"

@@ -63,7 +63,7 @@ eco1-synth eco2-synth: eco%-synth: eco%-src
 # that it never runs beside another large route. The repair then works on the extracted wires
 # of that route, and the nets that it changed are routed again in the same way. The finish
 # stage adds filler.
-ECO_ROUTE_LOCK ?=
+ECO_ROUTE_LOCK ?= build/eco_route.lock
 ECO_LOCKED = $(if $(ECO_ROUTE_LOCK),flock $(ECO_ROUTE_LOCK))
 eco1-phys eco2-phys: eco%-phys:
 	mkdir -p build/eco$*/logs
