@@ -8,7 +8,7 @@ cla,bench_miss_lines_per_kcycle,25
 cla,bench_repacks,134
 cla,bench_return_cycle,2
 cla,bench_zero_read_cycle,6
-cla,cell_area_um2,14099.3
+cla,cell_area_um2,14099
 cla,core_area_um2,71980.9
 cla,core_aspect,1.49754
 cla,die_area_um2,74365
@@ -18,7 +18,7 @@ cla,hold_slack_ns,0.008033
 cla,max_delays_ns,1
 cla,period_ns,1
 cla,power_mw,135.343
-cla,setup_slack_ns,0.009105
+cla,setup_slack_ns,0.009107
 cla,synth_cells,71894
 cla,timed_endpoints,84392
 cla,wire_length_um,1.34141e+06
