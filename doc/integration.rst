@@ -8,10 +8,13 @@ over the whole block, so the chip routes nothing across it. The 18 SRAM macros a
 specified in the Sharjah-CLA interface specification. This note gives what the chip needs to place, wire, clock, supply
 and test the block.
 
-Every figure below comes from run P11, the current base routed database (RTL of commit b8d3fac, flow of commit b43f648,
-whose routed-database repair adds slew buffers), read by the views of ``make views`` and by the first whole sign-off run
-of that database (commit 9ef1fe3). **Run P11 is not signed off.** Figures that go through the SRAMs rest on a
-typical-only SRAM model and are estimates, and are marked so.
+Every figure below comes from run P12, the current base routed database, unless another run is named. In P12, run
+P11's build is kept up to the first routed-database repair, and every stage from the first held route on is run again
+with new wires kept at the clock trunks' non-default spacing (RTL of commit b8d3fac, flow of commit 73f96b9). The
+figures are read from the views of ``make views`` (committed as 5462b45) and from the whole sign-off run of that
+database. **The design is not signed off.** Run P12 passes the sign-off command, but the project's own clock insertion
+and skew figures miss their targets (see Known limits). Figures that go through the SRAMs rest on a typical-only SRAM
+model and are estimates, and are marked so.
 
 Views
 -----
@@ -49,7 +52,7 @@ Pin map
 -------
 
 Pins are placed by ``flow/pins.tcl`` on the routing tracks of their edge, in data-flow order, and read here from run
-P11's abstract (``build/flow/views/cla.lef``). Positions are pin centres from the die's lower left corner. Nothing is
+P12's abstract (``build/flow/views/cla.lef``). Positions are pin centres from the die's lower left corner. Nothing is
 placed on the north edge, which the metadata macros fill.
 
 ======  =====  =====  =====================  ==========================  ==================================
@@ -107,9 +110,9 @@ Port budgets count from the mean clock arrival at the block's registers, not fro
 sign-off's ``at_mean_arrival clk``, which picks the register whose clock arrival is nearest the mean of all registers'
 arrivals, and every input and output delay on a clk port is set with that register's clock pin as its reference
 (``-reference_pin``). The tree's latency therefore cancels. A neighbour whose registers are clocked at the block's mean
-arrival has exactly the budget below. In run P11 the mean arrival is 286.9 ps at SS (see Clocks), and the register
-chosen for mode func is ``u_read_tracker.gen_entry[0].data[46]`` (``-reference_pin`` in ``views/cla_func.sdc``). Mode
-shift picks ``u_register_file.free_entries[172]``.
+arrival has exactly the budget below. In run P12 the mean arrival is 286.6 ps at SS (see Clocks), and the register
+chosen for mode func is ``u_front_end.gen_entry[2].line[101]`` (``-reference_pin`` in ``views/cla_func.sdc``). Mode
+shift picks ``u_register_file.released_entries[128]``.
 
 Example: ``cmp_valid`` has an input delay of 400 ps. The compressor's register, clocked at the block's mean arrival, has
 400 ps for its clock-to-output and the wire to the pin, and the block closes the remaining 600 ps less uncertainty to
@@ -131,18 +134,18 @@ Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV on cells and nets.
 but ``clk`` and ``axi_aclk`` has 4,000 ps input and output delay (40% of the 10 ns period) against the mean arrival.
 
 The Liberty views give the same interfaces as arcs from ``clk`` at the pin, with the tree's latency inside them. At the
-sign-off loads (10 fF, and 20 fF on ``mem_*``), the views of run P11 give:
+sign-off loads (10 fF, and 20 fF on ``mem_*``), the views of run P12 give:
 
 ==============================  ====================  ====================  ====================
 arc                             SS                    TT                    FF
 ==============================  ====================  ====================  ====================
-clk to ``cmp_ready``              603.6 ps              457.4 ps              379.4 ps
-clk to ``dcp_*``, latest          567.6 ps              427.4 ps              351.2 ps
-clk to ``mem_*``, latest          659.2 ps              490.4 ps              415.4 ps
-setup, ``cmp_*`` worst            147.2 ps              129.8 ps              120.9 ps
-setup, ``mem_*`` worst            109.1 ps              73.9 ps               64.8 ps
+clk to ``cmp_ready``              603.0 ps              456.9 ps              379.0 ps
+clk to ``dcp_*``, latest          567.6 ps              427.3 ps              351.2 ps
+clk to ``mem_*``, latest          658.7 ps              489.9 ps              414.9 ps
+setup, ``cmp_*`` worst            147.3 ps              129.8 ps              120.9 ps
+setup, ``mem_*`` worst            109.6 ps              74.4 ps               65.2 ps
 hold, ``cmp_*`` worst             228.8 ps              182.8 ps              160.3 ps
-hold, ``mem_*`` worst             210.5 ps              171.6 ps              153.3 ps
+hold, ``mem_*`` worst             209.9 ps              171.1 ps              152.9 ps
 ==============================  ====================  ====================  ====================
 
 The hold figures are large because a port register sees the clock about 290 ps after the pin (SS) and its input path is
@@ -163,7 +166,7 @@ clock          source                     period      modes
 =============  =========================  ==========  ===========================================================
 
 The insertion delay of each clock as a neighbour sees it, from the Liberty views' clock tree paths and the views' clock
-report (``build/flow/views/cla_CORNER_clocks.rpt``), run P11, measured from a rising edge at the ``clk`` pin with an
+report (``build/flow/views/cla_CORNER_clocks.rpt``), run P12, measured from a rising edge at the ``clk`` pin with an
 ideal input slew:
 
 ==================================================  ========  ========  ========
@@ -171,7 +174,7 @@ figure                                              SS        TT        FF
 ==================================================  ========  ========  ========
 latest register, Liberty ``max_clock_tree_path``    340.9 ps  282.7 ps  252.3 ps
 earliest register, Liberty ``min_clock_tree_path``  19.7 ps   15.7 ps   13.8 ps
-mean arrival at the clk registers, with 5% OCV      286.9 ps  231.5 ps  202.4 ps
+mean arrival at the clk registers, with 5% OCV      286.6 ps  231.3 ps  202.1 ps
 mean arrival at the axi_clk registers, 5% OCV       267.1 ps  192.6 ps  151.9 ps
 ``axi_aclk`` rising at its pin (10 fF)              193.0 ps  135.3 ps  103.5 ps
 ``axi_aclk`` falling at its pin (10 fF)             210.3 ps  146.8 ps  112.6 ps
@@ -181,23 +184,22 @@ The earliest register is the divider flop, which sits beside the clock entry on 
 register is clocked from the tree. A neighbour that matches its tree to the block should aim at the mean arrival, since
 the port budgets count from it.
 
-The project's own clock figures (``make clock-figures``, run record "Run P11: slew buffers on the extracted wires",
-section "Own checks on the same database") read the tree at SS on extracted wires with the SDC's driver on ``clk``.
-They put the insertion delay of clk at 368.4 ps with the late derate (350.9 ps nominal) and its skew at 92.3 ps, and
-the insertion delay of axi_clk at 298.0 ps with 4.5 ps of skew. The region means and the SRAM clock arrivals were not
-read again on P11, whose tree is run P10's. On P10 the region means ran from 276.2 ps in the north-west to 310.1 ps in
-the north-east. The SRAM clock pins hang on the same tree a stage ahead of the flops and are left out of the mean, and
-the latest of them was at 329.6 ps on P10.
+The project's own clock figures (``make clock-figures``, run record "Run P12: the clock trunks' spacing kept in the
+held routes", section "Own checks on the same database") read the tree at SS on extracted wires with the SDC's driver
+on ``clk``. In run P12 they put the insertion delay of clk at 368.4 ps with the late derate (350.8 ps nominal) and its
+skew at 92.3 ps, and the insertion delay of axi_clk at 298.0 ps with 4.5 ps of skew. The region means run from
+276.1 ps in the north-west to 309.6 ps in the north-east. The SRAM clock pins hang on the same tree a stage ahead of
+the flops and are left out of the mean, and the latest of them is at 329.0 ps.
 
 With the SDC's BUFx4_ASAP7_75t_R on ``clk`` in place of an ideal edge, sign-off's clocks check read a mean clk arrival
-of 296.2 ps at SS, 237.5 ps at TT and 206.6 ps at FF in run P11, and 276.4 ps, 198.6 ps and 156.1 ps on axi_clk.
+of 295.8 ps at SS, 237.2 ps at TT and 206.3 ps at FF in run P12, and 276.4 ps, 198.6 ps and 156.1 ps on axi_clk.
 
 Forwarded AXI clock
 -------------------
 
 ``axi_aclk`` is the AXI domain's clock, clk divided by 2. The divider flop toggles on every rising edge of clk, so both
 edges of ``axi_aclk`` follow a rising edge of clk at the clk pin, by the delays in the table above (193.0 ps for the
-rising edge at SS in run P11). At the pin, ``axi_aclk`` therefore leads the core registers' mean clk arrival by about
+rising edge at SS in run P12). At the pin, ``axi_aclk`` therefore leads the core registers' mean clk arrival by about
 94 ps at SS. Inside, the AXI registers are clocked at a mean of 267.1 ps after the clk edge at the pin (SS), about 74 ps
 after ``axi_aclk`` leaves its pin.
 
@@ -237,7 +239,7 @@ The full rules, with what happens to a transfer at the first edge, are in the Sh
 Scan
 ----
 
-Full scan has 16 chains. Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``, stitched by placement. Run P11's
+Full scan has 16 chains. Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``, stitched by placement. Run P12's
 chains hold 18,121 scan flops, 1,133 in chains 0 to 8 and 1,132 in chains 9 to 15, with two lockup latches
 (DLLx1_ASAP7_75t_L) where chains 10 and 11 pass between the clk and AXI trees. The divider flop and the four reset
 synchronizer flops are not on a chain. The list of chains with their first and last flops is
@@ -258,15 +260,15 @@ and both resets are timed as ordinary inputs because the tester drives them on t
 ``test_mode`` at 1 is not a mode of its own in the constraints. The scan flops (SDFH) have only an inverting output, so
 each one inverts what it passes on: a bit shifted in appears at ``scan_out`` complemented once for each flop of the
 chain, and a pattern generator must allow for it. ``make scan-flush`` shifts a pattern through every chain of the final
-netlist, and passes on run P11.
+netlist, and passes on run P12.
 
-In run P11's sign-off, mode shift meets setup with 4.63 ns to spare at SS and hold with 8.0 ps at FF. The tightest
-shift output is ``axi_rvalid``, whose hold is met by 9.0 ps at FF, and ``rst_n`` meets removal by 20.3 ps at FF.
+In run P12's sign-off, mode shift meets setup with 4.63 ns to spare at SS and hold with 8.0 ps at FF. The tightest
+shift output is ``axi_rdata[24]``, whose hold is met by 8.4 ps at FF, and ``rst_n`` meets removal by 20.9 ps at FF.
 
 Supplies and IR drop
 --------------------
 
-VDD and VSS are pins on M9 (run P11's abstract), each 15 vertical straps of 1.6 um from y 2.151 to 221.409 um, one
+VDD and VSS are pins on M9 (run P12's abstract), each 15 vertical straps of 1.6 um from y 2.151 to 221.409 um, one
 every 21.6 um. The first VSS strap is centred at x 7.032 um and the first VDD strap at x 17.832 um, so the two rails
 alternate 10.8 um apart. The block's static IR drop is judged with the supply fed from bumps, not along whole straps:
 each rail has a bump every 43.2 um in both directions on every second of its straps (VDD bumps centred at x 17.832 +
@@ -275,17 +277,17 @@ pad. The points are in
 ``signoff/cla_power_sources.toml``. The chip must feed the straps at least as densely.
 
 The specification allows 3% of static drop per rail, and in a hierarchy the levels' drops add, so the chip's own drop
-from the bumps inward must fit in what the block leaves. Run P11's sign-off ir check read a worst static drop of
+from the bumps inward must fit in what the block leaves. Run P12's sign-off ir check read a worst static drop of
 18.8 mV on each rail at 135.3 mW (typical corner, 0.70 V), 2.69% on VDD and 2.68% on VSS. Both worst points lie at the
-north edge beside the SRAM clock buffers, near x 206 to 210 um. The block therefore uses 89.5% of the 3% on each rail
-and leaves about 0.31% (2.2 mV) to the levels above it. Run P6 read 2.64% on each rail. These figures rest on the macro
+north edge beside the SRAM clock buffers, near x 206 to 210 um. The block therefore uses 89.5% of the 3% on VDD and 89.4%
+on VSS, and leaves about 0.31% (2.2 mV) on each rail to the levels above it. Run P6 read 2.64% on each rail. These figures rest on the macro
 power below and are estimates.
 
 Macro power
 -----------
 
 The SRAM views are typical-only models with power figures of their own, and the power and IR checks add the
-specification's figure for each macro on top. In run P11's sign-off power check the macros took 50.9 mW by their
+specification's figure for each macro on top. In run P12's sign-off power check the macros took 50.9 mW by their
 views, and the specification's figures below add 48 mW, so the macros account for 98.9 mW of the 135.3 mW in all
 (typical corner, with the workload's activity). Both parts are estimates.
 
@@ -325,28 +327,29 @@ synthesis (which must also fail on a netlist with one gate inverted) and a scan 
 ``u_memory_port`` and ``u_front_end``. ``make signoff-eco`` builds both and runs each one's sign-off.
 
 ``make signoff`` rebuilds all three from a clean checkout and runs their sign-off. Both ECOs are being built on run
-P11's base database and are not signed off, so this note gives no ECO figure and their views have not been written yet.
+P12's base database and are not signed off, so this note gives no ECO figure and their views have not been written yet.
 
 Known limits
 ------------
 
-- Run P11 is not signed off. Its first whole sign-off run (signoff 1.6d, with ``--record``, at commit 9ef1fe3) ended in
-  SIGNOFF FAIL with 28 checks passed. Its one failure was a pending row for slew under which nothing failed any more,
-  since the worst slew is 297.1 ps at SS against 320 ps. Setup is met by 9.1 ps at SS (``u_memory_port.read_pointer[2]``
-  to ``u_memory_port.mem_req_data[372]``) and hold by 8.0 ps at FF in both modes, and every output hold, removal and
-  recovery check passes, as do drc, lvs, grid, ir and power. The row has been removed, and a second whole run on the
-  same database is in progress.
-- The clk tree misses its targets: 368.4 ps of insertion with the late derate (350.9 ps nominal) against 350 ps, and
-  92.3 ps of skew against 80 ps (run P11, ``make clock-figures``). The port registers meet their limit: in run P11's
-  sign-off none of the 2,231 sits more than 50 ps (5% of the period) from the mean arrival, 44.6 ps at worst at SS
-  (``u_repack_engine.page[0]``) and 43.1 ps at FF. axi_clk meets its targets (298.0 ps, 4.5 ps).
+- Run P12 passes the sign-off command, but the design is not signed off while the project's own clock figures miss
+  their targets (next item). The whole sign-off run on P12 (signoff 1.6d, with ``--record``, from a clean checkout of
+  commit 5462b45) printed SIGNOFF PASS with 29 checks passed, and its figures are recorded in ``runs/signoff.csv``.
+  Setup is met by 9.107 ps at SS (``u_memory_port.read_pointer[2]`` to ``u_memory_port.mem_req_data[372]``) and hold
+  by 8.033 ps at FF in both modes, and the worst slew is 297.1 ps at SS against 320 ps. The port registers meet their
+  limit: none of the 2,231 sits more than 50 ps (5% of the period) from the mean arrival, 44.9 ps at worst at SS
+  (``u_repack_engine.page[0]``) and 43.3 ps at FF. The static IR drop is 2.6854% on VDD and 2.683% on VSS at
+  135.34 mW, an estimate because it rests on the macro power.
+- The clk tree misses its targets in run P12 (``make clock-figures``): 368.4 ps of insertion with the late derate
+  (350.8 ps nominal) against 350 ps, and 92.3 ps of skew against 80 ps. Both stay open in ``signoff/pending``. The tree
+  is run P10's, which P11 and P12 kept. axi_clk meets its targets (298.0 ps, 4.5 ps).
 - The Liberty views have no arcs on the other 107 AXI ports, because the model can relate an arc only to one of its own
   ports and both AXI clocks start inside the block. Time them at the top with the budgets above against ``axi_aclk`` at
   its pin, or flat from ``cla.v`` and the SPEF. ``axi_aclk`` itself has its clk arc.
 - The kit has one set of extraction rules, so the three SPEF files carry the same parasitics (241.3 pF of wire at every
-  corner in run P11's sign-off).
+  corner in run P12's sign-off).
 - The SRAMs have typical-only views, used at every corner with 10% derates. Timing through them, macro power and the IR
   drop that rests on it are estimates.
 - The GDS holds the SRAMs as empty cells, since the platform ships no layout of them. The chip must merge their layout,
   and the block's DRC and LVS took them as black boxes by their LEF pins. DRC ran on 157 of the die's 782 windows in
-  run P11's sign-off, and LVS traced metal and vias to the cells' pins without extracting devices.
+  run P12's sign-off, and LVS traced metal and vias to the cells' pins without extracting devices.
