@@ -242,6 +242,33 @@ the figure.
      - 0
      - 0 router (drc pass)
      - SIGNOFF PASS, 30 passed; eco_cells 80 (0 moved, 131 Vt swaps); own equivalence pass, scan flush pass
+   * - P12
+     - P11 through the first repair, then the held routes keeping the clock trunks' spacing (73f96b9); sign-off at 5462b45 (-j 7, 5,834 s)
+     - sign-off
+     - +9.1
+     - 0
+     - +8.0 ps
+     - 0
+     - 0 router (drc pass, 157 windows)
+     - SIGNOFF PASS, 29 passed; slew 297.1 ps; 135.34 mW, IR 2.69%, port skew 44.9 ps
+   * - P12 ECO 1
+     - borrowing rule on P12's base, held routes with the trunks' spacing and up to four releases
+     - routed, own timing
+     - +10.1
+     - 0
+     - +8.0 ps
+     - 0
+     - 0 router
+     - eco_cells 337 (0 moved); own equivalence pass, scan flush pass, port spread 47.5 ps; whole sign-off run under way
+   * - P12 ECO 2
+     - early release on P12's base
+     - routed, own timing
+     - +6.3
+     - 0
+     - +8.0 ps
+     - 0
+     - 0 router
+     - eco_cells 77 (0 moved, 126 Vt swaps); own equivalence pass, scan flush pass, port spread 44.8 ps; whole sign-off run under way
    * - P6 ECO 1
      - borrowing rule on P6's routed base (not signed off); extracted timing with the ECO's 649 nets unwired
      - incremental global route
@@ -262,5 +289,5 @@ the figure.
      - 88 cells added, 38 removed, 0 moved; not routed in detail (router memory)
 
 Records: `P1 <p1_first_placement.rst>`_, `P2 and P3 <p2_clean_pass.rst>`_, `P4 <p4_first_full_pass.rst>`_, `P5 and P6 <p5_second_full_pass.rst>`_,
-`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `P9 and P10 <p10_signoff.rst>`_, `P11 <p11_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_, `ECOs on P8 <eco_p8.rst>`_, `ECO 2 on P10 <eco_p10.rst>`_, `ECOs on P11 <eco_p11.rst>`_; on P6's clock tree,
+`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `P9 and P10 <p10_signoff.rst>`_, `P11 <p11_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_, `ECOs on P8 <eco_p8.rst>`_, `ECO 2 on P10 <eco_p10.rst>`_, `ECOs on P11 <eco_p11.rst>`_, `P12 <p12_signoff.rst>`_, `ECOs on P12 <eco_p12.rst>`_; on P6's clock tree,
 `scan chains restitched <scan_restitch.rst>`_.

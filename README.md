@@ -7,9 +7,9 @@ longer fits beside its buddy, the block rewrites the page through a one-page buf
 which cuts the line out of its bin for the decompressor. It is one flat ASAP7 block with 18 SRAM macros, clocked at
 1.0 GHz so that one line per cycle carries the channel's 64 GB/s.
 
-![Layout of run P11: cells shaded by unit, SRAM macros named by group and way, the clock entry and the upper levels of the clock tree](doc/images/cla_layout.png)
+![Layout of run P12: cells shaded by unit, SRAM macros named by group and way, the clock entry and the upper levels of the clock tree](doc/images/cla_layout.png)
 
-The picture shows run P11 after detailed routing and the two rounds of the routed-database repair with their held routes (flow of commit b43f648). The 16 metadata cache RAMs (class high, class
+The picture shows run P12 after detailed routing and the two rounds of the routed-database repair with their held routes (flow of commit 73f96b9). The 16 metadata cache RAMs (class high, class
 low, state and tag, one of each per way) sit along the north edge and the repack engine's two buffer RAMs at the east
 edge. Cells are shaded by unit. Flops carry their unit in their names, and every other cell takes the unit that most of
 the cells it shares a net with carry, so the shading follows the logic cones. The clock enters at the `clk` pin on the
@@ -18,54 +18,50 @@ toward the root) down to the loads of its 16 level-4 buffers (`clkbuf_4_*`). The
 below, 16 x 9 um where the tag RAMs of ways 1 and 3 meet the logic, with the signal wires by layer and the power grid
 left out.
 
-![Wiring detail of run P11 at the tag RAMs of ways 1 and 3, M2 to M7](doc/images/cla_wiring.png)
+![Wiring detail of run P12 at the tag RAMs of ways 1 and 3, M2 to M7](doc/images/cla_wiring.png)
 
 Both pictures are generated from the run's DEF by `scripts/layout_picture.py`:
 
 ```
-make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P11 COMMIT=b43f648 \
+make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P12 COMMIT=73f96b9 \
   TREE_DRIVERS='clk_root_buffer$$|clkbuf_[0-9]+_.*clk_root$$'
 ```
 
-The base level passes the sign-off command (SIGNOFF PASS, run P11); ECO 2 passes too; two own clock-tree figures and ECO 1's sign-off stay open: see Status.
+The base level passes the sign-off command (SIGNOFF PASS, run P12). The whole sign-off runs of both ECOs on P12 are under way, two own clock-tree figures stay open, and the release record is not made yet, so the design is not signed off: see Status.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | sign-off: setup +9.1 ps at SS, hold +8.0 ps at FF in both modes, removal and output hold met: met | P11, `signoff run` (P10: +9.3 ps; P8: -10.7 ps) |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | sign-off: setup +9.1 ps at SS, hold +8.0 ps at FF in both modes, removal and output hold met: met | P12, `signoff run` (P11: +9.1 ps; P8: -10.7 ps) |
 | write throughput | 941 lines per 1,000 cycles (bar 940) | 941, checked to the cycle (16 lines in 17 cycles) | bench `test=workload` |
 | hit to memory request | within 7 cycles | 5, checked exactly | bench `test=workload` |
 | memory response to line | within 4 cycles | 2, checked exactly | bench `test=workload` |
 | cells | about 50,000 (estimate) | 72,002 at TRACKER_DEPTH 8, the smallest depth; 71,912 after the post-freeze RTL change (71,894 in P6's record) | P2, P4, P5; P6 |
 | outline | 3:2, 46% starting utilization | core 328.32 x 219.24 um, 46.0%, aspect 1.4975; die 332.64 x 223.56 um (74,365 um2) | P6, `signoff run` (goals pass) |
-| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 368.4 ps with the late derate (350.9 nominal) and skew 92.3 ps: not met; port registers 44.6 ps (0 of 2,231 over): met; axi_clk 298.0 ps, met | P11 (P10's tree), `make clock-figures` and `signoff run` (clocks); P8: 369.3 ps, 93.3 ps |
-| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.69%, VSS 2.68% at 135.34 mW | P11, `signoff run` (ir) |
-| SLVT share | at most 35% of cells | 8.7% of 88,083 cells (routed) | P11, `make vt-mix` |
-| signal layers | M1 to M7 | routed on M2 to M7, 1,341,400 um, 0 router violations | P11 |
-| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows, and with `--seed 1` and `--seed 2`), PASS lvs | P11, `signoff run` |
-| slew | 320 ps | 297.1 ps at SS, 0 pins over: met | P11, `signoff run` (electrical); P10: 321.9 ps on 2 pins, P8: 336.5 ps on 5 |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (mutant 27 killed by `test=fill`) | `signoff run --only lock,design,bench,mutants,coverage` on commit 2f9a548, and P11's sign-off |
+| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 368.4 ps with the late derate (350.8 nominal) and skew 92.3 ps: not met; port registers 44.9 ps (0 of 2,231 over): met; axi_clk 298.0 ps, met | P12 (P10's tree), `make clock-figures` and `signoff run` (clocks); P8: 369.3 ps, 93.3 ps |
+| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.69%, VSS 2.68% at 135.34 mW (estimate: typical-only SRAM views) | P12, `signoff run` (ir) |
+| SLVT share | at most 35% of cells | 8.7% of 88,080 cells (routed) | P12, `make vt-mix` |
+| signal layers | M1 to M7 | routed on M2 to M7, 1,341,400 um, 0 router violations | P12 |
+| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs; on P11 also with `--seed 1` and `--seed 2` | P12 and P11, `signoff run` |
+| slew | 320 ps | 297.1 ps at SS, 0 pins over: met | P12, `signoff run` (electrical); P10: 321.9 ps on 2 pins, P8: 336.5 ps on 5 |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (mutant 27 killed by `test=fill`) | `signoff run --only lock,design,bench,mutants,coverage` on commit 2f9a548, and P12's sign-off |
 | coverage | 90% of lines and branches | 99.8% and 99.3% | the same runs |
 
 ## Status
 
-The base level `cla` passes the sign-off command on run P11 (`runs/p11_signoff.rst`): **SIGNOFF PASS**,
-29 checks passed, recorded in `runs/signoff.csv` (`signoff run signoff/cla.toml --record` at commit 2449b58, on the
-database that a clean clone built from an empty build folder with THREADS=8, through the detailed route at commit
-8bc023b and from the routed-database repair on at b43f648; views committed as 1f27161). Setup +9.1 ps at SS and hold
-+8.0 ps at FF in both modes, worst slew 297.1 ps, port skew 44.6 ps, IR 2.69%, 135.34 mW; drc passed on its 157
-windows and on two more draws (`--seed 1`, `--seed 2`). The repair now buffers every net that its extraction reads
-within 5% of the 320 ps slew limit, midway to its far loads, which cured run P10's slew miss (321.9 ps on two loads of
-one memory-port net). P11's first whole run (at 9ef1fe3) had failed only on the stale pending row for slew, which was
-then removed.
+The base level `cla` passes the sign-off command on run P12 (`runs/p12_signoff.rst`): **SIGNOFF PASS**,
+29 checks passed, recorded in `runs/signoff.csv` (`signoff run signoff/cla.toml -j 7 --record` at commit 5462b45).
+Setup +9.1 ps at SS and hold +8.0 ps at FF in both modes, worst slew 297.1 ps, port skew 44.9 ps, IR 2.69%,
+135.34 mW. P12 is run P11 (which also passed, `runs/p11_signoff.rst`) from its first routed-database repair on, with
+the held routes that now keep the clock trunks' spacing. P11 itself was built by a clean clone from an empty build
+folder with THREADS=8.
 
-The design as a whole is **not signed off**, because two of the project's own scripts fail and ECO 1 has no
-passing sign-off run yet. The own checks ran on P11's database: the four-state check, the floorplan check (45.98%),
-the Vt mix (8.7% SLVT) and the scan flush pass, and each fails on its bad input. The clock figures fail: clk insertion
-368.4 ps against 350 and skew 92.3 ps against 80, with the late derate. They stay in `signoff/pending` (keys without a
-colon, which the sign-off command does not judge) with their best figure and cause, after three tree structures of
-our own (`runs/p7_closure.rst`).
+The design as a whole is **not signed off**. The own checks ran on P12's database: the four-state check, the floorplan
+check (45.98%), the Vt mix (8.7% SLVT) and the scan flush pass, and each fails on its bad input. The clock figures fail:
+clk insertion 368.4 ps against 350 and skew 92.3 ps against 80, with the late derate. They stay in `signoff/pending`
+(keys without a colon, which the sign-off command does not judge) with their best figure and cause, after three tree
+structures of our own (`runs/p7_closure.rst`). No release record has been made yet (see below).
 
 **RTL freeze**: the RTL is frozen at commit b4b21d6 with TRACKER_DEPTH 8: 72,002 synthesized cells, a core of
 328.32 x 219.24 um (46% starting utilization, 3:2, west to east the long side), die 332.64 x 223.56 um. After freeze
@@ -85,20 +81,19 @@ skew read 52.8 ps (against 50). Both faults are fixed in the flow (margins back 
 check that fails on the old rule). Run P8, from a clean checkout with these fixes, reached global route at -5.0 ps
 setup and -17.9 ps hold with no overflow, and was the best routed base until P10.
 
-The two functional ECOs (`doc/eco.rst`) were patched into run P11's final database, the base that passes the
-sign-off command (`runs/eco_p11.rst`). Each routed patch is now repaired in two rounds on its own extraction, each
-followed by a held route of what changed. ECO 1 (borrowing rule) adds 346 cells and moves none (at most 400); on its
-routed database the project's timing script reads setup +10.3 ps and hold +8.0 ps (on P8's base without the repair:
--117.4 ps), its own equivalence check passes and fails on a wrong patch, and its scan flush passes. Its whole sign-off run
-printed SIGNOFF FAIL with 27 passed (setup +10.3 ps, hold +6.2 ps, eco_cells 346): two M2 shorts that the patch's held
-route left and the flow did not stop on, and a port register 50.4 ps from the mean against 50 (cause not traced). ECO 2 (early release, 80 cells, none moved) reads setup +6.6 ps and hold
-+8.0 ps routed (P10's ECO 2 with one round: -10.8 ps), and its equivalence check and scan flush pass. Its second
-round's route first did not run, because the incremental global route had taken the wires of nets on Vt-swapped cells
-while the repair counted only the nets it changed (fixed, commit 2ef2a90); the route then ran by hand. ECO 2's whole
-sign-off run printed **SIGNOFF PASS** (`signoff run signoff/cla_eco2.toml --record`, 30 passed, setup +6.6 ps, hold
-+6.5 ps, 80 cells; figures under `cla_eco2` in `runs/signoff.csv`). ECO 1 has no passing sign-off run, and neither
-ECO has its hand-off views built yet. The hand-off views of P11 are committed in `views/`, and the integration notes
-(`doc/integration.rst`) give P11's figures.
+The two functional ECOs (`doc/eco.rst`) are patched into run P12's final database (`runs/eco_p12.rst`). ECO 1 on
+P11 had failed its sign-off on two shorts and a port register 50.4 ps from the mean (`runs/eco_p11.rst`). Comparing
+its sign-off parasitics with the base's showed new ECO wires beside the clock trunk `clknet_0_clk_root` (2.4 fF),
+because the held route keeps only the default spacing to held wires while the trunk's rule doubles it. The held route
+now puts routing blockages of the extra spacing beside every wire with a rule, and releases the held nets in the way up
+to four times (commit 73f96b9). The base's own repair uses the same route, which made run P12.
+
+ECO 1 (borrowing rule) on P12 adds 337 cells and moves none (at most 400), routes with 0 violations, and reads setup
++10.1 ps and hold +8.0 ps in the project's timing script; its port spread is 47.5 ps on its views. ECO 2 (early release)
+adds 77 cells, moves none, and reads setup +6.3 ps and hold +8.0 ps. For both, the own equivalence check passes and
+fails on a wrong patch, and the scan flush passes. Their views are committed in `views/eco1` and `views/eco2` and
+listed under `[[rebuilt]]` in their sign-off configurations. Their whole sign-off runs on P12 are under way. ECO 2
+passed on P11 (`runs/eco_p11.rst`).
 
 `make ci` took 15 minutes with 4 threads in a clean clone of commit d01efb3, beside a detailed route (bench 14 of 14, mutants, coverage, the early sign-off run on the placed database, the floorplan check and its faulty input), against an aim of 20 minutes.
 
@@ -112,11 +107,12 @@ ECO has its hand-off views built yet. The hand-off views of P11 are committed in
 | `make model` | the Murphi protocol models and the reference model's self-test (outside CI) |
 | `make -f flow/Makefile.inc place` | synthesis and the project's own stages through placement |
 | `make xcheck` | four-state Icarus run: no control output is unknown after reset |
-| `make signoff` | the base design to GDS (with the routed-database ECO stages) and views, the whole sign-off command (`--record`), the own checks (four-state, floorplan, clock tree, Vt mix, scan flush), then both ECOs (hours; outside CI) |
+| `make signoff` | the base design to GDS (with the routed-database ECO stages) and views, the whole sign-off command (`--record`), the own checks (four-state, floorplan, clock tree, Vt mix, scan flush), then both ECOs with their views and sign-off (hours; outside CI). `make -j 3 signoff SIGNOFF_JOBS=7` runs the parts side by side once the base is built |
 | `make -f flow/Makefile.inc eco` | the routed-database timing repair (ECO) stages, func then shift mode, after detailed routing |
 | `make -f flow/Makefile.inc pictures RUN=... COMMIT=...` | the README's layout picture and wiring detail from `build/flow/6_final.def`, each at most 250 KB |
 | `make views` | the hand-off views of the routed base database in `build/flow/views/`: LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode (`make views-eco1`, `make views-eco2` for the ECOs) |
 | `make views-commit` | builds the views and copies the LEF, Liberty and SDC files into `views/`, which sign-off's rebuilt check compares |
+| `make -f flow/Makefile.inc views-commit-eco1` | the same for ECO 1 into `views/eco1` (and `views-commit-eco2`) |
 | `make -f flow/Makefile.inc build/flow/6_final.png` | the whole routed layout with its signal wiring |
 | `make power-sources` | writes the supply feed points (bumps every 43.2 um on each rail) from the grid and fails unless they equal the committed `signoff/cla_power_sources.toml` |
 
