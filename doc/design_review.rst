@@ -190,8 +190,8 @@ early). A fresh review was given only the requirements and that section, and it 
    * - CT-10
      - Clock routing rules (layers, width, spacing) are missing.
      - risk
-     - Clock nets route on M4 to M7 with default rules. A non-default rule was not applied.
-     - run P7: skew 71 ps at the tree stage (placement estimates) and 100.1 ps routed (nominal); runs P10 and P11 92.3 ps with the late derate against 80 ps: open
+     - Clock nets route on M4 to M7. The tree builder gives its two trunk nets (``clk_root``, ``clknet_0_clk_root``) a rule of double spacing, and the other clock nets have default rules. The held routes of the repair and of the ECOs now keep the trunk rule's spacing, after ECO 1 on run P11 put 2.4 fF beside the trunk.
+     - run P7: skew 71 ps at the tree stage (placement estimates) and 100.1 ps routed (nominal); runs P10, P11 and P12 92.3 ps with the late derate against 80 ps: open; trunk coupling of ECO 1 on P12 +0.4 fF against +3.4 fF on P11
    * - CT-11
      - The section's figures rest on placement estimates without derate.
      - question

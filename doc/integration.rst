@@ -326,8 +326,24 @@ synthesis (which must also fail on a netlist with one gate inverted) and a scan 
 ``make eco2`` does the same with ``eco/eco2_early_release.patch``, whose cones must lie in ``u_read_tracker``,
 ``u_memory_port`` and ``u_front_end``. ``make signoff-eco`` builds both and runs each one's sign-off.
 
-``make signoff`` rebuilds all three from a clean checkout and runs their sign-off. Both ECOs are being built on run
-P12's base database and are not signed off, so this note gives no ECO figure and their views have not been written yet.
+``make signoff`` rebuilds all three from a clean checkout and runs their sign-off. ``make -f flow/Makefile.inc
+views-commit-eco1`` (and ``views-commit-eco2``) writes an ECO's views and copies its LEF, Liberty and SDC files into
+``views/eco1`` (``views/eco2``), which its sign-off configuration compares under ``[[rebuilt]]``.
+
+Both ECOs keep the block's pins, so the pin map and the LEF abstract are the base's. Their own figures on run P12
+(``runs/eco_p12.rst``) follow. The timing is the project's timing script on extracted wires, and the port spread is
+``make clock-figures`` on each ECO's views.
+
+=========  =========  ============  ============  ===========================  ============================
+revision   cells      setup at SS   hold at FF    port registers from mean     port budget reference (func)
+=========  =========  ============  ============  ===========================  ============================
+ECO 1      337 added  +10.1 ps      +8.0 ps       47.5 ps (base 44.9 ps)       see ``views/eco1/cla_func.sdc``
+ECO 2      77 added   +6.3 ps       +8.0 ps       44.8 ps                      see ``views/eco2/cla_func.sdc``
+=========  =========  ============  ============  ===========================  ============================
+
+Neither ECO moves a base cell. ECO 1 puts new wires beside three clock leaf nets, so its registers behind them are
+clocked up to 3 ps later than on the base (``u_repack_engine.page[0]`` at 343.9 ps against 340.7 ps at SS). A top
+that matches its tree to ECO 1 should use ECO 1's views. The whole sign-off runs of both ECOs on P12 are under way.
 
 Known limits
 ------------
