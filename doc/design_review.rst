@@ -186,7 +186,7 @@ early). A fresh review was given only the requirements and that section, and it 
      - No spare room is kept in the tree for the ECOs.
      - risk
      - Local drivers average about 6 flops against a limit of 16, so ECO flops can join an existing driver near them.
-     - the ECOs' sign-off runs on run P11's base: ECO 2 SIGNOFF PASS, ECO 1 SIGNOFF FAIL (two shorts, port skew 50.4 ps): open
+     - ECO 1 on run P12's base: SIGNOFF PASS (port skew 47.6 ps, eco_cells 337); ECO 2: SIGNOFF PASS on P11's base, its run on P12 under way: open
    * - CT-10
      - Clock routing rules (layers, width, spacing) are missing.
      - risk

@@ -30,6 +30,20 @@ at 47.5 ps against 50 (P12's base 44.9 ps, P11's ECO 1 50.4 ps in sign-off), wit
 the base, where P11's ECO 1 had added 3.4 fF. New wires still run beside the leaf nets, which have no rule
 (``clknet_4_6__leaf_clk_root`` +1.0 fF, ``clknet_leaf_64_clk_root`` +1.2 fF), and those account for the 3 ps left.
 
+ECO 1's whole sign-off run read P12's build folder from a clean clone of commit 1870b0a, whose ``views/eco1`` are
+these views (``signoff run signoff/cla_eco1.toml -j 7 --record``, 4,854 s, beside ECO 2's sign-off run). It printed
+**SIGNOFF PASS**::
+
+   PASS slack        45 of 45 items passed (setup 10.219 ps at SS, hold 8.033 ps at FF)
+   PASS clocks       port_skew/func/SS/clk: 0.04755 ns (at most 0.05), u_repack_engine.page[0]$_DFF_P_/CLK at
+                     0.3439, mean 0.2963; 0 of 2231 port registers over
+   PASS rebuilt      6 of 6 (views/eco1)      PASS frozen 5 of 5      PASS goals: eco_cells 337 (at most 400)
+   PASS faults       fit_rule caught by bench:run/test=review
+   PASS lvs, drc (157 of 782 windows), routing (0 router violations), equiv, rtl, gatesim, ir (2.6854 %), ...
+   SIGNOFF PASS cla_eco1: 31 passed; not applicable: antenna, levels, record
+
+Its figures are recorded in ``runs/signoff.csv`` under ``cla_eco1`` (135.14 mW, 1,345,723 um of wire).
+
 ECO 2, early release
 --------------------
 

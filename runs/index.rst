@@ -253,13 +253,13 @@ the figure.
      - SIGNOFF PASS, 29 passed; slew 297.1 ps; 135.34 mW, IR 2.69%, port skew 44.9 ps
    * - P12 ECO 1
      - borrowing rule on P12's base, held routes with the trunks' spacing and up to four releases
-     - routed, own timing
-     - +10.1
+     - sign-off
+     - +10.2
      - 0
      - +8.0 ps
      - 0
-     - 0 router
-     - eco_cells 337 (0 moved); own equivalence pass, scan flush pass, port spread 47.5 ps; whole sign-off run under way
+     - 0 router (drc pass)
+     - SIGNOFF PASS, 31 passed; eco_cells 337 (0 moved); port skew 47.6 ps; own equivalence pass, scan flush pass
    * - P12 ECO 2
      - early release on P12's base
      - routed, own timing

@@ -31,18 +31,18 @@ cla_eco1,bench_miss_lines_per_kcycle,25
 cla_eco1,bench_repacks,180
 cla_eco1,bench_return_cycle,2
 cla_eco1,bench_zero_read_cycle,6
-cla_eco1,cell_area_um2,14103.9
+cla_eco1,cell_area_um2,14103
 cla_eco1,core_area_um2,71980.9
 cla_eco1,core_aspect,1.49754
 cla_eco1,die_area_um2,74365
-cla_eco1,eco_cells,346
+cla_eco1,eco_cells,337
 cla_eco1,excepted_endpoints,12
 cla_eco1,exceptions,6
-cla_eco1,hold_slack_ns,0.006222
+cla_eco1,hold_slack_ns,0.008033
 cla_eco1,max_delays_ns,1
 cla_eco1,period_ns,1
-cla_eco1,power_mw,135.146
-cla_eco1,setup_slack_ns,0.010287
+cla_eco1,power_mw,135.141
+cla_eco1,setup_slack_ns,0.010219
 cla_eco1,synth_cells,72024
 cla_eco1,timed_endpoints,84392
 cla_eco1,wire_length_um,1.34572e+06

@@ -27,7 +27,7 @@ make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P12 COMMIT=73f9
   TREE_DRIVERS='clk_root_buffer$$|clkbuf_[0-9]+_.*clk_root$$'
 ```
 
-The base level passes the sign-off command (SIGNOFF PASS, run P12). The whole sign-off runs of both ECOs on P12 are under way, two own clock-tree figures stay open, and the release record is not made yet, so the design is not signed off: see Status.
+The base level and ECO 1 pass the sign-off command on run P12 (SIGNOFF PASS, recorded), ECO 2's run on P12 is under way, two own clock-tree figures stay open, and the release record is not made yet, so the design is not signed off: see Status.
 
 ## Targets and results
 
@@ -92,7 +92,9 @@ ECO 1 (borrowing rule) on P12 adds 337 cells and moves none (at most 400), route
 +10.1 ps and hold +8.0 ps in the project's timing script; its port spread is 47.5 ps on its views. ECO 2 (early release)
 adds 77 cells, moves none, and reads setup +6.3 ps and hold +8.0 ps. For both, the own equivalence check passes and
 fails on a wrong patch, and the scan flush passes. Their views are committed in `views/eco1` and `views/eco2` and
-listed under `[[rebuilt]]` in their sign-off configurations. Their whole sign-off runs on P12 are under way. ECO 2
+listed under `[[rebuilt]]` in their sign-off configurations. ECO 1's whole sign-off run on P12 printed
+**SIGNOFF PASS** (`signoff run signoff/cla_eco1.toml -j 7 --record`, 31 passed, setup +10.2 ps, hold +8.0 ps, port
+skew 47.6 ps, eco_cells 337; figures under `cla_eco1` in `runs/signoff.csv`). ECO 2's run on P12 is under way; it
 passed on P11 (`runs/eco_p11.rst`).
 
 `make ci` took 15 minutes with 4 threads in a clean clone of commit d01efb3, beside a detailed route (bench 14 of 14, mutants, coverage, the early sign-off run on the placed database, the floorplan check and its faulty input), against an aim of 20 minutes.
