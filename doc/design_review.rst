@@ -186,7 +186,7 @@ early). A fresh review was given only the requirements and that section, and it 
      - No spare room is kept in the tree for the ECOs.
      - risk
      - Local drivers average about 6 flops against a limit of 16, so ECO flops can join an existing driver near them.
-     - ECO 1 on run P12's base: SIGNOFF PASS (port skew 47.6 ps, eco_cells 337); ECO 2: SIGNOFF PASS on P11's base, its run on P12 under way: open
+     - ECO 1 on run P12's base: SIGNOFF PASS (port skew 47.6 ps, eco_cells 337); ECO 2 on P12: SIGNOFF PASS (eco_cells 77): passed
    * - CT-10
      - Clock routing rules (layers, width, spacing) are missing.
      - risk

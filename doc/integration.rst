@@ -344,7 +344,7 @@ ECO 2      77 added   +6.3 ps       +8.0 ps       44.8 ps                      s
 Neither ECO moves a base cell. ECO 1 puts new wires beside three clock leaf nets, so its registers behind them are
 clocked up to 3 ps later than on the base (``u_repack_engine.page[0]`` at 343.9 ps against 340.7 ps at SS). A top
 that matches its tree to ECO 1 should use ECO 1's views. ECO 1's whole sign-off run on P12 printed SIGNOFF PASS (setup +10.2 ps, hold +8.0 ps, port skew
-47.6 ps). ECO 2's run on P12 is under way.
+47.6 ps). ECO 2's printed SIGNOFF PASS too (setup +6.3 ps, hold +8.0 ps, port skew 44.8 ps).
 
 Known limits
 ------------

@@ -62,3 +62,14 @@ ECO 2, early release
 
 As on P11, the routed first round gave back about 24 ps of the setup that its session had reached, and the second
 round's Vt swaps did not reach the 10 ps margin. The port spread reads 44.8 ps on ECO 2's views.
+
+ECO 2's whole sign-off run read P12's build folder from a clean clone of commit 9c9b0b8 (``signoff run
+signoff/cla_eco2.toml -j 7 --record``, 4,701 s, beside ECO 1's sign-off run). It printed **SIGNOFF PASS**::
+
+   PASS slack        45 of 45 items passed (setup 6.267 ps at SS, hold 8.024 ps at FF)
+   PASS clocks       port_skew/func/SS/clk: 0.044833 ns (at most 0.05), 0 of 2231 port registers over
+   PASS rebuilt      6 of 6 (views/eco2)      PASS frozen      PASS goals: eco_cells 77 (at most 400)
+   PASS lvs, drc (157 of 782 windows), routing (0 router violations), equiv, rtl, gatesim, faults, ir, ...
+   SIGNOFF PASS cla_eco2: 31 passed; not applicable: antenna, levels, record
+
+Its figures are recorded in ``runs/signoff.csv`` under ``cla_eco2`` (135.37 mW, 1,342,355 um of wire).

@@ -262,13 +262,13 @@ the figure.
      - SIGNOFF PASS, 31 passed; eco_cells 337 (0 moved); port skew 47.6 ps; own equivalence pass, scan flush pass
    * - P12 ECO 2
      - early release on P12's base
-     - routed, own timing
+     - sign-off
      - +6.3
      - 0
      - +8.0 ps
      - 0
-     - 0 router
-     - eco_cells 77 (0 moved, 126 Vt swaps); own equivalence pass, scan flush pass, port spread 44.8 ps; whole sign-off run under way
+     - 0 router (drc pass)
+     - SIGNOFF PASS, 31 passed; eco_cells 77 (0 moved, 126 Vt swaps); port skew 44.8 ps; own equivalence pass, scan flush pass
    * - P6 ECO 1
      - borrowing rule on P6's routed base (not signed off); extracted timing with the ECO's 649 nets unwired
      - incremental global route

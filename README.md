@@ -27,7 +27,7 @@ make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P12 COMMIT=73f9
   TREE_DRIVERS='clk_root_buffer$$|clkbuf_[0-9]+_.*clk_root$$'
 ```
 
-The base level and ECO 1 pass the sign-off command on run P12 (SIGNOFF PASS, recorded), ECO 2's run on P12 is under way, two own clock-tree figures stay open, and the release record is not made yet, so the design is not signed off: see Status.
+The base level and both ECOs pass the sign-off command on run P12 (SIGNOFF PASS, recorded). Two own clock-tree figures stay open and the release record is not made yet, so the design is not signed off: see Status.
 
 ## Targets and results
 
@@ -47,6 +47,7 @@ The base level and ECO 1 pass the sign-off command on run P12 (SIGNOFF PASS, rec
 | slew | 320 ps | 297.1 ps at SS, 0 pins over: met | P12, `signoff run` (electrical); P10: 321.9 ps on 2 pins, P8: 336.5 ps on 5 |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (mutant 27 killed by `test=fill`) | `signoff run --only lock,design,bench,mutants,coverage` on commit 2f9a548, and P12's sign-off |
 | coverage | 90% of lines and branches | 99.8% and 99.3% | the same runs |
+| functional ECOs | at most 400 cells each, base kept, each signed off | ECO 1: 337 cells, 0 moved, SIGNOFF PASS (setup +10.2 ps, port skew 47.6 ps); ECO 2: 77 cells, 0 moved, SIGNOFF PASS (setup +6.3 ps) | P12, `signoff run` on `cla_eco1` and `cla_eco2` |
 
 ## Status
 
@@ -94,8 +95,14 @@ adds 77 cells, moves none, and reads setup +6.3 ps and hold +8.0 ps. For both, t
 fails on a wrong patch, and the scan flush passes. Their views are committed in `views/eco1` and `views/eco2` and
 listed under `[[rebuilt]]` in their sign-off configurations. ECO 1's whole sign-off run on P12 printed
 **SIGNOFF PASS** (`signoff run signoff/cla_eco1.toml -j 7 --record`, 31 passed, setup +10.2 ps, hold +8.0 ps, port
-skew 47.6 ps, eco_cells 337; figures under `cla_eco1` in `runs/signoff.csv`). ECO 2's run on P12 is under way; it
-passed on P11 (`runs/eco_p11.rst`).
+skew 47.6 ps, eco_cells 337; figures under `cla_eco1` in `runs/signoff.csv`). ECO 2's run on P12 printed **SIGNOFF PASS**
+too (`signoff run signoff/cla_eco2.toml -j 7 --record`, 31 passed, setup +6.3 ps, hold +8.0 ps, port skew 44.8 ps,
+eco_cells 77; figures under `cla_eco2`).
+
+No release record exists yet. A clean clone of commit 5e1f7d7 with an empty build folder has built the base through
+the global route (setup -5.0 ps, hold -17.9 ps, as in runs P8 to P12). No file that the base stages read differs
+between that commit and the current one. It is to go on with `make signoff` and then `signoff run --release` on the
+three configurations. Release 1.0 will be the commit that this record names.
 
 `make ci` took 15 minutes with 4 threads in a clean clone of commit d01efb3, beside a detailed route (bench 14 of 14, mutants, coverage, the early sign-off run on the placed database, the floorplan check and its faulty input), against an aim of 20 minutes.
 
