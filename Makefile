@@ -42,7 +42,8 @@ ci:
 # two functional ECOs on the base routed database. Each part is also a target of its own. Run alone, make signoff
 # takes them one after the other; make -j 3 signoff SIGNOFF_JOBS=7 runs the base sign-off, the own checks and the
 # two ECO builds side by side once the base is built, then the two ECO sign-offs side by side. The ECOs' detailed
-# routes never run together (ECO_ROUTE_LOCK).
+# routes never run together (ECO_ROUTE_LOCK). While an own check fails (the clock figures, listed in
+# signoff/pending), make stops starting new parts after it: make -k signoff runs every part and still exits non-zero.
 .PHONY: base-build signoff-eco1 signoff-eco2
 signoff: signoff-base signoff-own signoff-eco
 

@@ -48,8 +48,10 @@ ECO_RTL = python3 -c 'import json, sys; print(" ".join(f for f in json.load(open
 ECO_STAGE = /usr/bin/time -f "elapsed %e s, peak %M KB" openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 
 .PHONY: eco1 eco2 eco1-synth eco2-synth eco1-phys eco2-phys eco1-gds eco2-gds eco1-equiv eco2-equiv
+# The sub-makes run one target after the other (-j 1): each reads what the one before wrote,
+# and under make -j their order is otherwise not kept.
 eco1 eco2: eco%: eco%-synth
-	$(MAKE) -f eco/Makefile.inc eco$*-phys eco$*-gds eco$*-equiv eco$*-equiv-bad eco$*-scan-flush
+	$(MAKE) -j 1 -f eco/Makefile.inc eco$*-phys eco$*-gds eco$*-equiv eco$*-equiv-bad eco$*-scan-flush
 
 eco1-synth eco2-synth: eco%-synth: eco%-src
 	$(MAKE) -f flow/Makefile.inc BUILD=build/eco$*/synth THREADS=$(ECO_THREADS) \
@@ -72,7 +74,7 @@ eco1-phys eco2-phys: eco%-phys:
 	set -o pipefail; ECO=eco$* ECO_START=$(ECO_START) ECO_OUT=build/eco$* ECO_SCOPE="$(ECO_SCOPE_eco$*)" \
 	  ECO_NETLIST_ODB=build/eco$*/synth/netlist.odb BUILD=build/eco$* THREADS=$(ECO_THREADS) \
 	  $(ECO_STAGE) eco/eco_patch.tcl 2>&1 | tee build/eco$*/logs/patch.log
-	$(MAKE) -f eco/Makefile.inc eco$*-route eco$*-repair eco$*-finish eco$*-timing
+	$(MAKE) -j 1 -f eco/Makefile.inc eco$*-route eco$*-repair eco$*-finish eco$*-timing
 
 .PHONY: eco1-route eco2-route eco1-repair eco2-repair eco1-finish eco2-finish eco1-timing eco2-timing
 # ECO_SKIP_DETAIL_ROUTE=1 leaves the ECO's nets with their global routes only, and skips the
