@@ -28,7 +28,7 @@ cla_eco1,bench_hit_read_cycle,5
 cla_eco1,bench_hit_write_cycle,5
 cla_eco1,bench_lines_per_kcycle,941
 cla_eco1,bench_miss_lines_per_kcycle,25
-cla_eco1,bench_repacks,180
+cla_eco1,bench_repacks,167
 cla_eco1,bench_return_cycle,2
 cla_eco1,bench_zero_read_cycle,6
 cla_eco1,cell_area_um2,14103
