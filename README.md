@@ -27,42 +27,46 @@ make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P12 COMMIT=73f9
   TREE_DRIVERS='clk_root_buffer$$|clkbuf_[0-9]+_.*clk_root$$'
 ```
 
-The base level and both ECOs pass the sign-off command on run P12 (SIGNOFF PASS, recorded). Two own clock-tree figures stay open and the release record is not made yet, so the design is not signed off: see Status.
+**Release 1.0 is in progress** (`runs/release_1_0.rst`). A clean clone with an empty build folder ran `make signoff`.
+It rebuilt run P12's layout byte for byte, and its recorded sign-off runs printed SIGNOFF PASS on `cla` and
+`cla_eco1`. `signoff run --release` printed SIGNOFF PASS on `cla`. ECO 2's recorded run and the ECOs' release runs
+were still running when this was written. Two own clock-tree figures stay open (clk insertion and skew, see Status).
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | sign-off: setup +9.1 ps at SS, hold +8.0 ps at FF in both modes, removal and output hold met: met | P12, `signoff run` (P11: +9.1 ps; P8: -10.7 ps) |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | sign-off: setup +9.1 ps at SS, hold +8.0 ps at FF in both modes, removal and output hold met: met | release 1.0 (64a6d72, the same layout as P12), `signoff run` (P11: +9.1 ps; P8: -10.7 ps) |
 | write throughput | 941 lines per 1,000 cycles (bar 940) | 941, checked to the cycle (16 lines in 17 cycles) | bench `test=workload` |
 | hit to memory request | within 7 cycles | 5, checked exactly | bench `test=workload` |
 | memory response to line | within 4 cycles | 2, checked exactly | bench `test=workload` |
 | cells | about 50,000 (estimate) | 72,002 at TRACKER_DEPTH 8, the smallest depth; 71,912 after the post-freeze RTL change (71,894 in P6's record) | P2, P4, P5; P6 |
 | outline | 3:2, 46% starting utilization | core 328.32 x 219.24 um, 46.0%, aspect 1.4975; die 332.64 x 223.56 um (74,365 um2) | P6, `signoff run` (goals pass) |
-| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 368.4 ps with the late derate (350.8 nominal) and skew 92.3 ps: not met; port registers 44.9 ps (0 of 2,231 over): met; axi_clk 298.0 ps, met | P12 (P10's tree), `make clock-figures` and `signoff run` (clocks); P8: 369.3 ps, 93.3 ps |
-| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.69%, VSS 2.68% at 135.34 mW (estimate: typical-only SRAM views) | P12, `signoff run` (ir) |
-| SLVT share | at most 35% of cells | 8.7% of 88,080 cells (routed) | P12, `make vt-mix` |
-| signal layers | M1 to M7 | routed on M2 to M7, 1,341,400 um, 0 router violations | P12 |
-| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs; on P11 also with `--seed 1` and `--seed 2` | P12 and P11, `signoff run` |
-| slew | 320 ps | 297.1 ps at SS, 0 pins over: met | P12, `signoff run` (electrical); P10: 321.9 ps on 2 pins, P8: 336.5 ps on 5 |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (mutant 27 killed by `test=fill`) | `signoff run --only lock,design,bench,mutants,coverage` on commit 2f9a548, and P12's sign-off |
+| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 368.4 ps with the late derate (350.8 nominal) and skew 92.3 ps: not met; port registers 44.9 ps (0 of 2,231 over): met; axi_clk 298.0 ps, met | release 1.0 (64a6d72, the same layout as P12), `make clock-figures` and `signoff run` (clocks); P10's tree; P8: 369.3 ps, 93.3 ps |
+| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.69%, VSS 2.68% at 135.34 mW (estimate: typical-only SRAM views) | release 1.0 (64a6d72, the same layout as P12), `signoff run` (ir) |
+| SLVT share | at most 35% of cells | 8.7% of 88,080 cells (routed) | release 1.0 (64a6d72, the same layout as P12), `make vt-mix` |
+| signal layers | M1 to M7 | routed on M2 to M7, 1,341,410 um, 0 router violations | release 1.0 (64a6d72, the same layout as P12) |
+| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs; on P11 also with `--seed 1` and `--seed 2` | release 1.0 (64a6d72, the same layout as P12), `signoff run`; P11 with the seeds |
+| slew | 320 ps | 297.1 ps at SS, 0 pins over: met | release 1.0 (64a6d72, the same layout as P12), `signoff run` (electrical); P10: 321.9 ps on 2 pins, P8: 336.5 ps on 5 |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (mutant 27 killed by `test=fill`) | `signoff run --only lock,design,bench,mutants,coverage` on commit 2f9a548, and the release runs |
 | coverage | 90% of lines and branches | 99.8% and 99.3% | the same runs |
-| functional ECOs | at most 400 cells each, base kept, each signed off | ECO 1: 337 cells, 0 moved, SIGNOFF PASS (setup +10.2 ps, port skew 47.6 ps); ECO 2: 77 cells, 0 moved, SIGNOFF PASS (setup +6.3 ps) | P12, `signoff run` on `cla_eco1` and `cla_eco2` |
+| functional ECOs | at most 400 cells each, base kept, each signed off | ECO 1: 337 cells, 0 moved, SIGNOFF PASS (setup +10.2 ps, port skew 47.6 ps); ECO 2: 77 cells, 0 moved, SIGNOFF PASS (setup +6.3 ps) | release 1.0 (64a6d72, the same layout as P12), `signoff run` on `cla_eco1` and `cla_eco2`, recorded and `--release` |
 
 ## Status
 
-The base level `cla` passes the sign-off command on run P12 (`runs/p12_signoff.rst`): **SIGNOFF PASS**,
-29 checks passed, recorded in `runs/signoff.csv` (`signoff run signoff/cla.toml -j 7 --record` at commit 5462b45).
-Setup +9.1 ps at SS and hold +8.0 ps at FF in both modes, worst slew 297.1 ps, port skew 44.9 ps, IR 2.69%,
-135.34 mW. P12 is run P11 (which also passed, `runs/p11_signoff.rst`) from its first routed-database repair on, with
-the held routes that now keep the clock trunks' spacing. P11 itself was built by a clean clone from an empty build
-folder with THREADS=8.
+The release record is being made (`runs/release_1_0.rst`). Its clean clone ran `make -k -j 3 signoff SIGNOFF_JOBS=7
+THREADS=8` at commit 64a6d72.
+- `cla`: recorded run **SIGNOFF PASS**, 29 passed (4,868 s). Setup +9.1 ps at SS and hold +8.0 ps at FF in both
+  modes, worst slew 297.1 ps, port skew 44.9 ps, IR 2.69%, 135.34 mW. `signoff run --release` printed
+  **SIGNOFF PASS**, 30 passed.
+- `cla_eco1`: recorded run **SIGNOFF PASS**, 31 passed. 337 ECO cells, setup +10.2 ps, hold +8.0 ps.
+- ECO 2's recorded run and the two ECO release runs are running.
 
-The design as a whole is **not signed off**. The own checks ran on P12's database: the four-state check, the floorplan
-check (45.98%), the Vt mix (8.7% SLVT) and the scan flush pass, and each fails on its bad input. The clock figures fail:
-clk insertion 368.4 ps against 350 and skew 92.3 ps against 80, with the late derate. They stay in `signoff/pending`
-(keys without a colon, which the sign-off command does not judge) with their best figure and cause, after three tree
-structures of our own (`runs/p7_closure.rst`). No release record has been made yet (see below).
+The rebuild's DEF and netlists are byte for byte those of run P12 and its two ECOs. The own checks ran in the same
+build: the four-state check, the floorplan check (45.98%), the Vt mix (8.7% SLVT) and the scan flush pass, and each
+fails on its bad input. The clock figures fail: clk insertion is 368.4 ps against 350 and skew 92.3 ps against 80,
+with the late derate. They stay open in `signoff/pending`, with their best figure and cause, after three tree
+structures of our own (`runs/p7_closure.rst`).
 
 **RTL freeze**: the RTL is frozen at commit b4b21d6 with TRACKER_DEPTH 8: 72,002 synthesized cells, a core of
 328.32 x 219.24 um (46% starting utilization, 3:2, west to east the long side), die 332.64 x 223.56 um. After freeze
@@ -99,11 +103,6 @@ skew 47.6 ps, eco_cells 337; figures under `cla_eco1` in `runs/signoff.csv`). EC
 too (`signoff run signoff/cla_eco2.toml -j 7 --record`, 31 passed, setup +6.3 ps, hold +8.0 ps, port skew 44.8 ps,
 eco_cells 77; figures under `cla_eco2`).
 
-No release record exists yet. A clean clone of commit 5e1f7d7 with an empty build folder has built the base through
-the global route (setup -5.0 ps, hold -17.9 ps, as in runs P8 to P12). No file that the base stages read differs
-between that commit and the current one. It is to go on with `make signoff` and then `signoff run --release` on the
-three configurations. Release 1.0 will be the commit that this record names.
-
 `make ci` took 15 minutes with 4 threads in a clean clone of commit d01efb3, beside a detailed route (bench 14 of 14, mutants, coverage, the early sign-off run on the placed database, the floorplan check and its faulty input), against an aim of 20 minutes.
 
 ## Using the repository
@@ -116,7 +115,7 @@ three configurations. Release 1.0 will be the commit that this record names.
 | `make model` | the Murphi protocol models and the reference model's self-test (outside CI) |
 | `make -f flow/Makefile.inc place` | synthesis and the project's own stages through placement |
 | `make xcheck` | four-state Icarus run: no control output is unknown after reset |
-| `make signoff` | the base design to GDS (with the routed-database ECO stages) and views, the whole sign-off command (`--record`), the own checks (four-state, floorplan, clock tree, Vt mix, scan flush), then both ECOs with their views and sign-off (hours; outside CI). `make -j 3 signoff SIGNOFF_JOBS=7` runs the parts side by side once the base is built |
+| `make signoff` | the base design to GDS (with the routed-database ECO stages) and views, the whole sign-off command (`--record`), the own checks (four-state, floorplan, clock tree, Vt mix, scan flush), then both ECOs with their views and sign-off (hours; outside CI). `make -j 3 signoff SIGNOFF_JOBS=7` runs the parts side by side once the base is built; while the own clock figures fail it stops starting parts after them, and `make -k` runs every part and still exits non-zero |
 | `make -f flow/Makefile.inc eco` | the routed-database timing repair (ECO) stages, func then shift mode, after detailed routing |
 | `make -f flow/Makefile.inc pictures RUN=... COMMIT=...` | the README's layout picture and wiring detail from `build/flow/6_final.def`, each at most 250 KB |
 | `make views` | the hand-off views of the routed base database in `build/flow/views/`: LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode (`make views-eco1`, `make views-eco2` for the ECOs) |
