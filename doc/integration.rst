@@ -12,9 +12,8 @@ Every figure below comes from run P12, the current base routed database, unless 
 P11's build is kept up to the first routed-database repair, and every stage from the first held route on is run again
 with new wires kept at the clock trunks' non-default spacing (RTL of commit b8d3fac, flow of commit 73f96b9). The
 figures are read from the views of ``make views`` (committed as 5462b45) and from the whole sign-off run of that
-database. Release 1.0 (commit 64a6d72, run record "Release 1.0 record") rebuilt the same database from a clean checkout,
-byte for byte, and passed the sign-off command on the base and on both ECOs, recorded and with ``--release``. The
-project's own clock insertion and skew figures still miss their targets (see Known limits). Figures that go through the SRAMs rest on a typical-only SRAM
+database. The release build (run record "Release 1.0 record") rebuilt the same database from a clean checkout, byte
+for byte. The project's own clock insertion and skew figures still miss their targets (see Known limits). Figures that go through the SRAMs rest on a typical-only SRAM
 model and are estimates, and are marked so.
 
 Views
@@ -350,8 +349,8 @@ that matches its tree to ECO 1 should use ECO 1's views. ECO 1's whole sign-off 
 Known limits
 ------------
 
-- Release 1.0 (commit 64a6d72) passes the sign-off command on all three revisions, recorded and with ``--release``.
-  The project's own clock figures miss their targets (next item). The whole sign-off run on P12 (signoff 1.6d, with ``--record``, from a clean checkout of
+- The release build passes the sign-off command on the base, recorded and with ``--release`` (run record "Release 1.0
+  record", which gives the ECOs' runs). The project's own clock figures miss their targets (next item). The whole sign-off run on P12 (signoff 1.6d, with ``--record``, from a clean checkout of
   commit 5462b45) printed SIGNOFF PASS with 29 checks passed, and its figures are recorded in ``runs/signoff.csv``.
   Setup is met by 9.107 ps at SS (``u_memory_port.read_pointer[2]`` to ``u_memory_port.mem_req_data[372]``) and hold
   by 8.033 ps at FF in both modes, and the worst slew is 297.1 ps at SS against 320 ps. The port registers meet their
