@@ -52,7 +52,7 @@ cla_eco2,bench_hit_read_cycle,5
 cla_eco2,bench_hit_write_cycle,5
 cla_eco2,bench_lines_per_kcycle,941
 cla_eco2,bench_miss_lines_per_kcycle,25
-cla_eco2,bench_repacks,165
+cla_eco2,bench_repacks,142
 cla_eco2,bench_return_cycle,2
 cla_eco2,bench_zero_read_cycle,6
 cla_eco2,cell_area_um2,14102.8
