@@ -269,6 +269,33 @@ the figure.
      - 0
      - 0 router (drc pass)
      - SIGNOFF PASS, 31 passed; eco_cells 77 (0 moved, 126 Vt swaps); port skew 44.8 ps; own equivalence pass, scan flush pass
+   * - release
+     - clean clone, empty build folder, make -k -j 3 signoff at 64a6d72: the base, byte for byte P12's layout
+     - sign-off
+     - +9.1
+     - 0
+     - +8.0 ps
+     - 0
+     - 0 router (drc pass, 157 windows)
+     - SIGNOFF PASS, 29 passed, recorded (4,868 s); --release SIGNOFF PASS, 30 passed (4,920 s)
+   * - release ECO 1
+     - the same build's ECO 1 (same DEF as P12 ECO 1), committed bench
+     - sign-off
+     - +10.2
+     - 0
+     - +8.0 ps
+     - 0
+     - 0 router (drc pass)
+     - SIGNOFF PASS, 31 passed, recorded (5,509 s); eco_cells 337; bench_repacks 167; --release: see the record
+   * - release ECO 2
+     - the same build's ECO 2 (same DEF as P12 ECO 2), committed bench
+     - sign-off
+     - +6.3
+     - 0
+     - +8.0 ps
+     - 0
+     - 0 router (drc pass)
+     - SIGNOFF PASS, 31 passed, recorded (5,408 s); eco_cells 77; bench_repacks 142; --release not yet run to its end
    * - P6 ECO 1
      - borrowing rule on P6's routed base (not signed off); extracted timing with the ECO's 649 nets unwired
      - incremental global route
@@ -289,5 +316,5 @@ the figure.
      - 88 cells added, 38 removed, 0 moved; not routed in detail (router memory)
 
 Records: `P1 <p1_first_placement.rst>`_, `P2 and P3 <p2_clean_pass.rst>`_, `P4 <p4_first_full_pass.rst>`_, `P5 and P6 <p5_second_full_pass.rst>`_,
-`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `P9 and P10 <p10_signoff.rst>`_, `P11 <p11_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_, `ECOs on P8 <eco_p8.rst>`_, `ECO 2 on P10 <eco_p10.rst>`_, `ECOs on P11 <eco_p11.rst>`_, `P12 <p12_signoff.rst>`_, `ECOs on P12 <eco_p12.rst>`_; on P6's clock tree,
+`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `P9 and P10 <p10_signoff.rst>`_, `P11 <p11_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_, `ECOs on P8 <eco_p8.rst>`_, `ECO 2 on P10 <eco_p10.rst>`_, `ECOs on P11 <eco_p11.rst>`_, `P12 <p12_signoff.rst>`_, `ECOs on P12 <eco_p12.rst>`_, `release 1.0 <release_1_0.rst>`_; on P6's clock tree,
 `scan chains restitched <scan_restitch.rst>`_.

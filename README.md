@@ -27,10 +27,12 @@ make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P12 COMMIT=73f9
   TREE_DRIVERS='clk_root_buffer$$|clkbuf_[0-9]+_.*clk_root$$'
 ```
 
-**Release 1.0 is in progress** (`runs/release_1_0.rst`). A clean clone with an empty build folder ran `make signoff`.
-It rebuilt run P12's layout byte for byte, and its recorded sign-off runs printed SIGNOFF PASS on `cla` and
-`cla_eco1`. `signoff run --release` printed SIGNOFF PASS on `cla`. ECO 2's recorded run and the ECOs' release runs
-were still running when this was written. Two own clock-tree figures stay open (clk insertion and skew, see Status).
+**Release 1.0 is not yet declared** (`runs/release_1_0.rst`). A clean clone with an empty build folder ran `make signoff` at commit
+64a6d72. It rebuilt run P12's layout byte for byte, and its three recorded sign-off runs printed **SIGNOFF PASS** on
+`cla`, `cla_eco1` and `cla_eco2`. `signoff run --release` printed SIGNOFF PASS on `cla`. The ECOs' release runs were
+stopped by the machine's out-of-memory killer when run beside other sign-off runs. ECO 1's ran again alone, and ECO 2's
+has not run to its end. The candidate commit is a72bde5. Two own clock-tree figures stay open (clk insertion and skew,
+see Status); every other target in the table is met.
 
 ## Targets and results
 
@@ -54,19 +56,28 @@ were still running when this was written. Two own clock-tree figures stay open (
 
 ## Status
 
-The release record is being made (`runs/release_1_0.rst`). Its clean clone ran `make -k -j 3 signoff SIGNOFF_JOBS=7
-THREADS=8` at commit 64a6d72.
+Release record (`runs/release_1_0.rst`): a clean clone with an empty build folder ran `make -k -j 3 signoff
+SIGNOFF_JOBS=7 THREADS=8` at commit 64a6d72.
 - `cla`: recorded run **SIGNOFF PASS**, 29 passed (4,868 s). Setup +9.1 ps at SS and hold +8.0 ps at FF in both
-  modes, worst slew 297.1 ps, port skew 44.9 ps, IR 2.69%, 135.34 mW. `signoff run --release` printed
-  **SIGNOFF PASS**, 30 passed.
-- `cla_eco1`: recorded run **SIGNOFF PASS**, 31 passed. 337 ECO cells, setup +10.2 ps, hold +8.0 ps.
-- ECO 2's recorded run and the two ECO release runs are running.
+  modes, worst slew 297.1 ps, port skew 44.9 ps, IR 2.69%, 135.34 mW. `signoff run --release`: **SIGNOFF PASS**,
+  30 passed (4,920 s).
+- `cla_eco1`: recorded run **SIGNOFF PASS**, 31 passed (5,509 s). 337 ECO cells, 0 moved, setup +10.2 ps, hold
+  +8.0 ps, port skew 47.6 ps. Its first release try was stopped by the out-of-memory killer after 26 groups had
+  passed; the second try ran alone.
+- `cla_eco2`: recorded run **SIGNOFF PASS**, 31 passed (5,408 s, run again after the out-of-memory killer stopped the
+  first). 77 ECO cells, 0 moved, setup +6.3 ps, hold +8.0 ps, port skew 44.8 ps. Its release run has not yet run to
+  its end.
 
-The rebuild's DEF and netlists are byte for byte those of run P12 and its two ECOs. The own checks ran in the same
-build: the four-state check, the floorplan check (45.98%), the Vt mix (8.7% SLVT) and the scan flush pass, and each
-fails on its bad input. The clock figures fail: clk insertion is 368.4 ps against 350 and skew 92.3 ps against 80,
-with the late derate. They stay open in `signoff/pending`, with their best figure and cause, after three tree
-structures of our own (`runs/p7_closure.rst`).
+The rebuild's DEF and netlists are byte for byte those of run P12 and its two ECOs. The ECO sign-offs now run the
+committed bench. P12's ECO sign-offs had run an older copy, from before commit 93fc103. So the random run's repack
+count changed, and is recorded anew: 167 and 142, where 180 and 165 had been recorded.
+
+The own checks ran in the same build:
+- Pass: the four-state check, the floorplan check (45.98%), the Vt mix (8.7% SLVT) and the scan flush of the base and
+  of both ECOs. Each of these fails on its bad input.
+- Fail: the clock figures. clk insertion is 368.4 ps against 350 and skew 92.3 ps against 80, with the late derate.
+- These two figures stay open in `signoff/pending`, with their best figure and cause, after three tree structures of
+  our own (`runs/p7_closure.rst`).
 
 **RTL freeze**: the RTL is frozen at commit b4b21d6 with TRACKER_DEPTH 8: 72,002 synthesized cells, a core of
 328.32 x 219.24 um (46% starting utilization, 3:2, west to east the long side), die 332.64 x 223.56 um. After freeze
