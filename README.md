@@ -52,7 +52,7 @@ see Status); every other target in the table is met.
 | slew | 320 ps | 297.1 ps at SS, 0 pins over: met | release 1.0 (64a6d72, the same layout as P12), `signoff run` (electrical); P10: 321.9 ps on 2 pins, P8: 336.5 ps on 5 |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (mutant 27 killed by `test=fill`) | `signoff run --only lock,design,bench,mutants,coverage` on commit 2f9a548, and the release runs |
 | coverage | 90% of lines and branches | 99.8% and 99.3% | the same runs |
-| functional ECOs | at most 400 cells each, base kept, each signed off | ECO 1: 337 cells, 0 moved, SIGNOFF PASS (setup +10.2 ps, port skew 47.6 ps); ECO 2: 77 cells, 0 moved, SIGNOFF PASS (setup +6.3 ps) | release 1.0 (64a6d72, the same layout as P12), `signoff run` on `cla_eco1` and `cla_eco2`, recorded and `--release` |
+| functional ECOs | at most 400 cells each, base kept, each signed off | ECO 1: 337 cells, 0 moved, SIGNOFF PASS (setup +10.2 ps, port skew 47.6 ps); ECO 2: 77 cells, 0 moved, SIGNOFF PASS (setup +6.3 ps) | release 1.0 (64a6d72, the same layout as P12), `signoff run` on `cla_eco1` and `cla_eco2`, recorded (`--release`: see Status) |
 
 ## Status
 
