@@ -88,7 +88,9 @@ the table says otherwise.
    configuration   command                                                  verdict                               time
    cla             signoff run signoff/cla.toml --release                   SIGNOFF PASS cla: 30 passed           4,920 s
    cla_eco1        signoff run signoff/cla_eco1.toml --release              try 1 stopped by the OOM killer   4,750 s
-                                                                            try 2, alone, -j 14: running
+                                                                            try 2, alone, -j 14: not ended at
+                                                                            22:15 (5,443 s, every group so far
+                                                                            passed, routing left); no verdict
    cla_eco2        signoff run signoff/cla_eco2.toml --release              try 1 stopped by the OOM killer      672 s
                                                                             not run again yet
 
