@@ -1,7 +1,7 @@
 Release 1.0 record
 ==================
 
-**Incomplete.** ECO 2's release run has not yet run to its end, so release 1.0 is not declared. The candidate is commit
+**Incomplete.** cla and cla_eco1 pass with ``--release``; ECO 2's release run has not yet run to its end, so release 1.0 is not declared. The candidate is commit
 a72bde5. It holds every figure that the release build recorded, and it differs from 64a6d72, at which ``make signoff``
 ran, only in ``runs/signoff.csv`` and in files under ``runs/``, ``doc/`` and ``README.md``. The record comes from a
 clean clone of the repository with an empty build folder. That clone built the base and both functional ECOs with
@@ -88,9 +88,9 @@ the table says otherwise.
    configuration   command                                                  verdict                               time
    cla             signoff run signoff/cla.toml --release                   SIGNOFF PASS cla: 30 passed           4,920 s
    cla_eco1        signoff run signoff/cla_eco1.toml --release              try 1 stopped by the OOM killer   4,750 s
-                                                                            try 2, alone, -j 14: not ended at
-                                                                            22:15 (5,443 s, every group so far
-                                                                            passed, routing left); no verdict
+                                                                            try 2, alone, -j 14: SIGNOFF PASS
+                                                                            cla_eco1: 32 passed (record 26 of 26)
+                                                                            5,990 s, peak 20.0 GB
    cla_eco2        signoff run signoff/cla_eco2.toml --release              try 1 stopped by the OOM killer      672 s
                                                                             not run again yet
 

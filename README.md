@@ -30,7 +30,7 @@ make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P12 COMMIT=73f9
 **Release 1.0 is not yet declared** (`runs/release_1_0.rst`). A clean clone with an empty build folder ran `make signoff` at commit
 64a6d72. It rebuilt run P12's layout byte for byte, and its three recorded sign-off runs printed **SIGNOFF PASS** on
 `cla`, `cla_eco1` and `cla_eco2`. `signoff run --release` printed SIGNOFF PASS on `cla`. The ECOs' release runs were
-stopped by the machine's out-of-memory killer when run beside other sign-off runs. ECO 1's ran again alone, and ECO 2's
+stopped by the machine's out-of-memory killer when run beside other sign-off runs. ECO 1's ran again alone and printed SIGNOFF PASS (32 passed), and ECO 2's
 has not run to its end. The candidate commit is a72bde5. Two own clock-tree figures stay open (clk insertion and skew,
 see Status); every other target in the table is met.
 
@@ -63,7 +63,7 @@ SIGNOFF_JOBS=7 THREADS=8` at commit 64a6d72.
   30 passed (4,920 s).
 - `cla_eco1`: recorded run **SIGNOFF PASS**, 31 passed (5,509 s). 337 ECO cells, 0 moved, setup +10.2 ps, hold
   +8.0 ps, port skew 47.6 ps. Its first release try was stopped by the out-of-memory killer after 26 groups had
-  passed; the second try ran alone.
+  passed; the second try, alone, printed **SIGNOFF PASS**, 32 passed (5,990 s).
 - `cla_eco2`: recorded run **SIGNOFF PASS**, 31 passed (5,408 s, run again after the out-of-memory killer stopped the
   first). 77 ECO cells, 0 moved, setup +6.3 ps, hold +8.0 ps, port skew 44.8 ps. Its release run has not yet run to
   its end.
