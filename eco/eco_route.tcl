@@ -30,7 +30,7 @@ if {![llength $to_route]} {
 
 # The DEF, its held copy and the guides of the nets to route go to the work folder, and the
 # scratch session routes them, once for each round.
-proc route_held {} {
+proc route_held {{full 0}} {
   global block work to_route platform macro_masters
   set file [open $work/guides.txt w]
   foreach name $to_route {
@@ -83,7 +83,7 @@ proc route_held {} {
   }
 
   file delete -force $work/routed.odb $work/route_drc.rpt
-  set command "/usr/bin/time -f 'elapsed %e s, peak %M KB' openroad -no_init -no_splash -exit\
+  set command "ECO_ROUTE_FULL=$full /usr/bin/time -f 'elapsed %e s, peak %M KB' openroad -no_init -no_splash -exit\
     -threads $::env(THREADS) eco/eco_route_held.tcl 2>&1 | tee $work/route.log"
   return [catch {exec bash -o pipefail -c $command >@ stdout}]
 }
@@ -173,10 +173,58 @@ proc held_nets {names} {
   return [lsort -unique $nets]
 }
 
+# held nets near a violation
+# A violation that names no held net (a net of the route against a macro or another net of the
+# route) survives the short schedule of every round: on this flow's base, from the detailed route
+# of runs P8 and P9, one M2 spacing violation between a macro pin's net and the macro was left
+# after four rounds. The held nets whose global route crosses the gcell of such a violation or
+# passes within one micron of it, on its layer or the layers next to it, lose their wires too, so
+# that the router has room beside the pin.
+proc near_held_nets {report} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set margin $dbu
+  set boxes {}
+  set file [open $report]
+  foreach {- x0 y0 x1 y1 layer} [regexp -all -inline \
+    {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} [read $file]] {
+    set level [[$tech findLayer $layer] getRoutingLevel]
+    lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+      [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}] [expr {$level - 1}] [expr {$level + 1}]]
+  }
+  close $file
+  if {![llength $boxes]} {
+    error "eco route: violations are left, but $report gives no box of one"
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set near 0
+    foreach guide [$net getGuides] {
+      set g [$guide getBox]
+      set level [[$guide getLayer] getRoutingLevel]
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1 low high
+        if {$level >= $low && $level <= $high && [$g xMin] <= $bx1 && [$g xMax] >= $bx0 && [$g yMin] <= $by1 && [$g yMax] >= $by0} {
+          set near 1
+          break
+        }
+      }
+      if {$near} break
+    }
+    if {$near} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 set rounds 0
 set max_releases 4
+set full 0
 while 1 {
-  set failed [route_held]
+  set failed [route_held $full]
   set names {}
   if {$failed} {
     set file [open $work/route.log]
@@ -196,16 +244,30 @@ while 1 {
     close $file
   }
   set released [held_nets $names]
-  if {$failed && (![llength $released] || $rounds == $max_releases)} {
+  if {$failed && (![llength $released] || $rounds >= $max_releases)} {
     error "eco route: the scratch route failed, see $work/route.log"
   }
-  if {![llength $released] || $rounds == $max_releases} {
+  # Violations left that name no held net: one closing round, with the held nets near them
+  # released and the router's whole schedule.
+  set closing 0
+  if {!$failed && ![llength $released] && [llength $names] && !$full} {
+    set released [near_held_nets $work/route_drc.rpt]
+    set closing 1
+  }
+  if {!$closing && (![llength $released] || $rounds >= $max_releases)} {
     break
   }
   incr rounds
   set clocks [llength [lmap net $released {expr {[$net getSigType] eq "CLOCK" ? 1 : [continue]}}]]
-  puts "eco route: round $rounds of [llength $to_route] nets: [round_figures]; [llength $released] held nets in the way\
-    ($clocks clock nets) are routed again, such as [lrange [lmap net $released {$net getName}] 0 4]"
+  if {$closing} {
+    set full 1
+    puts "eco route: round $rounds of [llength $to_route] nets: [round_figures], none against a held net;\
+      closing round with the router's whole schedule and [llength $released] held nets near the violations\
+      ($clocks clock nets) routed again, such as [lrange [lmap net $released {$net getName}] 0 4]"
+  } else {
+    puts "eco route: round $rounds of [llength $to_route] nets: [round_figures]; [llength $released] held nets in the way\
+      ($clocks clock nets) are routed again, such as [lrange [lmap net $released {$net getName}] 0 4]"
+  }
   foreach net $released {
     odb::dbWire_destroy [$net getWire]
     lappend to_route [$net getName]

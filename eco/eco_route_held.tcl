@@ -37,6 +37,12 @@ set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_lay
 # Violations against held wires last through every iteration, and eco/eco_route.tcl releases
 # those nets after the route. So the route stops before the stubborn-tile iterations: on ECO 1
 # the first of them took 7 minutes and 16.6 GB for half its tiles, the one before it 25 s.
-detailed_route -output_drc $work/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 6 -verbose 1
+# The closing round of eco/eco_route.tcl (ECO_ROUTE_FULL=1) runs the router's whole schedule,
+# stubborn-tile iterations included, to clear what the short schedule left.
+if {[info exists ::env(ECO_ROUTE_FULL)] && $::env(ECO_ROUTE_FULL)} {
+  detailed_route -output_drc $work/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+} else {
+  detailed_route -output_drc $work/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 6 -verbose 1
+}
 
 write_db $work/routed.odb
