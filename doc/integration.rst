@@ -357,6 +357,10 @@ Known limits
   limit: none of the 2,231 sits more than 50 ps (5% of the period) from the mean arrival, 44.9 ps at worst at SS
   (``u_repack_engine.page[0]``) and 43.3 ps at FF. The static IR drop is 2.6854% on VDD and 2.683% on VSS at
   135.34 mW, an estimate because it rests on the macro power.
+- ECO 2's release run has not been made, so release 1.0 is not declared. The layout of run P12 comes out of ``make``
+  only on some hosts. On another host the same files gave another detailed route and another layout (run record "Run
+  P13: the base rebuilt on another host"). A top that takes these views takes P12's database, which the release
+  build's netlist sums in run record "Release 1.0 record" identify.
 - The clk tree misses its targets in run P12 (``make clock-figures``): 368.4 ps of insertion with the late derate
   (350.8 ps nominal) against 350 ps, and 92.3 ps of skew against 80 ps. Both stay open in ``signoff/pending``. The tree
   is run P10's, which P11 and P12 kept. axi_clk meets its targets (298.0 ps, 4.5 ps).

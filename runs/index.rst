@@ -295,7 +295,16 @@ the figure.
      - +8.0 ps
      - 0
      - 0 router (drc pass)
-     - SIGNOFF PASS, 31 passed, recorded (5,408 s); eco_cells 77; bench_repacks 142; --release not yet run to its end
+     - SIGNOFF PASS, 31 passed, recorded (5,408 s); eco_cells 77; bench_repacks 142; --release not yet run to its end (its build was lost with the machine; P13)
+   * - P13
+     - clean clone on another host (f8f3d6c, then 0622654 with the held route's closing round): the same files give run P8's detailed route, not P12's
+     - sign-off (not recorded)
+     - +10.2
+     - 0
+     - +7.8 ps
+     - 0
+     - 0 router after the closing round (1 M2 spacing left before it)
+     - SIGNOFF FAIL, 29 passed, on rebuilt alone (views committed are P12's); record 25 of 25; port skew 45.0 ps; slew 302.1 ps; not signed off
    * - P6 ECO 1
      - borrowing rule on P6's routed base (not signed off); extracted timing with the ECO's 649 nets unwired
      - incremental global route
@@ -316,5 +325,5 @@ the figure.
      - 88 cells added, 38 removed, 0 moved; not routed in detail (router memory)
 
 Records: `P1 <p1_first_placement.rst>`_, `P2 and P3 <p2_clean_pass.rst>`_, `P4 <p4_first_full_pass.rst>`_, `P5 and P6 <p5_second_full_pass.rst>`_,
-`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `P9 and P10 <p10_signoff.rst>`_, `P11 <p11_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_, `ECOs on P8 <eco_p8.rst>`_, `ECO 2 on P10 <eco_p10.rst>`_, `ECOs on P11 <eco_p11.rst>`_, `P12 <p12_signoff.rst>`_, `ECOs on P12 <eco_p12.rst>`_, `release 1.0 <release_1_0.rst>`_; on P6's clock tree,
+`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `P9 and P10 <p10_signoff.rst>`_, `P11 <p11_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_, `ECOs on P8 <eco_p8.rst>`_, `ECO 2 on P10 <eco_p10.rst>`_, `ECOs on P11 <eco_p11.rst>`_, `P12 <p12_signoff.rst>`_, `ECOs on P12 <eco_p12.rst>`_, `release 1.0 <release_1_0.rst>`_, `P13 <p13_host.rst>`_; on P6's clock tree,
 `scan chains restitched <scan_restitch.rst>`_.

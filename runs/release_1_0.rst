@@ -1,7 +1,9 @@
 Release 1.0 record
 ==================
 
-**Incomplete.** cla and cla_eco1 pass with ``--release``; ECO 2's release run has not yet run to its end, so release 1.0 is not declared. The candidate is commit
+**Incomplete.** cla and cla_eco1 pass with ``--release``; ECO 2's release run has not yet run to its end, so release 1.0 is not declared.
+The release build's folder was lost with its machine before that run could be made again. The next session's host did
+not rebuild run P12's layout (see "Rebuild for ECO 2's release run" below), so ECO 2's release run has not been made. The candidate is commit
 a72bde5. It holds every figure that the release build recorded, and it differs from 64a6d72, at which ``make signoff``
 ran, only in ``runs/signoff.csv`` and in files under ``runs/``, ``doc/`` and ``README.md``. The record comes from a
 clean clone of the repository with an empty build folder. That clone built the base and both functional ECOs with
@@ -92,7 +94,8 @@ the table says otherwise.
                                                                             cla_eco1: 32 passed (record 26 of 26)
                                                                             5,990 s, peak 20.0 GB
    cla_eco2        signoff run signoff/cla_eco2.toml --release              try 1 stopped by the OOM killer      672 s
-                                                                            not run again yet
+                                                                            not run again: the build was lost
+                                                                            with its machine (see below)
 
 The release bars add the record check. On cla's release run it compared the run's figures with ``runs/signoff.csv``,
 and 25 of 25 items passed.
@@ -110,6 +113,29 @@ out-of-memory killer took it before any build or recorded run. ECO 1's second tr
 
 The scripts that started the release runs are not committed; each is one ``signoff run ... --release`` command, as in
 the table above.
+
+Rebuild for ECO 2's release run
+-------------------------------
+
+In the session of 2026-12-23 to 24 the build folder of the release clone was gone, with the machine. ECO 2's release
+run must judge the recorded ECO 2 database. So a new clean clone (commit f8f3d6c, empty build folder) was to rebuild
+the base and ECO 2 and then make only that run. This host (AMD EPYC, 15 cores, 47 GB) built another layout (run record
+"Run P13: the base rebuilt on another host"):
+
+- Its routed database reads run P8's figures, not P11's and P12's, from the same stage files. Its held route then left
+  1 router violation and stopped. Commit 0622654 adds a closing round to the held route, which cleared it.
+- P13's netlist has SHA-256 ``5e5a31fd...``, not the release build's ``d0bf1704...``. Its Liberty and SDC views
+  differ from the committed ones.
+- ECO 2's release run was therefore not made. A run on P13 would judge a layout that the record does not name, and its
+  record check compares with P12's figures.
+
+Release 1.0 stays undeclared. It can be declared in either of two ways:
+
+- On a host that rebuilds P12 (the host type of P10 to P12 and of the release build), or with a build folder that
+  still holds the release build: ``make base-build``, ``make eco2`` and ``make -f flow/Makefile.inc views-eco2``
+  (about 4 hours), check the netlist sums against the table below, then
+  ``signoff run signoff/cla_eco2.toml --release -j 14`` alone (about 100 minutes).
+- As a new closure on P13, with new recorded runs and views.
 
 Build products
 --------------

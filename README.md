@@ -31,7 +31,10 @@ make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P12 COMMIT=73f9
 64a6d72. It rebuilt run P12's layout byte for byte, and its three recorded sign-off runs printed **SIGNOFF PASS** on
 `cla`, `cla_eco1` and `cla_eco2`. `signoff run --release` printed SIGNOFF PASS on `cla`. The ECOs' release runs were
 stopped by the machine's out-of-memory killer when run beside other sign-off runs. ECO 1's ran again alone and printed SIGNOFF PASS (32 passed), and ECO 2's
-has not run to its end. The candidate commit is a72bde5. Two own clock-tree figures stay open (clk insertion and skew,
+has not run to its end. The release build's folder was then lost with its machine. The next host did not rebuild
+P12's layout: from the same files its detailed route gave run P8's wires, and that build is run P13 (run record "Run
+P13: the base rebuilt on another host"). So ECO 2's release run is still to be made, on a host that rebuilds P12. The
+candidate commit is a72bde5. Two own clock-tree figures stay open (clk insertion and skew,
 see Status); every other target in the table is met.
 
 ## Targets and results
@@ -67,6 +70,15 @@ SIGNOFF_JOBS=7 THREADS=8` at commit 64a6d72.
 - `cla_eco2`: recorded run **SIGNOFF PASS**, 31 passed (5,408 s, run again after the out-of-memory killer stopped the
   first). 77 ECO cells, 0 moved, setup +6.3 ps, hold +8.0 ps, port skew 44.8 ps. Its release run has not yet run to
   its end.
+
+- ECO 2's release run: not made. The release build's folder was lost with its machine. A clean clone on the next
+  host (run P13, commit f8f3d6c then 0622654) built another layout. Its routed database reads run P8's figures from
+  the same stage files, and its netlist's SHA-256 is not the release build's. Its held route first stopped on 1
+  router violation, which a closing round in the held route (commit 0622654) cleared. On P13 the own clock figures
+  read 368.7 ps and 92.4 ps (fail, as on P12); port spread 44.9 ps and SLVT 8.7% pass. Its sign-off run (not recorded) printed SIGNOFF FAIL, 29 passed, on `rebuilt` alone, because the committed views are
+  P12's: setup +10.2 ps, hold +7.8 ps, port skew 45.0 ps, record check 25 of 25. P13 is not signed off.
+- **Weakness:** `make` gives run P12's layout only on some hosts. The detailed route of the same database differs
+  between the host of P8 and P13 and the host of P10 to P12. Each host repeats its own result.
 
 The rebuild's DEF and netlists are byte for byte those of run P12 and its two ECOs. The ECO sign-offs now run the
 committed bench. P12's ECO sign-offs had run an older copy, from before commit 93fc103. So the random run's repack
