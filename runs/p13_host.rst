@@ -120,5 +120,5 @@ What P13 leaves open
   runs. At about 90 minutes for each sign-off run, and one or two at a time in 47 GB, that is more than one session.
 - ECO 2's build on P13 (``make eco2 THREADS=8``) ran beside the sign-off run: 80 cells added, 0 moved (P12: 77);
   its route left 0 violations; own timing setup +9.9 ps and hold +8.0 ps; own equivalence "Networks are equivalent",
-  and a wrong patch "NOT EQUIVALENT". Its scan flush and views had not ended when this record was written, and it has
-  no sign-off run.
+  and a wrong patch "NOT EQUIVALENT". Its scan flush passed, and its views were built (``make -f flow/Makefile.inc
+  views-eco2``, 344 s; ended 04:17). It has no sign-off run.
