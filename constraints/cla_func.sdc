@@ -66,6 +66,13 @@ set_input_delay -clock $axi_port_clock -max 900 $axi_inputs
 set_input_delay -clock $axi_port_clock -min 0 $axi_inputs
 set_output_delay -clock $axi_port_clock -max 900 $axi_outputs
 set_output_delay -clock $axi_port_clock -min 0 $axi_outputs
+# The AXI slave's handshake outputs and axi_irq pass an AND gate that the AXI domain's
+# stretched reset, a clk register, holds closed while the domain is in reset. These are the
+# only paths from clk to the AXI outputs. The gate closes only while the AXI domain is in
+# reset, and opens only when the registers behind it are low (an assertion in the register
+# file checks that at every opening), so no output changes when a gate opens: the paths are
+# false, setup and hold.
+set_false_path -from [get_clocks clk] -to $axi_outputs
 
 # scan and test ports, 40% of the period
 set test_inputs [get_ports {scan_in* scan_en test_mode}]

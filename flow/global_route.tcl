@@ -18,25 +18,30 @@ foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.10 M7 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
+# Each global route writes its congestion report only when it leaves overflow, so the report is removed before
+# the route and an absent or empty report after it means none, as the stock flow reads it.
+file delete -force $build/reports/congestion.rpt
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $build/reports/congestion.rpt
 
 # congestion map
 # The router's own table goes into the report with the worst gcells, and the markers
-# are drawn over the layout by layout_picture.py.
-proc congestion_summary {report} {
+# are drawn over the layout by layout_picture.py. The count is that of the report that
+# the preceding global route wrote, and it goes to the summary that the route stage reads.
+proc congestion_summary {congestion_report summary} {
   set markers 0
-  if {[file exists $::build/reports/congestion.rpt]} {
-    set file [open $::build/reports/congestion.rpt]
+  if {[file exists $congestion_report]} {
+    set file [open $congestion_report]
     set markers [llength [regexp -all -inline {violation type} [read $file]]]
     close $file
   }
-  set out [open $report w]
+  set out [open $summary w]
   puts $out "congested_gcells $markers"
+  puts $out "report [file tail $congestion_report]"
   close $out
   return $markers
 }
-set congested [congestion_summary $build/reports/groute_congestion.txt]
+set congested [congestion_summary $build/reports/congestion.rpt $build/reports/groute_congestion.txt]
 puts "global route: $congested congested gcells"
 
 set_propagated_clock [all_clocks]
@@ -63,8 +68,9 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} m
 }
 detailed_placement
 check_placement -verbose
+file delete -force $build/reports/congestion_repaired.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repaired.rpt
-set congested [congestion_summary $build/reports/groute_congestion.txt]
+set congested [congestion_summary $build/reports/congestion_repaired.rpt $build/reports/groute_congestion.txt]
 puts "global route after repair: $congested congested gcells"
 
 # Second setup round. Hold repair keeps setup as it was estimated before its buffers were
@@ -80,8 +86,9 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 30 -repair_tns 25 -max_iterations 400 -verbose
 detailed_placement
 check_placement -verbose
+file delete -force $build/reports/congestion_second.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_second.rpt
-set congested [congestion_summary $build/reports/groute_congestion.txt]
+set congested [congestion_summary $build/reports/congestion_second.rpt $build/reports/groute_congestion.txt]
 puts "global route after the second setup round: $congested congested gcells"
 
 # The technology LEF has no antenna rules and the kit no diode, so there is nothing to

@@ -419,6 +419,7 @@ module cla #(
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
+    .park_decided (ad_load && ad_action == cla_pkg::ACTION_PARK),
     .park_valid   (park_valid),
     .park_tag     (park_tag),
     .park_class   (park_class),

@@ -2,6 +2,9 @@
 // A transfer is accepted in two steps: valids seen in IDLE raise the readies from flops for one cycle, and the
 // handshake then happens at the next edge. The access is passed on as a level (access_valid) that is held until the
 // core side answers with access_done, and a new access waits until access_done has fallen again.
+// The readies, the valids and irq are driven low while reset is asserted. At power-up axi_clk has no edge until the
+// divider starts, so the flops behind them are cleared only later; reset, a clk-domain flop that is held past that
+// edge, therefore also gates them.
 module cla_axi_slave (
   input  logic         axi_clk,
   input  logic         reset,
@@ -27,6 +30,12 @@ module cla_axi_slave (
   output logic [1:0]   axi_rresp,
   output logic         irq,
 
+  // the master has taken a read response, high for one axi_clk period
+  output logic         read_taken,
+
+  // the flops behind the gated outputs are all low, for an assertion
+  output logic         outputs_clear,
+
   // access to the core domain
   output logic         access_valid,
   output logic         access_write,
@@ -49,44 +58,60 @@ module cla_axi_slave (
   } phase_t;
 
   phase_t phase;
+  logic   awready_q;
+  logic   wready_q;
+  logic   arready_q;
+  logic   bvalid_q;
+  logic   rvalid_q;
+  logic   irq_q;
+
+  assign axi_awready = awready_q & ~reset;
+  assign axi_wready = wready_q & ~reset;
+  assign axi_arready = arready_q & ~reset;
+  assign axi_bvalid = bvalid_q & ~reset;
+  assign axi_rvalid = rvalid_q & ~reset;
+  assign irq = irq_q & ~reset;
+  assign outputs_clear = ~|{awready_q, wready_q, arready_q, bvalid_q, rvalid_q, irq_q};
 
   always_ff @(posedge axi_clk) begin
     if (reset) begin
       phase <= IDLE;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
-      axi_arready <= 1'b0;
-      axi_bvalid <= 1'b0;
-      axi_rvalid <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
+      bvalid_q <= 1'b0;
+      rvalid_q <= 1'b0;
+      read_taken <= 1'b0;
       access_valid <= 1'b0;
       access_write <= 1'b0;
     end
     else begin
+      read_taken <= 1'b0;
       case (phase)
         // writes go first
         IDLE: begin
           if (!core_reset && !access_done && axi_awvalid && axi_wvalid) begin
             phase <= ADDRESS;
-            axi_awready <= 1'b1;
-            axi_wready <= 1'b1;
+            awready_q <= 1'b1;
+            wready_q <= 1'b1;
             access_write <= 1'b1;
           end
           else if (!core_reset && !access_done && axi_arvalid) begin
             phase <= ADDRESS;
-            axi_arready <= 1'b1;
+            arready_q <= 1'b1;
             access_write <= 1'b0;
           end
         end
 
         // handshake at this edge, SLVERR if a core reset has begun meanwhile
         ADDRESS: begin
-          axi_awready <= 1'b0;
-          axi_wready <= 1'b0;
-          axi_arready <= 1'b0;
+          awready_q <= 1'b0;
+          wready_q <= 1'b0;
+          arready_q <= 1'b0;
           if (core_reset) begin
             phase <= RESPONSE;
-            axi_bvalid <= access_write;
-            axi_rvalid <= !access_write;
+            bvalid_q <= access_write;
+            rvalid_q <= !access_write;
           end
           else begin
             phase <= ACCESS;
@@ -98,16 +123,17 @@ module cla_axi_slave (
           if (core_reset || access_done) begin
             phase <= RESPONSE;
             access_valid <= 1'b0;
-            axi_bvalid <= access_write;
-            axi_rvalid <= !access_write;
+            bvalid_q <= access_write;
+            rvalid_q <= !access_write;
           end
         end
 
         RESPONSE: begin
-          if ((axi_bvalid && axi_bready) || (axi_rvalid && axi_rready)) begin
+          if ((bvalid_q && axi_bready) || (rvalid_q && axi_rready)) begin
             phase <= IDLE;
-            axi_bvalid <= 1'b0;
-            axi_rvalid <= 1'b0;
+            read_taken <= rvalid_q;
+            bvalid_q <= 1'b0;
+            rvalid_q <= 1'b0;
           end
         end
       endcase
@@ -144,9 +170,9 @@ module cla_axi_slave (
 
   always_ff @(posedge axi_clk) begin
     if (reset)
-      irq <= 1'b0;
+      irq_q <= 1'b0;
     else
-      irq <= interrupt_pending;
+      irq_q <= interrupt_pending;
   end
 
 endmodule

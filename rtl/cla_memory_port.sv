@@ -397,10 +397,11 @@ module cla_memory_port (
   assign rp_rsp_data = entry_response_data;
 
   // skid entry
-  // A tracker release takes the return register first. The memory side then keeps its response in the skid
-  // entry, and mem_rsp_ready falls behind it.
+  // A tracker release takes the return register first, and a class 0 read at the head of the host requests next.
+  // The memory side then keeps its response in the skid entry, and mem_rsp_ready falls behind it. A class 0 read
+  // therefore never waits for the responses to run out, and the host requests behind it move on.
   assign return_free = ~ret_valid | ret_ready;
-  assign return_open = return_free & ~rel_valid;
+  assign return_open = return_free & ~rel_valid & ~host_null_request;
   assign rel_ready = return_free;
   assign skid_load = entry_host & (skid_valid ? return_open : ~return_open);
   assign skid_valid_next = skid_load | (skid_valid & ~return_open);
@@ -435,17 +436,17 @@ module cla_memory_port (
   assign return_from_release = return_free & rel_valid;
   assign return_from_skid = return_open & skid_valid;
   assign return_from_entry = return_open & ~skid_valid & entry_host;
-  assign return_from_null = return_open & ~skid_valid & ~entry_host & host_null_request;
+  assign return_from_null = return_free & ~rel_valid & host_null_request;
 
   always_comb begin
     if (rel_valid)
       return_id = {rel_tag, rel_odd, rel_class};
+    else if (host_null_request)
+      return_id = null_id;
     else if (skid_valid)
       return_id = skid_id;
-    else if (entry_host)
-      return_id = entry_response_id[12:0];
     else
-      return_id = null_id;
+      return_id = entry_response_id[12:0];
   end
 
   always_ff @(posedge clk) begin

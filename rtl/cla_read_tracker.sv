@@ -3,14 +3,14 @@
 // that bin went out is marked late. Once released, the head entry goes to the return path with its bin, or, when
 // late, to the memory port as a reissued read at the line's new address.
 module cla_read_tracker #(
-  parameter int TRACKER_DEPTH = 16,
-  parameter int READS_IN_FLIGHT = 1
+  parameter int TRACKER_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
 
-  // park from FT
+  // park from FT: decided in FT this cycle, and arriving from AD
+  input  logic         park_decided,
   input  logic         park_valid,
   input  logic [7:0]   park_tag,
   input  logic [3:0]   park_class,
@@ -223,9 +223,9 @@ module cla_read_tracker #(
 
   assign lookup_line = {lookup_pair, lookup_odd};
 
-  // Room counts the read that FT may have decided to park in the cycle before (it arrives from AD) and the
-  // one it decides now. Releases are left out, which costs at most one entry for a cycle but keeps ri_ready, an
-  // input pin, off this flop.
+  // Room for the read that FT may park in the next cycle counts the reads parked so far, the one arriving from AD
+  // now and the one that FT decides to park now, which arrives in the next cycle. Releases are left out, which
+  // costs at most one entry for a cycle but keeps ri_ready, an input pin, off this flop.
   logic [COUNT_BITS-1:0]    used_next;
 
   assign used_next = used + COUNT_BITS'(park_valid) - COUNT_BITS'(head_release);
@@ -244,7 +244,7 @@ module cla_read_tracker #(
         tail <= {tail[TRACKER_DEPTH-2:0], tail[TRACKER_DEPTH-1]};
       end
       used <= used_next;
-      park_room <= (32'(used) + 32'(park_valid) + READS_IN_FLIGHT < TRACKER_DEPTH) & ~updated;
+      park_room <= (32'(used) + 32'(park_valid) + 32'(park_decided) < TRACKER_DEPTH) & ~updated;
     end
   end
 

@@ -2,7 +2,8 @@
 // interrupt state, all on clk under the core reset. The AXI4-Lite handshake lives in cla_axi_slave on axi_clk and
 // passes each access here as a level request, which we carry out once and answer with a level done.
 // We also stretch the AXI domain's reset by two axi_clk periods, so that the AXI flops still see it once the divider
-// restarts after power-up.
+// restarts after power-up. The stretched reset is a clk flop that is set at the first clk edge that sees the AXI
+// reset, and the AXI slave holds its handshake outputs and irq low while it is set.
 module cla_register_file (
   input  logic         clk,
   input  logic         axi_clk,
@@ -116,6 +117,10 @@ module cla_register_file (
   logic [3:0]       released_tail;
   logic [3:0]       released_count;
   logic             released_take;
+  logic             released_pop_read;
+  logic             pop_pending;
+  logic             read_taken;
+  logic             axi_outputs_clear;
   logic [27:0]      released_head;
   logic             released_accept;
   logic [31:0]      read_value;
@@ -131,6 +136,15 @@ module cla_register_file (
   end
 
   assign axi_domain_reset = axi_reset_hold[3];
+
+  // The constraints leave the paths from the stretched reset through the output gates of cla_axi_slave untimed. They
+  // close the gates only while the AXI domain is in reset, and open them only when the flops behind them are clear,
+  // so an output never changes when a gate opens.
+  always_ff @(posedge clk) begin
+    if (axi_reset_hold == 4'b1000) begin
+      assert (axi_outputs_clear);
+    end
+  end
 
   cla_axi_slave u_axi_slave (
     .axi_clk           (axi_clk),
@@ -154,6 +168,8 @@ module cla_register_file (
     .axi_rdata         (axi_rdata),
     .axi_rresp         (axi_rresp),
     .irq               (irq),
+    .read_taken        (read_taken),
+    .outputs_clear     (axi_outputs_clear),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_address    (access_address),
@@ -234,7 +250,19 @@ module cla_register_file (
   assign released_ready = released_count != 4'd8;
   assign released_head = released_entries[0];
   assign released_accept = released_push && released_ready;
-  assign released_take = register_read && access_address == RELEASED_POP_ADDRESS && released_count != 4'd0;
+  // A RELEASED_POP read returns the head, and the head leaves the queue only once the master has taken that read
+  // response. An AXI reset before then drops the read and keeps the region queued.
+  assign released_pop_read = register_read && access_address == RELEASED_POP_ADDRESS && released_count != 4'd0;
+  assign released_take = pop_pending && read_taken;
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      pop_pending <= 1'b0;
+    else if (released_take || axi_domain_reset)
+      pop_pending <= 1'b0;
+    else if (released_pop_read)
+      pop_pending <= 1'b1;
+  end
 
   assign released_shifted = released_take ? {28'b0, released_entries[7:1]} : released_entries;
   assign released_tail = released_count - 4'(released_take);
