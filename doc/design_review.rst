@@ -57,7 +57,7 @@ First review
      - Every reset choice for the divider flop stops a clock or leaves the AXI domain unreset or unknown.
      - high
      - The divider is reset only while both resets are asserted, and the AXI domain leaves reset two axi_clk periods after the divider starts.
-     - four-state simulation (``make xcheck``) and bench ``test=reset_core`` and ``test=reset_axi``: passed
+     - four-state simulation (``make xcheck``) of three power-ups, with both pins released together and with each released first, every control output checked from the first clk edge of the reset until 300 cycles after release: passed. Bench ``test=reset_core`` and ``test=reset_axi``: passed
    * - DR-9
      - The borrowing-rule change in FT alone keeps the pair shared in the repack's layout, so the write repacks forever.
      - high

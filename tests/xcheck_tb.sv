@@ -1,9 +1,14 @@
-// Four-state reset check: no control output of cla is unknown after a power-up reset
+// Four-state power-up check: no control output of cla is unknown from the first clk edge of the reset on
 `timescale 1ns/1ps
 module xcheck_tb;
+  localparam int HOLD_CYCLES = 40;
+  localparam int GAP_CYCLES = 10;
+  localparam int AFTER_CYCLES = 300;
+  localparam int CONTROL_COUNT = 11;
+
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic axi_aresetn = 1'b0;
+  logic rst_n;
+  logic axi_aresetn;
   always #0.5 clk = ~clk;
 
   logic         cmp_ready;
@@ -48,30 +53,120 @@ module xcheck_tb;
     .axi_irq(axi_irq)
   );
 
-  wire [10:0] controls = {cmp_ready, dcp_valid, mem_req_valid, mem_rsp_ready, axi_awready, axi_wready,
-                          axi_bvalid, axi_arready, axi_rvalid, axi_irq, axi_aclk};
-  integer unknown_cycles = 0;
-  integer checked_cycles = 0;
+  // Control outputs
+  // The specification gives each of these a value through the whole reset: the readies and valids and axi_irq are
+  // low, and axi_aclk is low while both pins are held and runs once either is released. None is exempt. The payload
+  // outputs (dcp_class, dcp_tag, dcp_line, mem_req_write and the other mem_req_ fields, axi_bresp, axi_rresp and
+  // axi_rdata) are read only with their valid, and scan_out carries chain data, so they are not checked.
+  wire [CONTROL_COUNT-1:0] controls = {cmp_ready, dcp_valid, mem_req_valid, mem_rsp_ready, axi_awready, axi_wready,
+                                       axi_bvalid, axi_arready, axi_rvalid, axi_irq, axi_aclk};
 
-  // Both resets together, then 400 cycles covering the tag sweep
+  function automatic string control_name(input int index);
+    case (index)
+      10: control_name = "cmp_ready";
+      9: control_name = "dcp_valid";
+      8: control_name = "mem_req_valid";
+      7: control_name = "mem_rsp_ready";
+      6: control_name = "axi_awready";
+      5: control_name = "axi_wready";
+      4: control_name = "axi_bvalid";
+      3: control_name = "axi_arready";
+      2: control_name = "axi_rvalid";
+      1: control_name = "axi_irq";
+      default: control_name = "axi_aclk";
+    endcase
+  endfunction
+
+  // Release order
+  string order;
+  int second_release;
+  int last_edge;
+
   initial begin
-    repeat (20) @(posedge clk);
+    if (!$value$plusargs("release=%s", order)) begin
+      $display("XCHECK ERROR no +release= order given");
+      $fatal(1);
+    end
+    if (order == "together")
+      second_release = HOLD_CYCLES;
+    else if (order == "core_first" || order == "axi_first")
+      second_release = HOLD_CYCLES + GAP_CYCLES;
+    else begin
+      $display("XCHECK ERROR unknown release order %s", order);
+      $fatal(1);
+    end
+    last_edge = second_release + AFTER_CYCLES;
+  end
+
+  // Power-up
+  // The pins start unknown and fall before the first clk edge, so the synchronizers assert at once and edge 1 is the
+  // first edge at which the reset is seen. Releases fall between edges, as an asynchronous pin would.
+  string phase = "both pins held";
+  int clock_edge = 0;
+
+  always @(posedge clk)
+    clock_edge <= clock_edge + 1;
+
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+
+    wait (clock_edge == HOLD_CYCLES);
+    #0.2;
+    if (order != "axi_first")
+      rst_n = 1'b1;
+    if (order != "core_first")
+      axi_aresetn = 1'b1;
+    if (order == "core_first")
+      phase = "rst_n released";
+    else if (order == "axi_first")
+      phase = "axi_aresetn released";
+    else
+      phase = "both pins released";
+
+    wait (clock_edge == second_release);
+    #0.2;
     rst_n = 1'b1;
     axi_aresetn = 1'b1;
-    repeat (8) @(posedge clk);
-    repeat (400) begin
-      @(negedge clk);
+    phase = "both pins released";
+  end
+
+  // Check after every edge
+  // Each edge's outputs are sampled at the falling edge that follows it, from edge 1 to AFTER_CYCLES past the last
+  // release.
+  int checked_cycles = 0;
+  int unknown_cycles = 0;
+  int first_edge = 0;
+  string first_phase;
+  string first_names;
+
+  always @(negedge clk) begin
+    if (clock_edge >= 1 && clock_edge <= last_edge) begin
       checked_cycles = checked_cycles + 1;
       if (^controls === 1'bx) begin
-        if (unknown_cycles < 5)
-          $display("XCHECK unknown control output at %0t: %b", $time, controls);
         unknown_cycles = unknown_cycles + 1;
+        if (first_edge == 0) begin
+          first_edge = clock_edge;
+          first_phase = phase;
+          first_names = "";
+          for (int index = CONTROL_COUNT - 1; index >= 0; index--)
+            if (controls[index] !== 1'b0 && controls[index] !== 1'b1)
+              first_names = {first_names, " ", control_name(index)};
+        end
       end
     end
-    if (unknown_cycles == 0 && checked_cycles == 400)
-      $display("XCHECK PASS %0d cycles", checked_cycles);
-    else
-      $display("XCHECK FAIL %0d of %0d cycles with an unknown control output", unknown_cycles, checked_cycles);
-    $finish;
+
+    if (clock_edge == last_edge) begin
+      if (unknown_cycles == 0 && checked_cycles == last_edge)
+        $display("XCHECK PASS %s: %0d cycles from clk edge 1, release at edges %0d and %0d", order, checked_cycles,
+                 HOLD_CYCLES, second_release);
+      else if (unknown_cycles == 0)
+        $display("XCHECK FAIL %s: %0d of %0d cycles checked", order, checked_cycles, last_edge);
+      else
+        $display("XCHECK FAIL %s:%s unknown after clk edge %0d (%s), %0d of %0d cycles with an unknown control output",
+                 order, first_names, first_edge, first_phase, unknown_cycles, checked_cycles);
+      $finish;
+    end
   end
 endmodule
