@@ -219,19 +219,31 @@ Both resets are asynchronous and active low. Each goes through its own two-flop 
 once and releases on the second rising edge. Every other flop has a synchronous reset, so a reset takes effect at the
 first rising edge at which the synchronized reset is seen. In ``test_mode`` the raw pins bypass the synchronizers.
 
+The block takes both synchronized resets asserted at once for a power-up, also when one reset is asserted while the
+other is held or less than two clk cycles after the other's pin rises. The chip must therefore start a reset of one
+domain alone at least two clk cycles after the other domain's reset pin rises. At a power-up the outstanding-read count
+restarts from zero, so the memory side must hold no response for the block.
+
 ======================  ======================================================================================
 reset                   effect at the ports
 ======================  ======================================================================================
-both together           power-up: ``axi_aclk`` low and the divider held, every ready low, ``dcp_valid`` and
-                        ``mem_req_valid`` low
+both together           power-up: ``axi_aclk`` low and the divider held, every ready low, and ``axi_bvalid``,
+                        ``axi_rvalid``, ``axi_irq``, ``dcp_valid`` and ``mem_req_valid`` low
 ``rst_n`` alone         ``cmp_ready``, ``mem_rsp_ready`` and the AXI readies are low, and so are ``dcp_valid`` and
                         ``mem_req_valid``. Cache, parked reads and a repack in progress are lost, and software sets
                         the configuration again. After release, ``cmp_ready`` rises once the 256-cycle tag sweep is
                         done, no response to an earlier read is outstanding and ``CONTROL.enable`` is set.
-``axi_aresetn`` alone   the AXI readies, ``axi_bvalid`` and ``axi_rvalid`` are low and a transfer in progress is
-                        dropped. The core keeps running, and the slave accepts transfers two to four axi_clk
-                        periods after release.
+``axi_aresetn`` alone   the AXI readies, ``axi_bvalid``, ``axi_rvalid`` and ``axi_irq`` are low and a transfer in
+                        progress is dropped. A write already taken still takes effect, and a ``RELEASED_POP`` read
+                        whose response was not taken leaves its region queued. The core keeps running, and the slave
+                        accepts transfers two to four axi_clk periods after release.
 ======================  ======================================================================================
+
+The AXI domain's reset is stretched to four clk cycles past its synchronizer's release, and that clk register gates the
+AXI handshake outputs and ``axi_irq``. They are low from the first clk edge at which the AXI reset is seen, through the
+hold and at the first ``axi_aclk`` edge after release, also at power-up while ``axi_aclk`` has no edge. The gate changes
+these outputs only as an AXI reset begins, at a clk edge that may fall between two ``axi_aclk`` edges, and the block's
+constraints make the paths from clk to them false.
 
 The full rules, with what happens to a transfer at the first edge, are in the Sharjah-CLA interface specification
 (Resets).
@@ -357,6 +369,10 @@ Known limits
   limit: none of the 2,231 sits more than 50 ps (5% of the period) from the mean arrival, 44.9 ps at worst at SS
   (``u_repack_engine.page[0]``) and 43.3 ps at FF. The static IR drop is 2.6854% on VDD and 2.683% on VSS at
   135.34 mW, an estimate because it rests on the macro power.
+- Run P12's database and views are built from the RTL of commit b8d3fac. The RTL changes of commit 4a96431
+  (Sharjah-CLA specification, RTL freeze) are in no layout yet. In P12's netlist the AXI handshake outputs and
+  ``axi_irq`` therefore keep their power-up values through a power-up reset and at the first ``axi_aclk`` edge after
+  its release.
 - ECO 2's release run has not been made, so release 1.0 is not declared. The layout of run P12 comes out of ``make``
   only on some hosts. On another host the same files gave another detailed route and another layout (run record "Run
   P13: the base rebuilt on another host"). A top that takes these views takes P12's database, which the release

@@ -54,8 +54,9 @@ A page's bins lie densely from its bin base in pair order. The bin index of line
     ``index(j) = i + (number of split pairs below i) + (j odd and pair i split ? 1 : 0)``
 
 and its bin address is ``bin base + index(j)``. A page with ``s`` split pairs uses ``32 + s`` bins, so never more than
-64. The codes 2'b10 and 2'b11 are reserved. Software writes only the two codes above, and the block treats a reserved
-code as split.
+64. Software places each page's bins inside one 64-bin region, whose number is ``bin base / 64`` rounded down, and that
+region is the one that a relocation of the page releases. The codes 2'b10 and 2'b11 are reserved. Software writes only
+the two codes above, and the block treats a reserved code as split.
 
 The fit function
 ~~~~~~~~~~~~~~~~
@@ -84,7 +85,7 @@ the page is first used.
 record             bits           fields
 =================  =============  =============================================================
 tag                ``[33]``       valid
-                   ``[32]``       dirty (the cached record differs from memory)
+                   ``[32]``       dirty (written since the fill)
                    ``[31:0]``     tag
 packing state      ``[33:0]``     bin base (64-byte units)
                    ``[40:34]``    bin capacity (bins reserved at the base, 32 to 64)
@@ -201,9 +202,12 @@ A miss is blocking. The missing request replays, the open page is closed first, 
 4. writes tag (valid, clean), packing state and class vector into the victim's way,
 5. releases issue, so the missing request and every younger one read the macros again from RD.
 
-Every request behind the miss reads its tags after the fill, so none keeps a hit or miss from before it. The PLRU bits
-(three per set, in flops) are updated by every request that proceeds in FT and by each fill. They have no reset,
-because a set fills its invalid ways before it consults them.
+Every request behind the miss reads its tags after the fill, so none keeps a hit or miss from before it.
+
+The tree-PLRU has three bits per set, in flops. Bit 0 names the pair of the next victim (ways 2 and 3 when set), bit 1
+the way within ways 0 and 1 (way 1 when set) and bit 2 the way within ways 2 and 3 (way 3 when set). Every request that
+proceeds in FT and each fill point the bits on their way's path away from that way. The neighbour of a way is the other
+way of its pair. The bits have no reset, because a set fills its invalid ways before it consults them.
 
 Repack
 ------
@@ -229,10 +233,14 @@ time. The engine works through these steps.
    Each bin written is announced to the read tracker with its pair and half in the cycle after the memory port
    accepts it.
 6. Update. The new packing state and the class vector go to the write-back register, and the page's tag turns dirty.
-   The hand-off takes a free macro-write slot and gives way to a page closed in FT or by the miss handler. A
-   relocated page's old region goes to the released-region queue (the engine waits while that queue is full).
+   The hand-off takes a free macro-write slot and gives way to a page closed in FT or by the miss handler. Right after
+   it, a relocated page's old region goes to the released-region queue (the engine waits while that queue is full).
 7. Release. Parked reads are released or reissued (see the read tracker). Writes to the page stay held, and its way stays
-   protected from eviction, until the memory port has accepted the last reissued read of the page. Then the repack ends.
+   protected from eviction, until the memory port has accepted the last reissued read of the page. Then the repack ends,
+   and ``REPACKS`` counts it.
+
+The release of the old region and the end of the repack can both come before the last new bin has left the block's
+memory port, since the engine waits only until the port has granted that bin, not until the memory side has taken it.
 
 Read tracker
 ------------
@@ -240,6 +248,10 @@ Read tracker
 A read to the page under repack with a nonzero class is parked in a tracker entry (``TRACKER_DEPTH`` entries). A class 0
 read is answered at once, because writes to the page are held and its class cannot change. An entry holds the tag, class,
 line parity, pair index, a written-back flag and a 512-bit bin. Entries are kept in arrival order.
+
+The tracker's room, a register, counts the reads already parked, the one arriving from AD and the one that FT decides to
+park in the same cycle. Every one of the ``TRACKER_DEPTH`` entries therefore fills before a read replays for a full
+tracker. A released entry is counted as used for one more cycle.
 
 When the engine writes the bin that holds an entry's line, the entry captures that bin and sets its written-back flag, so
 a parked read sees the overflowing write. A read that is parked after its line's bin has already been written is marked
@@ -277,8 +289,11 @@ Return path
 
 The return path registers a memory response, finds parity and class in its ID, shifts the line back to granule 0, clears
 the granules above its class and registers it at the egress. Tracker releases pass through the same shifter. Class 0
-returns and tracker releases share the egress with memory data. A full egress holds ``mem_rsp_ready`` low, from a
-register.
+returns and tracker releases share the return register with memory data. A tracker release takes it first, then a class
+0 read at the head of the host requests, then memory data. A memory response that meets either of them moves into a
+one-entry skid, and ``mem_rsp_ready`` is low for one cycle, or for two when another response was taken right behind it.
+A class 0 read therefore never waits for the memory responses to run out, and the host requests behind it keep moving.
+A full egress holds ``mem_rsp_ready`` low, from a register.
 
 Register file
 -------------
@@ -305,9 +320,16 @@ In shift mode ``test_mode`` is 1 and the divider's bypass presents clk to the AX
 
 ``rst_n`` (core domain) and ``axi_aresetn`` (AXI domain) are asynchronous inputs, synchronized on clk in cla_reset_sync.
 All other flops have a synchronous reset. Power-up is both resets asserted together. The divider flop and the
-outstanding-read count are reset only while both resets are asserted, so a reset of one domain alone never stops the
-other domain's clock. While both are asserted the divider flop is held at 0, so ``axi_aclk`` stays low. The AXI domain
-leaves reset two axi_clk periods after the divider starts.
+outstanding-read count are reset only while both synchronized resets are asserted, so a reset of one domain alone never
+stops the other domain's clock. While both are asserted the divider flop is held at 0, so ``axi_aclk`` stays low.
+
+The AXI domain's reset is stretched by a clk register in the register file, which stays set four clk cycles past the
+synchronizer's release, so the AXI domain leaves reset two axi_clk periods after the divider starts. The same register
+gates ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` and ``axi_irq``. They are low from
+the first clk edge at which the AXI reset is seen, through the hold and at the first ``axi_aclk`` edge after release.
+This includes power-up, when axi_clk has no edge and the slave's own flops are not yet cleared. The gate opens only over
+cleared flops, so it never changes an output as it opens, and the constraints leave its paths from clk to the AXI
+outputs untimed.
 
 While the core domain is in reset, ``cmp_ready``, ``mem_rsp_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready``
 are low and ``mem_req_valid`` and ``dcp_valid`` are low. A core reset alone loses the metadata cache, dirty records, a
@@ -316,8 +338,16 @@ by a 256-cycle sweep, responses to requests issued before the reset are accepted
 until the sweep is done, no such response is outstanding and ``CONTROL.enable`` is set again. An AXI transfer in progress
 when a core reset starts completes with SLVERR.
 
-An AXI reset alone drops only a transfer in progress. The AXI readies are low and ``axi_bvalid`` and ``axi_rvalid`` are
-low during it. The core keeps running.
+An AXI reset alone drops only a transfer in progress, and the core keeps running. A write already taken still takes
+effect and loses only its response (Sharjah-CLA interface specification, Resets). A ``RELEASED_POP`` read returns the
+queue head, which leaves the released-region queue only when the master takes the read response, so a pop dropped by
+the reset leaves its region queued.
+
+Logic cannot tell overlapping resets from a power-up. Both synchronized resets are also asserted when one reset is
+asserted while the other is held, or less than two clk cycles after the other's pin rises, since a synchronizer
+releases at the second clk edge. A reset of one domain alone must therefore start at least two clk cycles after the
+other domain's reset pin rises, and at a power-up the memory side must hold no response for the block. Otherwise the
+cleared count lets responses to reads from before the reset through as returns.
 
 Full scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``), stitched after placement.
 Once the clock tree is built, each chain is stitched again over the same flops and ports so that it runs from later- to
@@ -423,7 +453,7 @@ cache and the repack engine came out at two to five times the plan's estimates.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b4b21d6 (the RTL files are unchanged since but for the change listed below, and
+The RTL is frozen at commit b4b21d6 (the RTL files are unchanged since but for the changes listed below, and
 ``design.json`` but for one more bench run), with ``TRACKER_DEPTH`` 8. Synthesis of the frozen RTL gives 72,002 cells
 (31,319 um2 before scan; run P4, from a clean checkout, and run P2 before it). At 46% starting utilization and 3:2, west
 to east the long side, the core is 328.32 x 219.24 um and the die 332.64 x 223.56 um. After freeze an RTL change needs a
@@ -442,12 +472,34 @@ Changes after freeze:
   with a constant; synthesis removed those registers, so the RTL's power-up value was free where the netlist has the
   constant. The kind bits are now wired constants and only the other ID bits are registered. Function is unchanged
   (bench 13 of 13); synthesis gives 71,912 cells (run P6), and the core outline stays as above.
+- Commit 4a96431, AXI outputs at power-up. Reason: while both synchronized resets are asserted the divider is held, so
+  axi_clk has no edge, and the AXI slave's flops, reset only on axi_clk, kept their power-up values (unknown in a
+  four-state simulation) through the hold and up to the first ``axi_aclk`` edge after release. A master could sample a
+  response that it never requested, or an interrupt, at that edge. The handshake outputs and ``axi_irq`` now pass a gate
+  that the stretched AXI reset closes while the AXI domain is in reset (Clocks, resets and test). An assertion in the
+  register file checks that the gate opens only over cleared flops, and the constraints make the paths from clk to the
+  AXI outputs false.
+- Commit 4a96431, class 0 read throughput. Reason: a class 0 read took the return register only in a cycle without a
+  memory response in the entry register. While it waited at the head of the host requests, every younger host request
+  waited behind it, so with a memory response in every cycle ``cmp_ready`` stayed low until the responses ran out, short
+  of one request per cycle (Throughput). A class 0 read now takes the return register after a tracker release and ahead
+  of memory data, and the memory response moves into the skid entry (Return path).
+- Commit 4a96431, ``RELEASED_POP`` across an AXI reset. Reason: the read took the queue head when the core side served
+  it, before the master took the response. An AXI reset in between dropped the response, and the region, which only
+  that read delivers, was lost until a core reset. The head now leaves the queue at the read's R handshake, and an AXI
+  reset before it keeps the region queued.
+- Commit 4a96431, the tracker's last entry. Reason: the tracker's room kept a fixed reserve of one entry for a park that
+  FT might decide in the same cycle. With ``TRACKER_DEPTH - 1`` entries used and no park arriving, the last entry never
+  filled, and further reads to the page replayed until the repack ended. The room now counts the park that FT decides
+  in that cycle (Read tracker).
+
+Run P12, the current base layout, is built from the RTL of commit b8d3fac, before the four changes of commit 4a96431.
 
 Throughput
 ----------
 
-Outside a repack the block takes one request per cycle. A run of writes to one page costs one more cycle when it ends,
-for the macro write of the closing page. Write runs of 16 lines to resident pages, with the memory port and the
-decompressor always ready, therefore give 16 lines in 17 cycles, or 941 lines per 1,000 cycles. A stream of metadata
-misses is far slower, at one memory round trip (and a victim write-back when the victim is dirty) per page, and is
-reported separately.
+Outside a repack the block takes one request per cycle, reads included whatever their classes. A run of writes to one
+page costs one more cycle when it ends, for the macro write of the closing page. Write runs of 16 lines to resident
+pages, with the memory port and the decompressor always ready, therefore give 16 lines in 17 cycles, or 941 lines per
+1,000 cycles. A stream of metadata misses is far slower, at one memory round trip (and a victim write-back when the
+victim is dirty) per page, and is reported separately.
