@@ -52,6 +52,7 @@
       "tb/cla_tb_resets.sv",
       "tb/cla_tb_repack.sv",
       "tb/cla_tb_directed.sv",
+      "tb/cla_tb_corners.sv",
       "tb/cla_tb.sv"
     ],
     "inc": [],
@@ -68,7 +69,8 @@
       "+test=miss",
       "+test=fill",
       "+test=review",
-      "+test=axi"
+      "+test=axi",
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },

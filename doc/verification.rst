@@ -27,6 +27,7 @@ file                            module                 role
 ``tb/cla_tb_resets.sv``         ``cla_tb_resets``      runs ``reset_core`` and ``reset_axi``
 ``tb/cla_tb_repack.sv``         ``cla_tb_repack``      runs ``repack``, ``miss`` and ``fill``
 ``tb/cla_tb_directed.sv``       ``cla_tb_directed``    runs ``review`` and ``axi``
+``tb/cla_tb_corners.sv``        ``cla_tb_corners``     runs ``corners``
 ==============================  =====================  ===============================================================
 
 Pages are set up the way software would do it. Each page gets a 64-bin region of its own and a record at bin address
@@ -96,6 +97,16 @@ resets                                       no transfer is accepted on any port
                                              ``dcp_valid`` and ``mem_req_valid`` are low in core reset, and no
                                              request is accepted within 256 cycles of a core reset or while a
                                              response to a read from before it is outstanding
+AXI outputs at power-up                      the three AXI readies, ``axi_bvalid``, ``axi_rvalid`` and
+                                             ``axi_irq`` are low at every falling clk edge and every
+                                             ``axi_aclk`` edge from the first clk edge that sees both resets
+                                             asserted to the second ``axi_aclk`` edge after their release,
+                                             even with a response waiting and an interrupt raised before
+released regions                             a ``RELEASED_POP`` read that an AXI reset drops before its R
+                                             handshake leaves the region queued for the next pop
+tracker depth                                a page under repack parks at least ``TRACKER_DEPTH`` (8) of its
+                                             reads. The parked reads are those that never reach the memory
+                                             port as host reads
 counters                                     a read of ``WRITES``, ``READS`` or ``CLASS_ERRORS`` holds every
                                              request accepted before the first clk edge that sees its address
                                              valid and none accepted at or after the edge where its data is
@@ -115,8 +126,10 @@ victim choice                                a fill takes an invalid way while t
                                              its set's two most recently used pages, which tree-PLRU never
                                              chooses whatever way each page holds (every set)
 throughput                                   every run of 16 writes in the workload's steady state takes exactly
-                                             17 cycles at the west edge, and 64 writes in order to a fresh page
-                                             are accepted in 64 cycles and reach memory in 64 successive cycles
+                                             17 cycles at the west edge, 64 writes in order to a fresh page
+                                             are accepted in 64 cycles and reach memory in 64 successive cycles,
+                                             and 81 reads of a resident page with one class 0 read among them
+                                             are accepted in 81 cycles
 AXI in core reset                            a transfer whose handshake meets a core reset, or that is past its
                                              handshake when the reset starts, completes with SLVERR
 watchdog                                     no transfer on any port for 6,000 cycles while work is pending, or
@@ -204,6 +217,16 @@ plusargs                                             what it does
                                                      enables and clears, the event counters (also read while
                                                      requests and class errors stream in), and
                                                      ``axi_aclk`` in ``test_mode``.
+``+test=corners``                                    Both resets asserted together for 40 cycles while a write
+                                                     or read response waits untaken and ``axi_irq`` is high,
+                                                     then released together, ``rst_n`` first or
+                                                     ``axi_aresetn`` first. 81 reads of a resident page one a
+                                                     cycle at memory latency 8, the 41st of a class 0 line. A
+                                                     ``RELEASED_POP`` read dropped by an AXI reset of 2 to 5
+                                                     cycles before its R handshake, once for each length. 16
+                                                     reads of a page under a long repack (20 split pairs,
+                                                     latency 20 to 80, ``mem_req_ready`` 30%), with a read of
+                                                     another page after the first and every third.
 ===================================================  ==========================================================
 
 Review cases
@@ -268,13 +291,14 @@ The bench is built and run from the repository root as follows (scratch in ``bui
 
 ``+trace_from=N`` and ``+trace_to=N`` print the ports cycle by cycle, and ``+trace_axi`` prints the AXI handshakes.
 
-All eleven runs pass on the RTL as it stands, in the sign-off command's bench check on commit 93fc103 (signoff 1.6d,
-CPU seconds from Verilator's report, ``+period_ns=1``), with no bench entry in ``signoff/pending``. The command was::
+The table below is the sign-off command's bench check of the first eleven runs on commit 93fc103 (signoff 1.6d, CPU
+seconds from Verilator's report, ``+period_ns=1``), with no bench entry in ``signoff/pending``. The command was::
 
     signoff run signoff/cla.toml --only lock,design,bench --out /var/cache/cla-bench-helper -j 4
 
 It gave PASS for lock (2 of 2 items), design (14 of 14) and bench (14 of 14), and SIGNOFF PARTIAL because the other
-checks were left out.
+checks were left out. The table does not have the ``corners`` run. On the RTL as it now stands the same check passes
+all twelve runs (bench 15 of 15), which take 3.0 CPU seconds together, and ``corners`` takes 3,168 cycles and 0.02 s.
 
 ===================================================  ======  =======  =======  ========================================
 run                                                  result  cycles   seconds  figures

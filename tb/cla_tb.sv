@@ -158,6 +158,7 @@ module cla_tb;
   cla_tb_resets   u_resets ();
   cla_tb_repack   u_repack ();
   cla_tb_directed u_directed ();
+  cla_tb_corners  u_corners ();
 
   // Every test runs in a process of its own in its module, started by this event, which keeps the compiled
   // processes small. For the same reason the bench's loops carry Verilator's unroll_disable: unrolled and inlined at
@@ -306,7 +307,8 @@ module cla_tb;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     power_up();
-    if (!(test_name inside {"workload", "random", "reset_core", "reset_axi", "repack", "miss", "fill", "review", "axi"}))
+    if (!(test_name inside {"workload", "random", "reset_core", "reset_axi", "repack", "miss", "fill", "review", "axi",
+                          "corners"}))
       error($sformatf("unknown test %s", test_name));
     else begin
       -> start_test;

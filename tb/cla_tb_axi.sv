@@ -81,6 +81,17 @@ module cla_tb_axi (
   logic [1:0]  held_rresp = '0;
   logic [31:0] held_rdata = '0;
 
+  // A reset that both asserts and ends between two axi_aclk edges is still seen, because axi_aclk stops while both
+  // resets are asserted.
+  bit     axi_reset_pulse = 1'b0;
+  bit     core_reset_pulse = 1'b0;
+
+  always @(negedge axi_aresetn) axi_reset_pulse = 1'b1;
+  always @(negedge rst_n) core_reset_pulse = 1'b1;
+
+  // set by a test to leave every response untaken
+  bit     hold_responses = 1'b0;
+
   initial begin
     trace = $test$plusargs("trace_axi");
     axi_awvalid = 1'b0;
@@ -207,7 +218,8 @@ module cla_tb_axi (
       error("an AXI transfer was accepted during the core reset");
     // The slave's own reset lasts two axi_aclk periods beyond the reset inputs, so its outputs are judged only after
     // that.
-    settled = (axi_aresetn && rst_n) ? (settled < 4 ? settled + 1 : settled) : 0;
+    if (axi_aresetn && rst_n && !axi_reset_pulse && !core_reset_pulse) settled = settled < 4 ? settled + 1 : settled;
+    else settled = 0;
     if (settled == 4 && $isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_irq}))
       error("AXI control output unknown");
 
@@ -230,7 +242,7 @@ module cla_tb_axi (
     // the command in progress
     if (active) begin
       waited++;
-      if (!axi_aresetn) begin
+      if (!axi_aresetn || axi_reset_pulse) begin
         finish_command(1'b0);
       end else begin
         if (axi_awvalid && axi_awready) address_done = 1'b1;
@@ -283,12 +295,14 @@ module cla_tb_axi (
     axi_wvalid <= active && !data_done;
     axi_arvalid <= active && !read_address_done;
     axi_bready <= active && address_done && data_done && !write_finished
-                  && (current.kind == WRITE_AND_READ || next_random() % 3 != 0);
+                  && (current.kind == WRITE_AND_READ || next_random() % 3 != 0) && !hold_responses;
     axi_rready <= active && read_address_done && !read_finished
-                  && (current.kind == WRITE_AND_READ || next_random() % 3 != 0);
+                  && (current.kind == WRITE_AND_READ || next_random() % 3 != 0) && !hold_responses;
 
     axi_reset_previous = axi_aresetn;
     core_reset_previous = rst_n;
+    axi_reset_pulse = 1'b0;
+    core_reset_pulse = 1'b0;
     edges++;
   end
 
