@@ -202,8 +202,9 @@ Results
 -------
 
 The base bench runs passed, all eleven of them, in the sign-off command's bench check on commit bf3e069, run together
-with its mutants and coverage checks. The four-state simulation (``make xcheck``) passed on the same commit, and its
-bad top failed as it must. The two changes' benches passed in the bench checks of their own sign-off configurations
+with its mutants and coverage checks. The four-state check as it now stands (``make xcheck``, three power-ups with
+every control output checked from the first clk edge of the reset) passes on commit 6ba3b2b, and its two bad inputs
+fail as they must. The two changes' benches passed in the bench checks of their own sign-off configurations
 (``make eco1-bench`` and ``make eco2-bench``), on the same bench sources with each change's patch applied. The
 sign-off ``sdc`` check, the floorplan check and the clock figures come from the whole pass of run P5 and the tree of
 run P6, as their run records give them.

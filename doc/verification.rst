@@ -371,7 +371,9 @@ one is also run on an input with a known fault, which it must fail.
 =================  ===================================================  ==============================================
 check              rule                                                 input with a fault
 =================  ===================================================  ==============================================
-four-state         no control output is unknown after reset (Icarus)    a top whose ``cmp_ready`` is never reset
+four-state         no control output is unknown from the first clk      a top whose ``cmp_ready`` is never reset, and
+                   edge of a power-up reset to 300 cycles after         an AXI slave without the reset gates on its
+                   release, in three release orders (Icarus)            outputs
 floorplan          the placed database against the floorplan and scan   a class macro turned, a repack buffer macro
                    targets                                              lifted 5 um, ``cmp_valid`` on the north edge
 clock figures      clk and axi_clk insertion delay and skew, and clk's  limits far below any tree, and a port spread
@@ -380,6 +382,15 @@ Vt mix             SLVT share of the cells at most 35%                  two cell
 scan flush         a pattern flushed through every chain of the final   chain 5 one flop short
                    netlist
 =================  ===================================================  ==============================================
+
+The four-state check (``make xcheck``) runs three power-ups in Icarus, each in a fresh simulation: both reset pins
+released together, ``rst_n`` released first and ``axi_aresetn`` released first, after a hold of 40 clk cycles and with
+10 cycles between the two releases. After every clk edge, from the first one that sees the reset until 300 cycles past
+the last release, it checks that ``cmp_ready``, ``dcp_valid``, ``mem_req_valid``, ``mem_rsp_ready``, the AXI readies
+and valids, ``axi_irq`` and ``axi_aclk`` are known. Payload outputs are read only with their valid and are not
+checked. On commit 6ba3b2b the check passes in all three orders, and both bad inputs fail in every order. On the RTL
+before commit 4a96431 it fails too: the AXI readies, valids and ``axi_irq`` are unknown from the first clk edge of
+the reset until the first ``axi_aclk`` edge after release.
 
 The clock figures are taken at SS on the extracted wires, in the functional mode with the SDC's derates, against the
 limits of the Clock tree section of the Sharjah-CLA specification. Insertion delay is the latest arrival at a register

@@ -137,7 +137,7 @@ eco_cells 77; figures under `cla_eco2`).
 | `make bench` | `signoff run signoff/cla.toml --only lock,design,bench` |
 | `make model` | the Murphi protocol models and the reference model's self-test (outside CI) |
 | `make -f flow/Makefile.inc place` | synthesis and the project's own stages through placement |
-| `make xcheck` | four-state Icarus run: no control output is unknown after reset |
+| `make xcheck` | four-state Icarus run of three power-ups (pins released together, `rst_n` first, `axi_aresetn` first): no control output is unknown from the first clk edge of the reset to 300 cycles after release; passes on commit 6ba3b2b, and `make xcheck-selftest` fails its two bad inputs |
 | `make signoff` | the base design to GDS (with the routed-database ECO stages) and views, the whole sign-off command (`--record`), the own checks (four-state, floorplan, clock tree, Vt mix, scan flush), then both ECOs with their views and sign-off (hours; outside CI). `make -j 3 signoff SIGNOFF_JOBS=7` runs the parts side by side once the base is built; while the own clock figures fail it stops starting parts after them, and `make -k` runs every part and still exits non-zero |
 | `make -f flow/Makefile.inc eco` | the routed-database timing repair (ECO) stages, func then shift mode, after detailed routing |
 | `make -f flow/Makefile.inc pictures RUN=... COMMIT=...` | the README's layout picture and wiring detail from `build/flow/6_final.def`, each at most 250 KB |
