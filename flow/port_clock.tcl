@@ -116,3 +116,22 @@ proc raise_port_drivers {port_pins mean arrivals limit {label cts}} {
   puts "$label: [dict size $raised] local drivers of late port registers moved one stage up, $removed leaf buffers removed"
   return [dict keys $changed]
 }
+
+# Each local driver with a port register more than limit ps before the mean gets a buffer of
+# the local drivers' cell between it and all its loads. Returns the nets that changed.
+proc delay_port_drivers {port_pins mean arrivals limit {label cts}} {
+  set block [ord::get_db_block]
+  set delayed {}
+  dict for {name arrival} $arrivals {
+    if {$arrival >= $mean - $limit} continue
+    set clock_net [[[$block findInst $name] findITerm CLK] getNet]
+    set net_name [$clock_net getName]
+    if {[dict exists $delayed $net_name]} continue
+    set index [dict size $delayed]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [string map {[ \\[ ] \\]} $net_name]] \
+      -buffer_name port_delay_buffer_$index -net_name port_delay_net_$index
+    dict set delayed $net_name 1
+  }
+  puts "$label: [dict size $delayed] local drivers of early port registers delayed by a buffer"
+  return [dict keys $delayed]
+}

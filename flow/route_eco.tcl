@@ -69,13 +69,18 @@ report_tns -digits 1
 # at global route, while in run P7 the latest came 52.8 ps after the mean once routed), so
 # the extracted wires decide which local drivers go one stage up the tree.
 source flow/port_clock.tcl
+# A split clock gate with only two loads came 58 ps before the mean in run P14, so early
+# registers get a buffer after their local driver.
 set port_late 0
+set port_early 0
 if {$mode eq "func"} {
   set port_pins [port_registers]
   lassign [port_arrivals $port_pins "eco func"] port_mean port_arrival
   dict for {name arrival} $port_arrival {
     if {$arrival > $port_mean + 38} {
       incr port_late
+    } elseif {$arrival < $port_mean - 38} {
+      incr port_early
     }
   }
 }
@@ -89,7 +94,7 @@ set hold_slack [sta::worst_slack -min]
 set slew_violations [expr {$mode eq "func" ? [sta::max_slew_violation_count] : 0}]
 set slew_ratio [expr {$mode eq "func" ? [sta::max_slew_check_slack_limit] : inf}]
 puts "eco $mode: $slew_violations slew violations, least slew slack [format %.3f $slew_ratio] of the limit"
-if {$setup_slack >= 10 && $hold_slack >= 8 && !$port_late && $slew_ratio >= 0.10} {
+if {$setup_slack >= 10 && $hold_slack >= 8 && !$port_late && !$port_early && $slew_ratio >= 0.10} {
   puts "eco $mode: nothing to repair"
   set file [open $build/reports/eco_${mode}_changes.txt w]
   puts $file "changed_nets 0"
@@ -129,6 +134,11 @@ foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.10 M7 0.10} {
 global_route -start_incremental
 if {$port_late} {
   raise_port_drivers $port_pins $port_mean $port_arrival 38 "eco func"
+}
+if {$port_early} {
+  delay_port_drivers $port_pins $port_mean $port_arrival 38 "eco func"
+}
+if {$port_late || $port_early} {
   port_arrivals $port_pins "eco func, clock nets estimated"
 }
 
