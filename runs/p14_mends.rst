@@ -1,0 +1,73 @@
+Runs P14 and P15: the RTL mends laid out
+========================================
+
+Commit 4a96431 changes the RTL in four places (specification, RTL freeze) and makes the route stage's congestion gate
+read the report of the global route just run. The base layout of run P12 predates it, so the base is laid out again
+from a clean build folder on this host (AMD EPYC, 15 cores, 47 GB): ``make base-build THREADS=8``, started at 17:35 on
+2026-12-24 from commit 4a96431.
+
+Run P14
+-------
+
+Synthesis gives 72,114 cells (71,912 before the mends). The outline and floorplan are those of the frozen RTL. The
+stages read better than runs P8 to P13 up to the detailed route:
+
+::
+
+   stage                         P14 (4a96431)                      P8 to P13
+   placement                     setup +14.6 ps, hold +14.0 ps      --
+   clock tree, after repair      setup -5.8 ps, hold +3.7 ps        --
+   global route                  setup +16.7 ps, hold +5.2 ps,      setup -5.0 ps, hold -17.9 ps,
+                                 0 congested gcells                 0 congested gcells
+   detailed route                0 violations, 3,405 s, 39.7 GB     0 violations, 2,840 s, 40.1 GB (P13)
+   repair round 1, before        setup -26.4 ps, hold -13.9 ps      setup -31.9 ps, hold -23.0 ps (P13)
+   repair round 1, after         +10.7 / +8.0 ps; 1,043 new cells,  +10.1 / +8.0 ps; 245 new cells (P13)
+                                 2,045 nets
+   held route, round 1           2,135 nets in 2 rounds (36, then   710 nets in 4 rounds and a closing
+                                 0 violations), 2,369 s, 36.0 GB    round (P13)
+   repair round 2                +11.6 / +8.0 ps; 32 new cells      +10.1 / +8.0 ps (P13)
+   held route, round 2           69 nets in 2 rounds, 0 violations  70 nets, 0 violations (P13)
+
+The congestion summary now names the report that it counted: ``congested_gcells 0`` from ``congestion_second.rpt``,
+the incremental route after the second setup round.
+
+The port registers did not come out right. Both routed repair rounds read them on the extracted wires::
+
+   eco func: 2205 port registers, mean 330.8 ps, 271.5 to 372.1 ps, 418 more than 20 ps late, 369 more than 20 ps early
+   eco func: 2205 port registers, mean 329.7 ps, 271.8 to 365.5 ps, 393 more than 20 ps late, 300 more than 20 ps early
+
+The earliest two, ``u_front_end.ingress_line[179]`` and ``[51]``, are the only loads of the clone
+``u_front_end.u_ingress_gate.u_icg_split_44`` of the ingress clock gate. They are clocked 57.9 ps before the mean,
+where sign-off allows 50 ps (on P13 the flow's figure read 40.4 ps and sign-off 45.0 ps). The next earliest register
+is 34.5 ps before the mean. The repair moved the drivers of late port registers up the tree, but nothing moved early
+ones. P14 reached ``6_final.odb`` and its GDS at 20:31. The views had not been written when the build was stopped,
+and P14 has no sign-off run.
+
+Run P15
+-------
+
+Commit 31ad770 gives every local driver with a port register more than 38 ps before the mean a buffer of the local
+drivers' cell (``BUFx4f_ASAP7_75t_L``) between it and all its loads, in the same place of the routed repair where late
+drivers are raised. P15 is P14 from its detailed route on (``5_route.odb`` kept), with that rule.
+
+::
+
+   stage                         P15 (31ad770)
+   repair round 1, before        setup -26.4 ps, hold -13.9 ps; port registers mean 330.8 ps, 271.5 to 372.1 ps
+   repair round 1                2 late drivers raised, 1 early driver buffered; 1,046 new cells, 17 resized or
+                                 moved, 2,051 nets; +10.7 / +8.0 ps after
+   shift repair, round 1         28 new cells, 56 nets
+   held route, round 1           2,141 nets in 2 rounds (36, then 0 violations), 2,700 s, 36.0 GB
+   repair round 2, before        setup +7.9 ps, hold +1.5 ps; port registers mean 329.8 ps, 289.5 to 365.6 ps
+   repair round 2                1 early driver buffered again; 35 new cells, 73 nets; +11.6 / +8.0 ps after
+   held route, round 2           75 nets in 2 rounds (2, then 0 violations), 960 s, 7.8 GB
+   final                         35,718 um2 of cells, 50% utilization
+
+The buffer took the two ingress registers from 57.9 to 40.3 ps before the mean. The second round, at the same 38 ps
+threshold, put a second buffer in front of them. Both buffers are named ``port_delay_buffer_0`` by the rule, and the
+tool made the second name unique. The next earliest register is then 34.6 ps before the mean.
+
+The stages up to the GDS ran from 20:33 to 21:48 (``5_route.odb`` kept). The GDS was not streamed again in that run,
+because the final DEF had no recipe of its own and make kept its old date. Commit e9d6b92 gives it one, and the GDS
+was streamed by hand (``make -f flow/Makefile.inc gds``) at 22:01, before the views were committed and the sign-off
+started. P15's ``6_final.def`` has SHA-256 ``f7e1f8b51c4f2898...`` and its netlist ``views/cla.v`` ``5579f1eeb50e8c24...``.
