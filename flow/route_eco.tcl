@@ -85,6 +85,32 @@ if {$mode eq "func"} {
   }
 }
 
+# The second round (ECO_FIXES set) gives a buffer to every output port that a gate drives,
+# as the sign-off electrical check wants one at each port that switches (in run P15 the AXI
+# output gates drove axi_arready, axi_bvalid and axi_irq), and puts a delay buffer in front
+# of each data pin that ECO_FIXES lists.
+set port_gates {}
+set listed_holds {}
+if {$mode eq "func" && [info exists ::env(ECO_FIXES)]} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend port_gates [$net getName]
+      }
+    }
+  }
+  set file [open $::env(ECO_FIXES)]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^hold\s+(\S+)} $line -> pin_name]} {
+      lappend listed_holds $pin_name
+    }
+  }
+  close $file
+}
+puts "eco $mode: [llength $port_gates] output ports driven by a gate, [llength $listed_holds] listed hold endpoints"
+
 # A database that meets timing in this mode with the repair's margins (below) is passed on
 # as it is, its wires untouched. In run P8b the repair's own session read the routed result
 # as met, where sign-off read setup -1.9 ps and slew 321.9 ps, so a second round judges by
@@ -94,7 +120,8 @@ set hold_slack [sta::worst_slack -min]
 set slew_violations [expr {$mode eq "func" ? [sta::max_slew_violation_count] : 0}]
 set slew_ratio [expr {$mode eq "func" ? [sta::max_slew_check_slack_limit] : inf}]
 puts "eco $mode: $slew_violations slew violations, least slew slack [format %.3f $slew_ratio] of the limit"
-if {$setup_slack >= 10 && $hold_slack >= 8 && !$port_late && !$port_early && $slew_ratio >= 0.10} {
+if {$setup_slack >= 10 && $hold_slack >= 8 && !$port_late && !$port_early && $slew_ratio >= 0.10
+    && ![llength $port_gates] && ![llength $listed_holds]} {
   puts "eco $mode: nothing to repair"
   set file [open $build/reports/eco_${mode}_changes.txt w]
   puts $file "changed_nets 0"
@@ -140,6 +167,20 @@ if {$port_early} {
 }
 if {$port_late || $port_early} {
   port_arrivals $port_pins "eco func, clock nets estimated"
+}
+foreach net_name $port_gates {
+  set index [lsearch $port_gates $net_name]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} $net_name]] \
+    -buffer_name port_output_buffer_$index -net_name port_output_net_$index
+}
+foreach pin_name $listed_holds {
+  set index [lsearch $listed_holds $pin_name]
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  if {[llength $pin] != 1} {
+    error "eco $mode: listed hold endpoint $pin_name not found"
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+    -buffer_name listed_hold_buffer_$index -net_name listed_hold_net_$index
 }
 
 # Slew on the extracted wires: run P8's sign-off read 336.5 ps against 320 at SS on the
