@@ -85,8 +85,8 @@ if {$mode eq "func"} {
   }
 }
 
-# The second round (ECO_FIXES set) gives a buffer to every output port that a gate drives,
-# as the sign-off electrical check wants one at each port that switches (in run P15 the AXI
+# The second round (ECO_FIXES set) gives a buffer to every output port that a gate other than
+# an inverter drives, as the sign-off electrical check wants (in run P15 the AXI
 # output gates drove axi_arready, axi_bvalid and axi_irq), and puts a delay buffer in front
 # of each data pin that ECO_FIXES lists.
 set port_gates {}
@@ -96,7 +96,8 @@ if {$mode eq "func" && [info exists ::env(ECO_FIXES)]} {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV)} [$master getName]] && ![$master isSequential]} {
         lappend port_gates [$net getName]
       }
     }
