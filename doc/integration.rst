@@ -3,17 +3,21 @@ Sharjah-CLA integration notes
 
 Sharjah-CLA is handed to chip integration as one flat hard block, ``cla``, of 332.64 x 223.56 um (core 328.32 x 219.24
 um). It takes one clock (``clk``, 1.0 GHz), forwards the AXI clock it divides from it (``axi_aclk``), and is supplied
-from VDD and VSS straps on M9. Signals use M1 to M7 and the power grid M8 and M9, and the abstract obstructs every layer
-over the whole block, so the chip routes nothing across it. The 18 SRAM macros are inside. The ports and registers are
+from VDD and VSS straps on M9. Signals use M1 to M7 and the power grid M8 and M9. The abstract obstructs every layer
+across the whole width of the block from the south edge up to y 222.071 um (run P15), 1.49 um short of the north edge,
+so the chip routes nothing across it. The 18 SRAM macros are inside. The ports and registers are
 specified in the Sharjah-CLA interface specification. This note gives what the chip needs to place, wire, clock, supply
 and test the block.
 
-Every figure below comes from run P12, the current base routed database, unless another run is named. In P12, run
-P11's build is kept up to the first routed-database repair, and every stage from the first held route on is run again
-with new wires kept at the clock trunks' non-default spacing (RTL of commit b8d3fac, flow of commit 73f96b9). The
-figures are read from the views of ``make views`` (committed as 5462b45) and from the whole sign-off run of that
-database. The release build (run record "Release 1.0 record") rebuilt the same database from a clean checkout, byte
-for byte. The project's own clock insertion and skew figures still miss their targets (see Known limits). Figures that go through the SRAMs rest on a typical-only SRAM
+Every figure below comes from run P15, the current base routed database, unless another run is named. P15 lays out
+the RTL of commit 4a96431, which carries the mends of the Sharjah-CLA specification (RTL freeze), with the flow of
+commit 31ad770. Run P14 built it from an empty build folder up to the detailed route, and P15 ran the routed-database
+repair and every later stage again, with a buffer added ahead of port registers that were clocked too early (run record
+"Runs P14 and P15: the RTL mends laid out"). The figures are read from the views of ``make views`` (committed as
+e9d6b92), from the final DEF and from those groups of the whole sign-off run of that database that had ended when
+these notes were written. The base before it, run P12, laid out
+the RTL of commit b8d3fac, before the mends. A figure that is still P12's says so. The project's own clock insertion
+and skew figures miss their targets (see Known limits). Figures that go through the SRAMs rest on a typical-only SRAM
 model and are estimates, and are marked so.
 
 Views
@@ -52,8 +56,8 @@ Pin map
 -------
 
 Pins are placed by ``flow/pins.tcl`` on the routing tracks of their edge, in data-flow order, and read here from run
-P12's abstract (``build/flow/views/cla.lef``). Positions are pin centres from the die's lower left corner. Nothing is
-placed on the north edge, which the metadata macros fill.
+P15's abstract (``build/flow/views/cla.lef``). Every pin is where it was in run P12. Positions are pin centres from the
+die's lower left corner. Nothing is placed on the north edge, which the metadata macros fill.
 
 ======  =====  =====  =====================  ==========================  ==================================
 edge    pins   layer  pin size (um)          range (um)                  pitch (um)
@@ -110,9 +114,9 @@ Port budgets count from the mean clock arrival at the block's registers, not fro
 sign-off's ``at_mean_arrival clk``, which picks the register whose clock arrival is nearest the mean of all registers'
 arrivals, and every input and output delay on a clk port is set with that register's clock pin as its reference
 (``-reference_pin``). The tree's latency therefore cancels. A neighbour whose registers are clocked at the block's mean
-arrival has exactly the budget below. In run P12 the mean arrival is 286.6 ps at SS (see Clocks), and the register
-chosen for mode func is ``u_front_end.gen_entry[2].line[101]`` (``-reference_pin`` in ``views/cla_func.sdc``). Mode
-shift picks ``u_register_file.released_entries[128]``.
+arrival has exactly the budget below. In run P15 the mean arrival is 291.7 ps at SS (see Clocks), and the register
+chosen for mode func is ``u_front_end.skid_line[249]`` (``-reference_pin`` in ``views/cla_func.sdc``). Mode shift
+picks ``u_register_file.released_entries[199]``.
 
 Example: ``cmp_valid`` has an input delay of 400 ps. The compressor's register, clocked at the block's mean arrival, has
 400 ps for its clock-to-output and the wire to the pin, and the block closes the remaining 600 ps less uncertainty to
@@ -134,18 +138,18 @@ Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV on cells and nets.
 but ``clk`` and ``axi_aclk`` has 4,000 ps input and output delay (40% of the 10 ns period) against the mean arrival.
 
 The Liberty views give the same interfaces as arcs from ``clk`` at the pin, with the tree's latency inside them. At the
-sign-off loads (10 fF, and 20 fF on ``mem_*``), the views of run P12 give:
+sign-off loads (10 fF, and 20 fF on ``mem_*``), the views of run P15 give:
 
 ==============================  ====================  ====================  ====================
 arc                             SS                    TT                    FF
 ==============================  ====================  ====================  ====================
-clk to ``cmp_ready``              603.0 ps              456.9 ps              379.0 ps
-clk to ``dcp_*``, latest          567.6 ps              427.3 ps              351.2 ps
-clk to ``mem_*``, latest          658.7 ps              489.9 ps              414.9 ps
-setup, ``cmp_*`` worst            147.3 ps              129.8 ps              120.9 ps
-setup, ``mem_*`` worst            109.6 ps              74.4 ps               65.2 ps
-hold, ``cmp_*`` worst             228.8 ps              182.8 ps              160.3 ps
-hold, ``mem_*`` worst             209.9 ps              171.1 ps              152.9 ps
+clk to ``cmp_ready``              667.8 ps              505.6 ps              414.6 ps
+clk to ``dcp_*``, latest          574.3 ps              444.8 ps              371.0 ps
+clk to ``mem_*``, latest          668.9 ps              525.7 ps              446.0 ps
+setup, ``cmp_*`` worst            156.3 ps              120.1 ps              115.3 ps
+setup, ``mem_*`` worst            48.9 ps               50.0 ps               51.2 ps
+hold, ``cmp_*`` worst             251.8 ps              204.1 ps              182.4 ps
+hold, ``mem_*`` worst             237.4 ps              187.5 ps              166.9 ps
 ==============================  ====================  ====================  ====================
 
 The hold figures are large because a port register sees the clock about 290 ps after the pin (SS) and its input path is
@@ -166,42 +170,44 @@ clock          source                     period      modes
 =============  =========================  ==========  ===========================================================
 
 The insertion delay of each clock as a neighbour sees it, from the Liberty views' clock tree paths and the views' clock
-report (``build/flow/views/cla_CORNER_clocks.rpt``), run P12, measured from a rising edge at the ``clk`` pin with an
+report (``build/flow/views/cla_CORNER_clocks.rpt``), run P15, measured from a rising edge at the ``clk`` pin with an
 ideal input slew:
 
 ==================================================  ========  ========  ========
 figure                                              SS        TT        FF
 ==================================================  ========  ========  ========
-latest register, Liberty ``max_clock_tree_path``    340.9 ps  282.7 ps  252.3 ps
-earliest register, Liberty ``min_clock_tree_path``  19.7 ps   15.7 ps   13.8 ps
-mean arrival at the clk registers, with 5% OCV      286.6 ps  231.3 ps  202.1 ps
-mean arrival at the axi_clk registers, 5% OCV       267.1 ps  192.6 ps  151.9 ps
-``axi_aclk`` rising at its pin (10 fF)              193.0 ps  135.3 ps  103.5 ps
-``axi_aclk`` falling at its pin (10 fF)             210.3 ps  146.8 ps  112.6 ps
+latest register, Liberty ``max_clock_tree_path``    343.1 ps  284.6 ps  254.9 ps
+earliest register, Liberty ``min_clock_tree_path``  19.5 ps   15.5 ps   13.7 ps
+mean arrival at the clk registers, with 5% OCV      291.7 ps  236.3 ps  207.1 ps
+mean arrival at the axi_clk registers, 5% OCV       249.8 ps  180.6 ps  143.1 ps
+``axi_aclk`` rising at its pin (10 fF)              181.3 ps  127.4 ps  97.8 ps
+``axi_aclk`` falling at its pin (10 fF)             195.6 ps  137.3 ps  105.7 ps
 ==================================================  ========  ========  ========
 
 The earliest register is the divider flop, which sits beside the clock entry on the first root buffer. Every other
 register is clocked from the tree. A neighbour that matches its tree to the block should aim at the mean arrival, since
 the port budgets count from it.
 
-The project's own clock figures (``make clock-figures``, run record "Run P12: the clock trunks' spacing kept in the
-held routes", section "Own checks on the same database") read the tree at SS on extracted wires with the SDC's driver
-on ``clk``. In run P12 they put the insertion delay of clk at 368.4 ps with the late derate (350.8 ps nominal) and its
-skew at 92.3 ps, and the insertion delay of axi_clk at 298.0 ps with 4.5 ps of skew. The region means run from
-276.1 ps in the north-west to 309.6 ps in the north-east. The SRAM clock pins hang on the same tree a stage ahead of
-the flops and are left out of the mean, and the latest of them is at 329.0 ps.
+The project's own clock figures (``make clock-figures``) read the tree at SS on extracted wires with the SDC's driver
+on ``clk``. On run P15's final database and slow-corner parasitics they put the insertion delay of clk at 370.6 ps with
+the late derate (353.0 ps nominal) and its skew at 84.2 ps, and the insertion delay of axi_clk at 279.6 ps with 3.7 ps
+of skew. The region means run from 288.6 ps in the south-west to 311.3 ps in the south-east. The SRAM clock pins hang
+on the same tree a stage ahead of the flops and are left out of the mean, and the latest of them is at 336.9 ps. The
+same script finds every one of the 2,231 port registers within 37.4 ps of the mean (limit 50 ps).
 
 With the SDC's BUFx4_ASAP7_75t_R on ``clk`` in place of an ideal edge, sign-off's clocks check read a mean clk arrival
-of 295.8 ps at SS, 237.2 ps at TT and 206.3 ps at FF in run P12, and 276.4 ps, 198.6 ps and 156.1 ps on axi_clk.
+of 295.8 ps at SS, 237.2 ps at TT and 206.3 ps at FF in run P12, on the RTL before 4a96431, and 276.4 ps, 198.6 ps
+and 156.1 ps on axi_clk. P15's clocks check had not ended when these notes were written, so these figures were not
+measured on P15.
 
 Forwarded AXI clock
 -------------------
 
 ``axi_aclk`` is the AXI domain's clock, clk divided by 2. The divider flop toggles on every rising edge of clk, so both
-edges of ``axi_aclk`` follow a rising edge of clk at the clk pin, by the delays in the table above (193.0 ps for the
-rising edge at SS in run P12). At the pin, ``axi_aclk`` therefore leads the core registers' mean clk arrival by about
-94 ps at SS. Inside, the AXI registers are clocked at a mean of 267.1 ps after the clk edge at the pin (SS), about 74 ps
-after ``axi_aclk`` leaves its pin.
+edges of ``axi_aclk`` follow a rising edge of clk at the clk pin, by the delays in the table above (181.3 ps for the
+rising edge at SS in run P15). At the pin, ``axi_aclk`` therefore leads the core registers' mean clk arrival by about
+110 ps at SS. Inside, the AXI registers are clocked at a mean of 249.8 ps after the clk edge at the pin (SS), about
+69 ps after ``axi_aclk`` leaves its pin.
 
 The AXI neighbour must clock its AXI4-Lite master with ``axi_aclk`` as it arrives at the block's pin, since every other
 AXI port is timed against that pin (900 ps in and out, 2.0 ns period). In a top-level SDC, the forwarded clock is
@@ -251,8 +257,8 @@ The full rules, with what happens to a transfer at the first edge, are in the Sh
 Scan
 ----
 
-Full scan has 16 chains. Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``, stitched by placement. Run P12's
-chains hold 18,121 scan flops, 1,133 in chains 0 to 8 and 1,132 in chains 9 to 15, with two lockup latches
+Full scan has 16 chains. Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``, stitched by placement. Run P15's
+chains hold 18,123 scan flops, 1,133 in chains 0 to 10 and 1,132 in chains 11 to 15, with two lockup latches
 (DLLx1_ASAP7_75t_L) where chains 10 and 11 pass between the clk and AXI trees. The divider flop and the four reset
 synchronizer flops are not on a chain. The list of chains with their first and last flops is
 ``build/flow/scan_chains.txt``.
@@ -272,15 +278,17 @@ and both resets are timed as ordinary inputs because the tester drives them on t
 ``test_mode`` at 1 is not a mode of its own in the constraints. The scan flops (SDFH) have only an inverting output, so
 each one inverts what it passes on: a bit shifted in appears at ``scan_out`` complemented once for each flop of the
 chain, and a pattern generator must allow for it. ``make scan-flush`` shifts a pattern through every chain of the final
-netlist, and passes on run P12.
+netlist. It passed on run P12 and has not been run on P15.
 
-In run P12's sign-off, mode shift meets setup with 4.63 ns to spare at SS and hold with 8.0 ps at FF. The tightest
-shift output is ``axi_rdata[24]``, whose hold is met by 8.4 ps at FF, and ``rst_n`` meets removal by 20.9 ps at FF.
+In run P15's sign-off, mode shift meets setup with 4.66 ns to spare at SS but misses hold at FF by 2.2 ps, on the
+same input path as mode func (``cmp_line[443]`` to ``u_front_end.ingress_line[443]``, see Known limits). The tightest
+shift output is ``axi_rdata[2]``, whose hold is met by 3.1 ps at FF, and the resets meet removal by 21.1 ps
+(``axi_aresetn``) and 24.7 ps (``rst_n``) at FF.
 
 Supplies and IR drop
 --------------------
 
-VDD and VSS are pins on M9 (run P12's abstract), each 15 vertical straps of 1.6 um from y 2.151 to 221.409 um, one
+VDD and VSS are pins on M9 (run P15's abstract), each 15 vertical straps of 1.6 um from y 2.151 to 221.409 um, one
 every 21.6 um. The first VSS strap is centred at x 7.032 um and the first VDD strap at x 17.832 um, so the two rails
 alternate 10.8 um apart. The block's static IR drop is judged with the supply fed from bumps, not along whole straps:
 each rail has a bump every 43.2 um in both directions on every second of its straps (VDD bumps centred at x 17.832 +
@@ -289,18 +297,19 @@ pad. The points are in
 ``signoff/cla_power_sources.toml``. The chip must feed the straps at least as densely.
 
 The specification allows 3% of static drop per rail, and in a hierarchy the levels' drops add, so the chip's own drop
-from the bumps inward must fit in what the block leaves. Run P12's sign-off ir check read a worst static drop of
-18.8 mV on each rail at 135.3 mW (typical corner, 0.70 V), 2.69% on VDD and 2.68% on VSS. Both worst points lie at the
-north edge beside the SRAM clock buffers, near x 206 to 210 um. The block therefore uses 89.5% of the 3% on VDD and 89.4%
-on VSS, and leaves about 0.31% (2.2 mV) on each rail to the levels above it. Run P6 read 2.64% on each rail. These figures rest on the macro
+from the bumps inward must fit in what the block leaves. Run P15's ir check had not ended when these notes were
+written, so P15's drop was not measured. Run P12's sign-off ir check, on the RTL before 4a96431, read a worst static
+drop of 18.8 mV on each rail at 135.3 mW (typical corner, 0.70 V), 2.69% on VDD and 2.68% on VSS. Both worst points
+lay at the north edge beside the SRAM clock buffers, near x 206 to 210 um. On P12 the block therefore used 89.5% of the 3% on VDD and
+89.4% on VSS, and left about 0.31% (2.2 mV) on each rail to the levels above it. Run P6 read 2.64% on each rail. These figures rest on the macro
 power below and are estimates.
 
 Macro power
 -----------
 
 The SRAM views are typical-only models with power figures of their own, and the power and IR checks add the
-specification's figure for each macro on top. In run P12's sign-off power check the macros took 50.9 mW by their
-views, and the specification's figures below add 48 mW, so the macros account for 98.9 mW of the 135.3 mW in all
+specification's figure for each macro on top. In run P15's sign-off power check the macros took 50.9 mW by their
+views, and the specification's figures below add 48 mW, so the macros account for 98.9 mW of the 134.2 mW in all
 (typical corner, with the workload's activity). Both parts are estimates.
 
 ===================  =====  ===========  ========
@@ -317,8 +326,8 @@ Revisions
 
 The base design and the two functional ECOs of the Sharjah-CLA specification are delivered side by side. Each ECO is a
 patch in ``eco/`` on a copy of the base sources and a physical change to the base routed database, which keeps the
-macros, pins and clock tree, so the pin map, the supplies and the clock figures above hold for all three. ECO 1 is the
-borrowing rule and ECO 2 the early release (Sharjah-CLA functional ECOs).
+macros, pins and clock tree, so the pin map and the supplies above hold for all three. ECO 1 is the borrowing rule and
+ECO 2 the early release (Sharjah-CLA functional ECOs).
 
 ============  ============================  ==========================  ================================================
 revision      database                      sign-off                    build
@@ -342,51 +351,70 @@ synthesis (which must also fail on a netlist with one gate inverted) and a scan 
 views-commit-eco1`` (and ``views-commit-eco2``) writes an ECO's views and copies its LEF, Liberty and SDC files into
 ``views/eco1`` (``views/eco2``), which its sign-off configuration compares under ``[[rebuilt]]``.
 
-Both ECOs keep the block's pins, so the pin map and the LEF abstract are the base's. Their own figures on run P12
-(``runs/eco_p12.rst``) follow. The timing is the project's timing script on extracted wires, and the port spread is
-``make clock-figures`` on each ECO's views.
+Both ECOs keep the block's pins, so the pin map and the LEF pins are the base's. The two ECOs are being patched into
+run P15's database (``build/eco1`` and ``build/eco2``), and none of their figures on P15 is known yet. The figures
+below are those of the ECOs on run P12's base, the RTL before 4a96431 (run record "ECOs on run P12's base"), and have
+not been redone on P15. The timing is the project's timing script on extracted wires, and the port spread is ``make
+clock-figures`` on each ECO's views.
 
 =========  =========  ============  ============  ===========================  ============================
-revision   cells      setup at SS   hold at FF    port registers from mean     port budget reference (func)
+on P12     cells      setup at SS   hold at FF    port registers from mean     port budget reference (func)
 =========  =========  ============  ============  ===========================  ============================
 ECO 1      337 added  +10.1 ps      +8.0 ps       47.5 ps (base 44.9 ps)       see ``views/eco1/cla_func.sdc``
 ECO 2      77 added   +6.3 ps       +8.0 ps       44.8 ps                      see ``views/eco2/cla_func.sdc``
 =========  =========  ============  ============  ===========================  ============================
 
-Neither ECO moves a base cell. ECO 1 puts new wires beside three clock leaf nets, so its registers behind them are
-clocked up to 3 ps later than on the base (``u_repack_engine.page[0]`` at 343.9 ps against 340.7 ps at SS). A top
-that matches its tree to ECO 1 should use ECO 1's views. ECO 1's whole sign-off run on P12 printed SIGNOFF PASS (setup +10.2 ps, hold +8.0 ps, port skew
-47.6 ps). ECO 2's printed SIGNOFF PASS too (setup +6.3 ps, hold +8.0 ps, port skew 44.8 ps).
+The views committed in ``views/eco1`` and ``views/eco2`` are still those of the ECOs on P12. On P12 neither ECO moved
+a base cell. ECO 1 put new wires beside three clock leaf nets, so its registers behind them were clocked up to 3 ps
+later than on the base (``u_repack_engine.page[0]`` at 343.9 ps against 340.7 ps at SS). A top that matches its tree
+to ECO 1 should use ECO 1's views. On P12, ECO 1's whole sign-off run printed SIGNOFF PASS (setup +10.2 ps, hold
++8.0 ps, port skew 47.6 ps), and so did ECO 2's (setup +6.3 ps, hold +8.0 ps, port skew 44.8 ps). No ECO has been
+signed off on P15.
 
 Known limits
 ------------
 
-- The release build passes the sign-off command on the base, recorded and with ``--release`` (run record "Release 1.0
-  record", which gives the ECOs' runs). The project's own clock figures miss their targets (next item). The whole sign-off run on P12 (signoff 1.6d, with ``--record``, from a clean checkout of
-  commit 5462b45) printed SIGNOFF PASS with 29 checks passed, and its figures are recorded in ``runs/signoff.csv``.
-  Setup is met by 9.107 ps at SS (``u_memory_port.read_pointer[2]`` to ``u_memory_port.mem_req_data[372]``) and hold
-  by 8.033 ps at FF in both modes, and the worst slew is 297.1 ps at SS against 320 ps. The port registers meet their
-  limit: none of the 2,231 sits more than 50 ps (5% of the period) from the mean arrival, 44.9 ps at worst at SS
-  (``u_repack_engine.page[0]``) and 43.3 ps at FF. The static IR drop is 2.6854% on VDD and 2.683% on VSS at
+- Run P15 is not signed off. Its whole sign-off run (signoff 1.6d, ``-j 6 --record``) had not ended when these notes
+  were written, but two of its groups had already failed. Hold misses at FF by 1.878 ps in mode func and 2.228 ps in
+  mode shift, on one endpoint (``cmp_line[443]`` to ``u_front_end.ingress_line[443]``). The electrical group fails on
+  ``port_buffers``, because ``axi_arready``, ``axi_bvalid`` and ``axi_irq`` are driven straight by their reset gates
+  (AND2x2 and NOR2x1 cells) with no buffer before the port. Setup is met by 11.632 ps at SS
+  (``u_memory_port.read_pointer[0]`` to ``u_memory_port.mem_req_data[187]``), and the worst slew in mode func is 303.4 ps at SS
+  and 304.7 ps at FF against 320 ps. The bench, equivalence, gate-level, power, DRC, LVS and parasitics groups passed. The clocks and ir groups had not ended,
+  so P15's port skew and static IR drop were not measured. On run P12, before 4a96431, the port registers sat at most
+  44.9 ps from the mean arrival at SS (limit 50 ps), and the static IR drop was 2.6854% on VDD and 2.683% on VSS at
   135.34 mW, an estimate because it rests on the macro power.
-- Run P12's database and views are built from the RTL of commit b8d3fac. The RTL changes of commit 4a96431
-  (Sharjah-CLA specification, RTL freeze) are in no layout yet. In P12's netlist the AXI handshake outputs and
-  ``axi_irq`` therefore keep their power-up values through a power-up reset and at the first ``axi_aclk`` edge after
-  its release.
-- ECO 2's release run has not been made, so release 1.0 is not declared. The layout of run P12 comes out of ``make``
-  only on some hosts. On another host the same files gave another detailed route and another layout (run record "Run
-  P13: the base rebuilt on another host"). A top that takes these views takes P12's database, which the release
-  build's netlist sums in run record "Release 1.0 record" identify.
-- The clk tree misses its targets in run P12 (``make clock-figures``): 368.4 ps of insertion with the late derate
-  (350.8 ps nominal) against 350 ps, and 92.3 ps of skew against 80 ps. Both stay open in ``signoff/pending``. The tree
-  is run P10's, which P11 and P12 kept. axi_clk meets its targets (298.0 ps, 4.5 ps).
-- The Liberty views have no arcs on the other 107 AXI ports, because the model can relate an arc only to one of its own
-  ports and both AXI clocks start inside the block. Time them at the top with the budgets above against ``axi_aclk`` at
-  its pin, or flat from ``cla.v`` and the SPEF. ``axi_aclk`` itself has its clk arc.
-- The kit has one set of extraction rules, so the three SPEF files carry the same parasitics (241.3 pF of wire at every
-  corner in run P12's sign-off).
+- Release 1.0 is not declared. The release build (run record "Release 1.0 record") passed the sign-off command on the
+  base, recorded and with ``--release``, but on run P12's layout, the RTL before the mends of 4a96431. Neither P15 nor
+  an ECO on it has had a release run.
+- Run P15 carries the RTL changes of commit 4a96431 (Sharjah-CLA specification, RTL freeze). Its netlist holds the AXI
+  handshake outputs and ``axi_irq`` low through a power-up reset and at the first ``axi_aclk`` edge after release, as
+  described under Resets. Run P12's netlist and the ECO views committed on it keep their power-up values there.
+- P15 has been built once, on one host, and not again from a clean checkout. On another host the same files have given
+  another detailed route and another layout (run record "Run P13: the base rebuilt on another host"). A top that takes
+  these views takes P15's database, which the SHA-256 sums of its final DEF (``f7e1f8b51c4f2898...``) and of its
+  netlist ``cla.v`` (``5579f1eeb50e8c24...``) identify (run record "Runs P14 and P15: the RTL mends laid out").
+- The clk tree misses its targets in run P15 (``make clock-figures``): 370.6 ps of insertion with the late derate
+  (353.0 ps nominal) against 350 ps, and 84.2 ps of skew against 80 ps. Both stay open in ``signoff/pending``. The tree
+  was built in run P14 on the RTL of 4a96431, and P15 kept it but for two buffers in series that its routed-database
+  repair put below one clock gate, ahead of two early port registers. axi_clk meets its targets (279.6 ps, 3.7 ps).
+- The Liberty views have no arcs on 101 of the other 107 AXI ports, because the model can relate an arc only to one of
+  its own ports and both AXI clocks start inside the block. Time them at the top with the budgets above against
+  ``axi_aclk`` at its pin, or flat from ``cla.v`` and the SPEF. ``axi_aclk`` itself has its clk arc. The six gated
+  outputs (``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid`` and ``axi_irq``) have a clk
+  arc in run P15's views (at SS up to 686.5 ps, on ``axi_irq``). It is the path from the stretched AXI reset through the
+  output gate, which the block's constraints declare false, and the model generator wrote it all the same. A top must
+  declare these arcs false as well and time the six outputs like the other AXI ports.
+- The kit has one set of extraction rules, so the three SPEF files carry the same parasitics (236.2 pF summed over the nets of every corner's SPEF in run
+  P15's sign-off).
 - The SRAMs have typical-only views, used at every corner with 10% derates. Timing through them, macro power and the IR
   drop that rests on it are estimates.
 - The GDS holds the SRAMs as empty cells, since the platform ships no layout of them. The chip must merge their layout,
-  and the block's DRC and LVS took them as black boxes by their LEF pins. DRC ran on 157 of the die's 782 windows in
-  run P12's sign-off, and LVS traced metal and vias to the cells' pins without extracting devices.
+  and the block's DRC and LVS took them as black boxes by their LEF pins. DRC ran on 157 of the die's 782 windows in run P15's
+  sign-off, and LVS traced metal and vias to
+  the cells' pins without extracting devices.
+- The assertion in the register file that checks that the AXI output gates open only over clear flops fires from a
+  random power-up state, before the reset has acted. Verilator with random initialisation shows it (for example
+  ``+verilator+rand+reset+2 +verilator+seed+11``). No sign-off check runs the RTL from a random start with assertions
+  on. The mend, which also requires the synchronized AXI reset to be released, changes the synthesized netlist, so it
+  waits for the next layout.
