@@ -305,6 +305,33 @@ the figure.
      - 0
      - 0 router after the closing round (1 M2 spacing left before it)
      - SIGNOFF FAIL, 29 passed, on rebuilt alone (views committed are P12's); record 25 of 25; port skew 45.0 ps; slew 302.1 ps; not signed off
+   * - P14
+     - the RTL mends of 4a96431, clean build folder on this host
+     - routed, both repair rounds
+     - +11.6
+     - 0
+     - +8.0 ps (repair session)
+     - 0
+     - 0 router
+     - 72,114 cells; two port registers 57.9 ps before the mean (limit 50); views not written, not signed off
+   * - P15
+     - P14 with early port registers buffered (31ad770), from P14's detailed route
+     - sign-off (recorded)
+     - +11.6
+     - 0
+     - -1.9 ps at FF (1 endpoint)
+     - 0
+     - 0 router; drc and lvs pass
+     - SIGNOFF FAIL on electrical (3 AXI outputs without a buffer) and slack (hold); port spread 37.4 ps; clk 370.6 ps, 84.2 ps
+   * - P16
+     - P15 with the second repair round again: AXI output buffers and the listed hold buffer (7b91b52, 594f21e)
+     - in progress
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - P6 ECO 1
      - borrowing rule on P6's routed base (not signed off); extracted timing with the ECO's 649 nets unwired
      - incremental global route
@@ -325,5 +352,5 @@ the figure.
      - 88 cells added, 38 removed, 0 moved; not routed in detail (router memory)
 
 Records: `P1 <p1_first_placement.rst>`_, `P2 and P3 <p2_clean_pass.rst>`_, `P4 <p4_first_full_pass.rst>`_, `P5 and P6 <p5_second_full_pass.rst>`_,
-`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `P9 and P10 <p10_signoff.rst>`_, `P11 <p11_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_, `ECOs on P8 <eco_p8.rst>`_, `ECO 2 on P10 <eco_p10.rst>`_, `ECOs on P11 <eco_p11.rst>`_, `P12 <p12_signoff.rst>`_, `ECOs on P12 <eco_p12.rst>`_, `release 1.0 <release_1_0.rst>`_, `P13 <p13_host.rst>`_; on P6's clock tree,
+`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `P9 and P10 <p10_signoff.rst>`_, `P11 <p11_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_, `ECOs on P8 <eco_p8.rst>`_, `ECO 2 on P10 <eco_p10.rst>`_, `ECOs on P11 <eco_p11.rst>`_, `P12 <p12_signoff.rst>`_, `ECOs on P12 <eco_p12.rst>`_, `release 1.0 <release_1_0.rst>`_, `P13 <p13_host.rst>`_, `P14 to P16 <p14_mends.rst>`_; on P6's clock tree,
 `scan chains restitched <scan_restitch.rst>`_.

@@ -71,3 +71,43 @@ The stages up to the GDS ran from 20:33 to 21:48 (``5_route.odb`` kept). The GDS
 because the final DEF had no recipe of its own and make kept its old date. Commit e9d6b92 gives it one, and the GDS
 was streamed by hand (``make -f flow/Makefile.inc gds``) at 22:01, before the views were committed and the sign-off
 started. P15's ``6_final.def`` has SHA-256 ``f7e1f8b51c4f2898...`` and its netlist ``views/cla.v`` ``5579f1eeb50e8c24...``.
+
+Own checks on P15 (``make -k -f flow/Makefile.inc clock-figures vt-mix check-floorplan check-floorplan-bad
+clock-figures-bad clock-figures-port-bad vt-mix-bad scan-flush scan-flush-bad THREADS=2``):
+
+::
+
+   clock figures     FAIL  clk insertion 370.6 ps (353.0 nominal) against 350, skew 84.2 ps (80.2 nominal) against 80
+                     pass  port spread 37.4 ps, 0 of 2,231 over 50; axi_clk 279.6 ps, 3.7 ps
+   Vt mix            pass  SLVT 6.8% of 86,656 cells
+   floorplan, scan flush   pass; every bad input fails
+
+Recorded sign-off run on P15 (``signoff run signoff/cla.toml -j 6 --record``, started 22:02)::
+
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 3 ports meet logic with no buffer or pad between: axi_arready, axi_bvalid, axi_irq
+   FAIL  slack        43 of 45 items passed
+         fail hold/func/FF: -0.001878 ns, cmp_line[443] to u_front_end.ingress_line[443]$_DFF_P_/D
+         fail hold/shift/FF: -0.002228 ns, the same path
+   PASS  rebuilt, size, structure, design, bench (15 of 15), coverage, equiv, placement, grid, gatesim (24 of 24),
+         mutants, rtl, crossings, lvs, parasitics, corners, power, drc (157 of 782 windows)
+
+The three AXI outputs are driven by the reset gates of 4a96431 (AND2x2 and NOR2x1), which no stage buffers. The other
+register-driven outputs go through an inverter, because the scan flops have only QN. The hold miss is on an input
+register clocked 30 ps after the register that the port budget counts from at FF; the repair's session, with both
+corners loaded, read that path at +8 ps or more.
+
+Run P16
+-------
+
+Commits 7b91b52 and 594f21e lets the second routed repair round buffer every output
+port that a gate other than an inverter drives, and put a delay buffer in front of each data pin listed in
+``flow/signoff_fixes.txt``. The first round is unchanged, since the step needs ``ECO_FIXES``, which only the second
+round sets, so P16 keeps P15's stages through the first held route (their dates were brought forward by hand, their
+content being what the new script makes). The first try stopped on RSZ-3001 because the test took 829 register- and
+inverter-driven ports for gates. The second round then added 39 cells (35 of the repair, 3 port buffers, 1 hold
+buffer) and left setup +11.6 ps and hold +8.0 ps in its session.
+
+ECO builds on P15 were started at 22:02 and stopped at 22:40, when P16 was started, because their repair reads the
+base database: ECO 1's patch added 304 cells and removed 319 (0 moved), ECO 2's added 100 and removed 83 (0 moved).
+Neither reached its routed repair.

@@ -7,9 +7,9 @@ longer fits beside its buddy, the block rewrites the page through a one-page buf
 which cuts the line out of its bin for the decompressor. It is one flat ASAP7 block with 18 SRAM macros, clocked at
 1.0 GHz so that one line per cycle carries the channel's 64 GB/s.
 
-![Layout of run P12: cells shaded by unit, SRAM macros named by group and way, the clock entry and the upper levels of the clock tree](doc/images/cla_layout.png)
+![Layout of run P15: cells shaded by unit, SRAM macros named by group and way, the clock entry and the upper levels of the clock tree](doc/images/cla_layout.png)
 
-The picture shows run P12 after detailed routing and the two rounds of the routed-database repair with their held routes (flow of commit 73f96b9). The 16 metadata cache RAMs (class high, class
+The picture shows run P15 after detailed routing and the two rounds of the routed-database repair with their held routes (flow of commit 31ad770). The 16 metadata cache RAMs (class high, class
 low, state and tag, one of each per way) sit along the north edge and the repack engine's two buffer RAMs at the east
 edge. Cells are shaded by unit. Flops carry their unit in their names, and every other cell takes the unit that most of
 the cells it shares a net with carry, so the shading follows the logic cones. The clock enters at the `clk` pin on the
@@ -18,83 +18,85 @@ toward the root) down to the loads of its 16 level-4 buffers (`clkbuf_4_*`). The
 below, 16 x 9 um where the tag RAMs of ways 1 and 3 meet the logic, with the signal wires by layer and the power grid
 left out.
 
-![Wiring detail of run P12 at the tag RAMs of ways 1 and 3, M2 to M7](doc/images/cla_wiring.png)
+![Wiring detail of run P15 at the tag RAMs of ways 1 and 3, M2 to M7](doc/images/cla_wiring.png)
 
 Both pictures are generated from the run's DEF by `scripts/layout_picture.py`:
 
 ```
-make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P12 COMMIT=73f96b9 \
+make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P15 COMMIT=31ad770 \
   TREE_DRIVERS='clk_root_buffer$$|clkbuf_[0-9]+_.*clk_root$$'
 ```
 
-**Release 1.0 is not yet declared** (`runs/release_1_0.rst`). A clean clone with an empty build folder ran `make signoff` at commit
-64a6d72. It rebuilt run P12's layout byte for byte, and its three recorded sign-off runs printed **SIGNOFF PASS** on
-`cla`, `cla_eco1` and `cla_eco2`. `signoff run --release` printed SIGNOFF PASS on `cla`. The ECOs' release runs were
-stopped by the machine's out-of-memory killer when run beside other sign-off runs. ECO 1's ran again alone and printed SIGNOFF PASS (32 passed), and ECO 2's
-has not run to its end. The release build's folder was then lost with its machine. The next host did not rebuild
-P12's layout: from the same files its detailed route gave run P8's wires, and that build is run P13 (run record "Run
-P13: the base rebuilt on another host"). So ECO 2's release run is still to be made, on a host that rebuilds P12. The
-candidate commit is a72bde5. Two own clock-tree figures stay open (clk insertion and skew,
-see Status); every other target in the table is met.
+**Release 1.0 is not declared.** Commit 4a96431 mends four RTL faults (specification, RTL freeze): the AXI outputs
+during a power-up reset, class 0 reads among memory reads, a `RELEASED_POP` read dropped by an AXI reset, and the read
+tracker's last entry. The base is therefore laid out again (run record "Runs P14 and P15: the RTL mends laid out").
+Run P15's recorded sign-off run printed **SIGNOFF FAIL** on two groups: `electrical` (three AXI outputs driven by their
+reset gates with no buffer) and `slack` (hold -1.9 ps at FF on one input register). Commits 7b91b52 and 594f21e add both fixes to
+the second routed repair round, which makes run P16. The two ECOs have not been patched into the new base to their end
+(their builds on P15 were stopped when P16 started), so neither has a sign-off on the mended RTL. The release build of
+commit 64a6d72 (`runs/release_1_0.rst`) signed off run P12's layout, whose RTL predates the mends, and stands only as
+a record. Two own clock-tree figures stay open (clk insertion and skew, see Status).
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | sign-off: setup +9.1 ps at SS, hold +8.0 ps at FF in both modes, removal and output hold met: met | release 1.0 (64a6d72, the same layout as P12), `signoff run` (P11: +9.1 ps; P8: -10.7 ps) |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | P15 sign-off: setup +11.6 ps at SS; hold -1.9 ps (func) and -2.2 ps (shift) at FF on one input register: not met on P15, P16 carries the fix. The RTL before 4a96431 met it on P12 (setup +9.1 ps, hold +8.0 ps) | P15, `signoff run` (recorded); release build of P12 |
 | write throughput | 941 lines per 1,000 cycles (bar 940) | 941, checked to the cycle (16 lines in 17 cycles) | bench `test=workload` |
 | hit to memory request | within 7 cycles | 5, checked exactly | bench `test=workload` |
 | memory response to line | within 4 cycles | 2, checked exactly | bench `test=workload` |
-| cells | about 50,000 (estimate) | 72,002 at TRACKER_DEPTH 8, the smallest depth; 71,912 after the post-freeze RTL change (71,894 in P6's record) | P2, P4, P5; P6 |
+| cells | about 50,000 (estimate) | 72,114 synthesized after the RTL changes of 4a96431 (72,002 at freeze, 71,912 after b8d3fac) | P15; P2, P4, P5, P6 |
 | outline | 3:2, 46% starting utilization | core 328.32 x 219.24 um, 46.0%, aspect 1.4975; die 332.64 x 223.56 um (74,365 um2) | P6, `signoff run` (goals pass) |
-| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 368.4 ps with the late derate (350.8 nominal) and skew 92.3 ps: not met; port registers 44.9 ps (0 of 2,231 over): met; axi_clk 298.0 ps, met | release 1.0 (64a6d72, the same layout as P12), `make clock-figures` and `signoff run` (clocks); P10's tree; P8: 369.3 ps, 93.3 ps |
-| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.69%, VSS 2.68% at 135.34 mW (estimate: typical-only SRAM views) | release 1.0 (64a6d72, the same layout as P12), `signoff run` (ir) |
-| SLVT share | at most 35% of cells | 8.7% of 88,080 cells (routed) | release 1.0 (64a6d72, the same layout as P12), `make vt-mix` |
-| signal layers | M1 to M7 | routed on M2 to M7, 1,341,410 um, 0 router violations | release 1.0 (64a6d72, the same layout as P12) |
-| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs; on P11 also with `--seed 1` and `--seed 2` | release 1.0 (64a6d72, the same layout as P12), `signoff run`; P11 with the seeds |
-| slew | 320 ps | 297.1 ps at SS, 0 pins over: met | release 1.0 (64a6d72, the same layout as P12), `signoff run` (electrical); P10: 321.9 ps on 2 pins, P8: 336.5 ps on 5 |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (mutant 27 killed by `test=fill`) | `signoff run --only lock,design,bench,mutants,coverage` on commit 2f9a548, and the release runs |
+| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 370.6 ps with the late derate (353.0 nominal) and skew 84.2 ps: not met; port registers 37.4 ps (0 of 2,231 over): met; axi_clk 279.6 ps, met | P15, `make clock-figures`; P12: 368.4 ps, 92.3 ps |
+| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.69%, VSS 2.68% at 135.34 mW (estimate: typical-only SRAM views) | release build of P12 (the RTL before 4a96431), `signoff run` (ir); P15 not yet read |
+| SLVT share | at most 35% of cells | 6.8% of 86,656 cells (routed) | P15, `make vt-mix` |
+| signal layers | M1 to M7 | routed on M2 to M7, 1,341,410 um, 0 router violations | release build of P12 (the RTL before 4a96431) |
+| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs; on P11 also with `--seed 1` and `--seed 2` | P15 `signoff run` (drc 157 of 782 windows, lvs: PASS); P11 with the seeds |
+| slew | 320 ps | 303.4 ps at SS, 0 pins over: met | P15, `signoff run` (electrical); P12: 297.1 ps |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | P15 `signoff run` (mutants, coverage), and on commit 30f4e28 |
 | coverage | 90% of lines and branches | 99.8% and 99.3% | the same runs |
-| functional ECOs | at most 400 cells each, base kept, each signed off | ECO 1: 337 cells, 0 moved, SIGNOFF PASS (setup +10.2 ps, port skew 47.6 ps); ECO 2: 77 cells, 0 moved, SIGNOFF PASS (setup +6.3 ps) | release 1.0 (64a6d72, the same layout as P12), `signoff run` on `cla_eco1` and `cla_eco2`, recorded (`--release`: see Status) |
+| functional ECOs | at most 400 cells each, base kept, each signed off | on the mended RTL: not yet (patched into P15, 304 and 100 cells, 0 moved, builds stopped for P16). On P12, the RTL before 4a96431: ECO 1 337 cells, ECO 2 77 cells, 0 moved, both SIGNOFF PASS | P15; release build of P12 |
 
 ## Status
 
-Release record (`runs/release_1_0.rst`): a clean clone with an empty build folder ran `make -k -j 3 signoff
-SIGNOFF_JOBS=7 THREADS=8` at commit 64a6d72.
-- `cla`: recorded run **SIGNOFF PASS**, 29 passed (4,868 s). Setup +9.1 ps at SS and hold +8.0 ps at FF in both
-  modes, worst slew 297.1 ps, port skew 44.9 ps, IR 2.69%, 135.34 mW. `signoff run --release`: **SIGNOFF PASS**,
-  30 passed (4,920 s).
-- `cla_eco1`: recorded run **SIGNOFF PASS**, 31 passed (5,509 s). 337 ECO cells, 0 moved, setup +10.2 ps, hold
-  +8.0 ps, port skew 47.6 ps. Its first release try was stopped by the out-of-memory killer after 26 groups had
-  passed; the second try, alone, printed **SIGNOFF PASS**, 32 passed (5,990 s).
-- `cla_eco2`: recorded run **SIGNOFF PASS**, 31 passed (5,408 s, run again after the out-of-memory killer stopped the
-  first). 77 ECO cells, 0 moved, setup +6.3 ps, hold +8.0 ps, port skew 44.8 ps. Its release run has not yet run to
-  its end.
-
-- ECO 2's release run: not made. The release build's folder was lost with its machine. A clean clone on the next
-  host (run P13, commit f8f3d6c then 0622654) built another layout. Its routed database reads run P8's figures from
-  the same stage files, and its netlist's SHA-256 is not the release build's. Its held route first stopped on 1
-  router violation, which a closing round in the held route (commit 0622654) cleared. On P13 the own clock figures
-  read 368.7 ps and 92.4 ps (fail, as on P12); port spread 44.9 ps and SLVT 8.7% pass. Its sign-off run (not recorded) printed SIGNOFF FAIL, 29 passed, on `rebuilt` alone, because the committed views are
-  P12's: setup +10.2 ps, hold +7.8 ps, port skew 45.0 ps, record check 25 of 25. P13 is not signed off.
-- **Weakness:** `make` gives run P12's layout only on some hosts. The detailed route of the same database differs
-  between the host of P8 and P13 and the host of P10 to P12. Each host repeats its own result.
-
-The rebuild's DEF and netlists are byte for byte those of run P12 and its two ECOs. The ECO sign-offs now run the
-committed bench. P12's ECO sign-offs had run an older copy, from before commit 93fc103. So the random run's repack
-count changed, and is recorded anew: 167 and 142, where 180 and 165 had been recorded.
-
-The own checks ran in the same build:
-- Pass: the four-state check, the floorplan check (45.98%), the Vt mix (8.7% SLVT) and the scan flush of the base and
-  of both ECOs. Each of these fails on its bad input.
-- Fail: the clock figures. clk insertion is 368.4 ps against 350 and skew 92.3 ps against 80, with the late derate.
+Run P15 (the mended RTL of 4a96431, flow of 31ad770; `runs/p14_mends.rst`), built from an empty build folder on this
+host with `make base-build THREADS=8`:
+- 72,114 synthesized cells. Global route setup +16.7 ps and hold +5.2 ps with no congestion (runs P8 to P13: -5.0 ps
+  and -17.9 ps). Detailed route 0 violations. After the two routed repair rounds and held routes, 0 router violations.
+- Run P14 was the same build without the rule for early port registers: a split ingress clock gate with two loads
+  put them 57.9 ps before the mean, where sign-off allows 50. Commit 31ad770 buffers such a gate's output, and P15
+  kept P14's detailed route.
+- Own checks on P15: four-state check, floorplan check, Vt mix (6.8% SLVT of 86,656 cells) and scan flush pass, and
+  each fails on its bad input. The clock figures fail as before: clk insertion 370.6 ps against 350 and skew 84.2 ps
+  against 80 with the late derate (port spread 37.4 ps, 0 of 2,231 over 50: pass).
+- Recorded sign-off run (`signoff run signoff/cla.toml -j 6 --record`): **SIGNOFF FAIL**. `electrical` failed on
+  port buffers (`axi_arready`, `axi_bvalid` and `axi_irq` are driven by the AXI reset gates themselves), and `slack`
+  failed on hold at FF, -1.9 ps in func and -2.2 ps in shift, on `cmp_line[443]` into
+  `u_front_end.ingress_line[443]`, which the repair's own session had read at +8 ps or more. rebuilt, bench (15 of 15),
+  coverage, mutants, equiv, gatesim, rtl, crossings, lvs, drc, power and the other timing groups passed.
+- Run P16 is P15 with the second repair round again (commits 7b91b52 and 594f21e, first round and detailed route kept): a buffer on
+  each of the three AXI outputs and a delay buffer on the listed input register.
+- The ECOs were patched into P15 and then stopped: ECO 1 added 304 cells and removed 319 (0 moved), ECO 2 added 100 and
+  removed 83 (0 moved), both within 400. Neither reached its routed repair, so neither has figures on the mended RTL.
+- **Weakness:** the assertion in the register file that checks that the AXI output gates open only over clear flops
+  fires from a random power-up state before the reset has acted (Verilator with random initialisation, seeds 11 and
+  18). No check runs the RTL from a random start with assertions on. Requiring the synchronized AXI reset to be
+  released as well mends it, but that text change alters the synthesized netlist (72,114 to 72,069 cells), so it waits
+  for the next layout.
+- **Weakness:** `make` gives run P12's layout only on some hosts (run record "Run P13: the base rebuilt on another
+  host"); each host repeats its own result.
 - These two figures stay open in `signoff/pending`, with their best figure and cause, after three tree structures of
-  our own (`runs/p7_closure.rst`).
+  our own (`runs/p7_closure.rst`): clk insertion and clk skew.
+
+The release build of commit 64a6d72 (`runs/release_1_0.rst`) signed off run P12, the RTL before 4a96431: `cla`,
+`cla_eco1` and `cla_eco2` recorded SIGNOFF PASS, and `--release` passed on `cla` and `cla_eco1`. Those runs do not
+cover the present RTL.
 
 **RTL freeze**: the RTL is frozen at commit b4b21d6 with TRACKER_DEPTH 8: 72,002 synthesized cells, a core of
 328.32 x 219.24 um (46% starting utilization, 3:2, west to east the long side), die 332.64 x 223.56 um. After freeze
-an RTL change needs a reason from a report, a review or a failing test (specification, RTL freeze). One has landed:
-commit b8d3fac wires the request-kind bits of two request IDs, for the sign-off rtl check on run P5 (71,912 cells).
+an RTL change needs a reason from a report, a review or a failing test (specification, RTL freeze). Commit b8d3fac
+wires the request-kind bits of two request IDs, for the sign-off rtl check on run P5 (71,912 cells), and commit
+4a96431 mends four faults, each with a bench case in the run `test=corners` that fails without it (72,114 cells).
 
 Closure work since P6 (`runs/p7_closure.rst`): three own clock-tree structures were judged on P6's placement and
 spread the arrivals more than the tree builder's (103 to 162 ps against 75 ps), so the builder's tree stays with the
@@ -109,7 +111,7 @@ skew read 52.8 ps (against 50). Both faults are fixed in the flow (margins back 
 check that fails on the old rule). Run P8, from a clean checkout with these fixes, reached global route at -5.0 ps
 setup and -17.9 ps hold with no overflow, and was the best routed base until P10.
 
-The two functional ECOs (`doc/eco.rst`) are patched into run P12's final database (`runs/eco_p12.rst`). ECO 1 on
+On the RTL before 4a96431, the two functional ECOs (`doc/eco.rst`) were patched into run P12's final database (`runs/eco_p12.rst`). ECO 1 on
 P11 had failed its sign-off on two shorts and a port register 50.4 ps from the mean (`runs/eco_p11.rst`). Comparing
 its sign-off parasitics with the base's showed new ECO wires beside the clock trunk `clknet_0_clk_root` (2.4 fF),
 because the held route keeps only the default spacing to held wires while the trunk's rule doubles it. The held route
