@@ -90,7 +90,16 @@ Recorded sign-off run on P15 (``signoff run signoff/cla.toml -j 6 --record``, st
          fail hold/func/FF: -0.001878 ns, cmp_line[443] to u_front_end.ingress_line[443]$_DFF_P_/D
          fail hold/shift/FF: -0.002228 ns, the same path
    PASS  rebuilt, size, structure, design, bench (15 of 15), coverage, equiv, placement, grid, gatesim (24 of 24),
-         mutants, rtl, crossings, lvs, parasitics, corners, power, drc (157 of 782 windows)
+         mutants, rtl, crossings, lvs, parasitics, corners, power, drc (157 of 782 windows), exceptions,
+         constrained, clocks, sdc, ir, macros, routing, goals
+   SIGNOFF FAIL cla (not signed off): 27 passed; failed: slack, electrical (5,825 s)
+   setup_slack_ns=0.011632 power_mw=134.17 wire_length_um=1.317e+06 synth_cells=72096 bench_repacks=164
+   port_skew/func/SS/clk 0.037367 ns (at most 0.05), 0 of 2232 port registers over
+   drop/VDD 2.8639 % (at most 3); drop/VSS 2.6456 % (at most 3)
+   slew/func/SS 0 pins over; worst 0.3034 ns (at most 0.32)
+
+The run wrote its figures into ``runs/signoff.csv``. They were not committed, because P15 is not signed off, so the
+record still holds run P12's figures.
 
 The three AXI outputs are driven by the reset gates of 4a96431 (AND2x2 and NOR2x1), which no stage buffers. The other
 register-driven outputs go through an inverter, because the scan flops have only QN. The hold miss is on an input

@@ -30,7 +30,7 @@ make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P15 COMMIT=31ad
 **Release 1.0 is not declared.** Commit 4a96431 mends four RTL faults (specification, RTL freeze): the AXI outputs
 during a power-up reset, class 0 reads among memory reads, a `RELEASED_POP` read dropped by an AXI reset, and the read
 tracker's last entry. The base is therefore laid out again (run record "Runs P14 and P15: the RTL mends laid out").
-Run P15's recorded sign-off run printed **SIGNOFF FAIL** on two groups: `electrical` (three AXI outputs driven by their
+Run P15's recorded sign-off run printed **SIGNOFF FAIL** with 27 groups passed and two failed: `electrical` (three AXI outputs driven by their
 reset gates with no buffer) and `slack` (hold -1.9 ps at FF on one input register). Commits 7b91b52 and 594f21e add both fixes to
 the second routed repair round, which makes run P16. The two ECOs have not been patched into the new base to their end
 (their builds on P15 were stopped when P16 started), so neither has a sign-off on the mended RTL. The release build of
@@ -48,9 +48,9 @@ a record. Two own clock-tree figures stay open (clk insertion and skew, see Stat
 | cells | about 50,000 (estimate) | 72,114 synthesized after the RTL changes of 4a96431 (72,002 at freeze, 71,912 after b8d3fac) | P15; P2, P4, P5, P6 |
 | outline | 3:2, 46% starting utilization | core 328.32 x 219.24 um, 46.0%, aspect 1.4975; die 332.64 x 223.56 um (74,365 um2) | P6, `signoff run` (goals pass) |
 | clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 370.6 ps with the late derate (353.0 nominal) and skew 84.2 ps: not met; port registers 37.4 ps (0 of 2,231 over): met; axi_clk 279.6 ps, met | P15, `make clock-figures`; P12: 368.4 ps, 92.3 ps |
-| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.69%, VSS 2.68% at 135.34 mW (estimate: typical-only SRAM views) | release build of P12 (the RTL before 4a96431), `signoff run` (ir); P15 not yet read |
+| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.86%, VSS 2.65% at 134.17 mW (estimate: typical-only SRAM views) | P15, `signoff run` (ir); P12: 2.69%, 2.68% |
 | SLVT share | at most 35% of cells | 6.8% of 86,656 cells (routed) | P15, `make vt-mix` |
-| signal layers | M1 to M7 | routed on M2 to M7, 1,341,410 um, 0 router violations | release build of P12 (the RTL before 4a96431) |
+| signal layers | M1 to M7 | routed on M2 to M7, 1,316,960 um, 0 router violations | P15, `signoff run` (routing) |
 | DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs; on P11 also with `--seed 1` and `--seed 2` | P15 `signoff run` (drc 157 of 782 windows, lvs: PASS); P11 with the seeds |
 | slew | 320 ps | 303.4 ps at SS, 0 pins over: met | P15, `signoff run` (electrical); P12: 297.1 ps |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | P15 `signoff run` (mutants, coverage), and on commit 30f4e28 |
@@ -69,7 +69,7 @@ host with `make base-build THREADS=8`:
 - Own checks on P15: four-state check, floorplan check, Vt mix (6.8% SLVT of 86,656 cells) and scan flush pass, and
   each fails on its bad input. The clock figures fail as before: clk insertion 370.6 ps against 350 and skew 84.2 ps
   against 80 with the late derate (port spread 37.4 ps, 0 of 2,231 over 50: pass).
-- Recorded sign-off run (`signoff run signoff/cla.toml -j 6 --record`): **SIGNOFF FAIL**. `electrical` failed on
+- Recorded sign-off run (`signoff run signoff/cla.toml -j 6 --record`, 5,825 s): **SIGNOFF FAIL**, 27 passed, port skew 37.4 ps, IR 2.86% and 2.65%, setup +11.6 ps. Its figures were not committed to `runs/signoff.csv`. `electrical` failed on
   port buffers (`axi_arready`, `axi_bvalid` and `axi_irq` are driven by the AXI reset gates themselves), and `slack`
   failed on hold at FF, -1.9 ps in func and -2.2 ps in shift, on `cmp_line[443]` into
   `u_front_end.ingress_line[443]`, which the repair's own session had read at +8 ps or more. rebuilt, bench (15 of 15),
