@@ -120,3 +120,22 @@ buffer) and left setup +11.6 ps and hold +8.0 ps in its session.
 ECO builds on P15 were started at 22:02 and stopped at 22:40, when P16 was started, because their repair reads the
 base database: ECO 1's patch added 304 cells and removed 319 (0 moved), ECO 2's added 100 and removed 83 (0 moved).
 Neither reached its routed repair.
+
+P16 was finished, streamed and given its views by ``make base-build THREADS=8`` (23:40 to 00:12; the GDS was
+streamed again in the same run). Its DEF has SHA-256 ``31737c1e55fa3b56...`` and its netlist ``8c0647c346a337d2...``;
+its views are committed (ea4e7c7). Own checks: clock figures FAIL as on P15 (clk 370.6 ps and 84.2 ps; port spread
+37.4 ps and axi_clk 279.7 ps pass), Vt mix pass (6.8% of 86,661 cells), scan flush pass.
+
+A sign-off run of the two groups that failed on P15 (``signoff run signoff/cla.toml --only
+slack,electrical,parasitics -j 12``, not recorded, 1,278 s)::
+
+   PASS  electrical   13 of 13 items passed      port_buffers: 0 ports meet logic with no buffer or pad between
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        45 of 45 items passed
+   setup/func/SS   +11.632 ps   u_memory_port.read_pointer[0] to u_memory_port.mem_req_data[187]
+   hold/func/FF     +7.625 ps   mem_rsp_data[462] to u_memory_port.rp_rsp_data[462]
+   hold/shift/FF    +7.547 ps   the same path
+   output_hold/shift/FF  +2.822 ps   axi_rdata[2]
+
+Both of P15's failures are gone. The whole sign-off run of P16 was not made: it takes about 100 minutes, which
+the session did not have. So P16 is not signed off, and neither ECO has been built on it.

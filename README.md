@@ -32,7 +32,8 @@ during a power-up reset, class 0 reads among memory reads, a `RELEASED_POP` read
 tracker's last entry. The base is therefore laid out again (run record "Runs P14 and P15: the RTL mends laid out").
 Run P15's recorded sign-off run printed **SIGNOFF FAIL** with 27 groups passed and two failed: `electrical` (three AXI outputs driven by their
 reset gates with no buffer) and `slack` (hold -1.9 ps at FF on one input register). Commits 7b91b52 and 594f21e add both fixes to
-the second routed repair round, which makes run P16. The two ECOs have not been patched into the new base to their end
+the second routed repair round, which makes run P16. P16 passes those two groups in a partial sign-off run, and its
+whole sign-off run is still to be made. The two ECOs have not been patched into the new base to their end
 (their builds on P15 were stopped when P16 started), so neither has a sign-off on the mended RTL. The release build of
 commit 64a6d72 (`runs/release_1_0.rst`) signed off run P12's layout, whose RTL predates the mends, and stands only as
 a record. Two own clock-tree figures stay open (clk insertion and skew, see Status).
@@ -75,7 +76,11 @@ host with `make base-build THREADS=8`:
   `u_front_end.ingress_line[443]`, which the repair's own session had read at +8 ps or more. rebuilt, bench (15 of 15),
   coverage, mutants, equiv, gatesim, rtl, crossings, lvs, drc, power and the other timing groups passed.
 - Run P16 is P15 with the second repair round again (commits 7b91b52 and 594f21e, first round and detailed route kept): a buffer on
-  each of the three AXI outputs and a delay buffer on the listed input register.
+  each of the three AXI outputs and a delay buffer on the listed input register. Its views are committed. A sign-off
+  run of the groups that failed on P15 (`--only slack,electrical,parasitics`, not recorded) passed them: slack 45 of
+  45 (setup +11.6 ps, hold +7.5 ps at FF, output hold +2.8 ps in shift) and electrical 13 of 13. Its whole sign-off
+  run has not been made, so P16 is not signed off. Own checks on P16: clock figures as on P15, Vt mix 6.8% and scan
+  flush pass.
 - The ECOs were patched into P15 and then stopped: ECO 1 added 304 cells and removed 319 (0 moved), ECO 2 added 100 and
   removed 83 (0 moved), both within 400. Neither reached its routed repair, so neither has figures on the mended RTL.
 - **Weakness:** the assertion in the register file that checks that the AXI output gates open only over clear flops
