@@ -278,7 +278,7 @@ and both resets are timed as ordinary inputs because the tester drives them on t
 ``test_mode`` at 1 is not a mode of its own in the constraints. The scan flops (SDFH) have only an inverting output, so
 each one inverts what it passes on: a bit shifted in appears at ``scan_out`` complemented once for each flop of the
 chain, and a pattern generator must allow for it. ``make scan-flush`` shifts a pattern through every chain of the final
-netlist. It passed on run P12 and has not been run on P15.
+netlist. It passes on runs P15 and P16.
 
 In run P15's sign-off, mode shift meets setup with 4.66 ns to spare at SS but misses hold at FF by 2.2 ps, on the
 same input path as mode func (``cmp_line[443]`` to ``u_front_end.ingress_line[443]``, see Known limits). The tightest
@@ -297,12 +297,12 @@ pad. The points are in
 ``signoff/cla_power_sources.toml``. The chip must feed the straps at least as densely.
 
 The specification allows 3% of static drop per rail, and in a hierarchy the levels' drops add, so the chip's own drop
-from the bumps inward must fit in what the block leaves. Run P15's ir check had not ended when these notes were
-written, so P15's drop was not measured. Run P12's sign-off ir check, on the RTL before 4a96431, read a worst static
-drop of 18.8 mV on each rail at 135.3 mW (typical corner, 0.70 V), 2.69% on VDD and 2.68% on VSS. Both worst points
-lay at the north edge beside the SRAM clock buffers, near x 206 to 210 um. On P12 the block therefore used 89.5% of the 3% on VDD and
-89.4% on VSS, and left about 0.31% (2.2 mV) on each rail to the levels above it. Run P6 read 2.64% on each rail. These figures rest on the macro
-power below and are estimates.
+from the bumps inward must fit in what the block leaves. Run P15's sign-off ir check read a worst static drop of
+20.0 mV on VDD (2.8639%, at ``clkbuf_4_13_0_clk_root``, x 210.1 um, y 160.1 um) and 18.5 mV on VSS (2.6456%, at
+``clk_sram_buffer_11`` on the north edge) at 134.17 mW (typical corner, 0.70 V). The block therefore uses 95.5% of the
+3% on VDD and 88.2% on VSS, and leaves about 0.14% (1.0 mV) on VDD and 0.35% (2.5 mV) on VSS to the levels above it.
+Run P12, on the RTL before 4a96431, read 2.69% and 2.68%. These figures rest on the macro power below and are
+estimates.
 
 Macro power
 -----------
@@ -374,16 +374,19 @@ signed off on P15.
 Known limits
 ------------
 
-- Run P15 is not signed off. Its whole sign-off run (signoff 1.6d, ``-j 6 --record``) had not ended when these notes
-  were written, but two of its groups had already failed. Hold misses at FF by 1.878 ps in mode func and 2.228 ps in
+- Run P15 is not signed off. Its whole sign-off run (signoff 1.6d, ``-j 6 --record``) printed SIGNOFF FAIL with 27
+  groups passed and two failed. Hold misses at FF by 1.878 ps in mode func and 2.228 ps in
   mode shift, on one endpoint (``cmp_line[443]`` to ``u_front_end.ingress_line[443]``). The electrical group fails on
   ``port_buffers``, because ``axi_arready``, ``axi_bvalid`` and ``axi_irq`` are driven straight by their reset gates
   (AND2x2 and NOR2x1 cells) with no buffer before the port. Setup is met by 11.632 ps at SS
   (``u_memory_port.read_pointer[0]`` to ``u_memory_port.mem_req_data[187]``), and the worst slew in mode func is 303.4 ps at SS
-  and 304.7 ps at FF against 320 ps. The bench, equivalence, gate-level, power, DRC, LVS and parasitics groups passed. The clocks and ir groups had not ended,
-  so P15's port skew and static IR drop were not measured. On run P12, before 4a96431, the port registers sat at most
-  44.9 ps from the mean arrival at SS (limit 50 ps), and the static IR drop was 2.6854% on VDD and 2.683% on VSS at
-  135.34 mW, an estimate because it rests on the macro power.
+  and 304.7 ps at FF against 320 ps. Every other group passed, among them clocks (port registers at most 37.4 ps from the mean
+  arrival at SS, limit 50 ps) and ir. Run P16 is P15 with a buffer on each of those three outputs and a delay buffer
+  on that input register, added in the second routed repair round. A sign-off run of its slack, electrical and
+  parasitics groups alone passed them (setup +11.6 ps at SS, hold +7.5 ps at FF, output hold +2.8 ps in shift), and
+  its views are the committed ones. Its whole sign-off run has not been made, so P16 is not signed off either, and the
+  figures in these notes are P15's. P16 differs from P15 only in those four buffers and the repair round's other 35
+  cells.
 - Release 1.0 is not declared. The release build (run record "Release 1.0 record") passed the sign-off command on the
   base, recorded and with ``--release``, but on run P12's layout, the RTL before the mends of 4a96431. Neither P15 nor
   an ECO on it has had a release run.
