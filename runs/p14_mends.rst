@@ -139,3 +139,9 @@ slack,electrical,parasitics -j 12``, not recorded, 1,278 s)::
 
 Both of P15's failures are gone. The whole sign-off run of P16 was not made: it takes about 100 minutes, which
 the session did not have. So P16 is not signed off, and neither ECO has been built on it.
+
+P16's whole sign-off run (``signoff run signoff/cla.toml -j 14 --record``, alone) was started at 00:20. At 01:07,
+2,775 s in, these groups had passed: lock, rebuilt, size, structure, design, bench, coverage, equiv, mutants, grid,
+crossings, placement, gatesim, macros, lvs, rtl, drc, power, ir, parasitics, electrical, slack (45 of 45) and corners.
+Clocks, sdc, constrained, exceptions, routing, goals and record had not ended when the session closed, so the run has
+no verdict and P16 is not signed off.
