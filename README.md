@@ -7,9 +7,9 @@ longer fits beside its buddy, the block rewrites the page through a one-page buf
 which cuts the line out of its bin for the decompressor. It is one flat ASAP7 block with 18 SRAM macros, clocked at
 1.0 GHz so that one line per cycle carries the channel's 64 GB/s.
 
-![Layout of run P15: cells shaded by unit, SRAM macros named by group and way, the clock entry and the upper levels of the clock tree](doc/images/cla_layout.png)
+![Layout of run P16: cells shaded by unit, SRAM macros named by group and way, the clock entry and the upper levels of the clock tree](doc/images/cla_layout.png)
 
-The picture shows run P15 after detailed routing and the two rounds of the routed-database repair with their held routes (flow of commit 31ad770). The 16 metadata cache RAMs (class high, class
+The picture shows run P16 after detailed routing and the two rounds of the routed-database repair with their held routes (flow of commit 594f21e). The 16 metadata cache RAMs (class high, class
 low, state and tag, one of each per way) sit along the north edge and the repack engine's two buffer RAMs at the east
 edge. Cells are shaded by unit. Flops carry their unit in their names, and every other cell takes the unit that most of
 the cells it shares a net with carry, so the shading follows the logic cones. The clock enters at the `clk` pin on the
@@ -18,12 +18,12 @@ toward the root) down to the loads of its 16 level-4 buffers (`clkbuf_4_*`). The
 below, 16 x 9 um where the tag RAMs of ways 1 and 3 meet the logic, with the signal wires by layer and the power grid
 left out.
 
-![Wiring detail of run P15 at the tag RAMs of ways 1 and 3, M2 to M7](doc/images/cla_wiring.png)
+![Wiring detail of run P16 at the tag RAMs of ways 1 and 3, M2 to M7](doc/images/cla_wiring.png)
 
 Both pictures are generated from the run's DEF by `scripts/layout_picture.py`:
 
 ```
-make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P15 COMMIT=31ad770 \
+make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P16 COMMIT=594f21e \
   TREE_DRIVERS='clk_root_buffer$$|clkbuf_[0-9]+_.*clk_root$$'
 ```
 
