@@ -1,27 +1,27 @@
 name,figure,value
-cla,bench_cycles,8537
+cla,bench_cycles,8275
 cla,bench_fresh_page_cycles,64
 cla,bench_hit_read_cycle,5
 cla,bench_hit_write_cycle,5
 cla,bench_lines_per_kcycle,941
 cla,bench_miss_lines_per_kcycle,25
-cla,bench_repacks,134
+cla,bench_repacks,164
 cla,bench_return_cycle,2
 cla,bench_zero_read_cycle,6
-cla,cell_area_um2,14099
+cla,cell_area_um2,13948.1
 cla,core_area_um2,71980.9
 cla,core_aspect,1.49754
 cla,die_area_um2,74365
-cla,excepted_endpoints,12
-cla,exceptions,6
-cla,hold_slack_ns,0.008033
+cla,excepted_endpoints,18
+cla,exceptions,7
+cla,hold_slack_ns,0.002822
 cla,max_delays_ns,1
 cla,period_ns,1
-cla,power_mw,135.343
-cla,setup_slack_ns,0.009107
-cla,synth_cells,71894
-cla,timed_endpoints,84392
-cla,wire_length_um,1.34141e+06
+cla,power_mw,134.171
+cla,setup_slack_ns,0.011632
+cla,synth_cells,72096
+cla,timed_endpoints,84190
+cla,wire_length_um,1.31697e+06
 cla_eco1,bench_cycles,8517
 cla_eco1,bench_fresh_page_cycles,64
 cla_eco1,bench_hit_read_cycle,5
