@@ -325,13 +325,13 @@ the figure.
      - SIGNOFF FAIL on electrical (3 AXI outputs without a buffer) and slack (hold); port spread 37.4 ps; clk 370.6 ps, 84.2 ps
    * - P16
      - P15 with the second repair round again: AXI output buffers and the listed hold buffer (7b91b52, 594f21e)
-     - sign-off of slack, electrical and parasitics only (not recorded)
+     - sign-off (recorded)
      - +11.6
      - 0
-     - +7.5 ps at FF (output hold +2.8 ps in shift)
+     - +7.6 ps at FF (output hold +2.8 ps in shift)
      - 0
-     - 0 router
-     - slack 45 of 45, electrical 13 of 13; whole sign-off not run; views committed (ea4e7c7); ECOs not built on it
+     - 0 router; drc and lvs pass
+     - SIGNOFF PASS, 29 passed (5,629 s, figures committed in c5fd4c8); port skew 37.4 ps; IR 2.86% and 2.65%; clk 370.6 ps, 84.2 ps (own, open); views committed (ea4e7c7)
    * - P6 ECO 1
      - borrowing rule on P6's routed base (not signed off); extracted timing with the ECO's 649 nets unwired
      - incremental global route

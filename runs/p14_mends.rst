@@ -137,11 +137,35 @@ slack,electrical,parasitics -j 12``, not recorded, 1,278 s)::
    hold/shift/FF    +7.547 ps   the same path
    output_hold/shift/FF  +2.822 ps   axi_rdata[2]
 
-Both of P15's failures are gone. The whole sign-off run of P16 was not made: it takes about 100 minutes, which
-the session did not have. So P16 is not signed off, and neither ECO has been built on it.
+Both of P15's failures are gone.
 
-P16's whole sign-off run (``signoff run signoff/cla.toml -j 14 --record``, alone) was started at 00:20. At 01:07,
-2,775 s in, these groups had passed: lock, rebuilt, size, structure, design, bench, coverage, equiv, mutants, grid,
-crossings, placement, gatesim, macros, lvs, rtl, drc, power, ir, parasitics, electrical, slack (45 of 45) and corners.
-Clocks, sdc, constrained, exceptions, routing, goals and record had not ended when the session closed, so the run has
-no verdict and P16 is not signed off.
+A first whole sign-off run of P16 (``signoff run signoff/cla.toml -j 14 --record``, alone) was started at 00:20 on
+2026-12-25. At 01:07, 2,775 s in, 23 groups had passed, among them slack (45 of 45), electrical, ir, drc and lvs.
+Clocks, sdc, constrained, exceptions, routing, goals and record had not ended when the session closed, which stopped
+the run. A stopped run has no verdict.
+
+P16's recorded sign-off run
+---------------------------
+
+The same build folder, kept on this host, was judged again the next session (``signoff run signoff/cla.toml -j 7
+--record --out build/signoff/cla``, 01:36 to 03:10 on 2026-12-25, beside the two ECO builds at 4 threads each)::
+
+   PASS  lock, rebuilt, size, structure, design, bench (12 runs), coverage, equiv, crossings, placement, lvs,
+         gatesim, rtl, mutants, grid, drc, power, parasitics, electrical, slack (45 of 45), corners, ir,
+         exceptions, clocks, constrained, sdc, macros, routing, goals
+   N/A   frozen, antenna, levels, faults; record: "23 figures were written to runs/signoff.csv, not compared"
+   SIGNOFF PASS cla: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   setup/func/SS          +11.632 ps  u_memory_port.read_pointer[0] to u_memory_port.mem_req_data[187]
+   hold/func/FF            +7.625 ps  mem_rsp_data[462] to u_memory_port.rp_rsp_data[462]
+   hold/shift/FF           +7.547 ps  the same path
+   output_hold/shift/FF    +2.822 ps  axi_rdata[2]
+   removal/shift/FF       +21.416 ps  axi_aresetn to u_axi_reset_sync.u_first_stage/RESETN
+   port_skew/func/SS/clk  37.367 ps (at most 50), mean 300.9 ps; 0 of 2,232 port registers over
+   drop/VDD 2.8639 % (20.0 mV at clkbuf_4_13_0_clk_root); drop/VSS 2.6456 % (18.5 mV at clk_sram_buffer_11)
+   slew/func/SS 303.4 ps (at most 320); power 134.17 mW (macros 98.93 mW); wire 1,316,972 um, 1,042,247 vias
+   routing: 0 opens of 89,936 signal nets, 0 shorts, 0 violations; drc: 0 violations, 68,196 stock markers
+   coverage 99.8 % of lines, 99.3 % of branches; mutants 30 of 30 and 20 of 20
+
+The last group, routing, ended at 5,629 s. The run wrote its figures to ``runs/signoff.csv``, and commit c5fd4c8
+commits them. Every figure but those of the two mended groups is equal to P15's: P16 differs from P15 only in the
+39 cells of the second repair round. P16 is the signed-off base of the mended RTL.

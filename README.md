@@ -27,62 +27,55 @@ make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P16 COMMIT=594f
   TREE_DRIVERS='clk_root_buffer$$|clkbuf_[0-9]+_.*clk_root$$'
 ```
 
-**Release 1.0 is not declared.** Commit 4a96431 mends four RTL faults (specification, RTL freeze): the AXI outputs
-during a power-up reset, class 0 reads among memory reads, a `RELEASED_POP` read dropped by an AXI reset, and the read
-tracker's last entry. The base is therefore laid out again (run record "Runs P14 and P15: the RTL mends laid out").
-Run P15's recorded sign-off run printed **SIGNOFF FAIL** with 27 groups passed and two failed: `electrical` (three AXI outputs driven by their
-reset gates with no buffer) and `slack` (hold -1.9 ps at FF on one input register). Commits 7b91b52 and 594f21e add both fixes to
-the second routed repair round, which makes run P16. P16 passes those two groups in a partial sign-off run, and its
-whole sign-off run is still to be made. The two ECOs have not been patched into the new base to their end
-(their builds on P15 were stopped when P16 started), so neither has a sign-off on the mended RTL. The release build of
-commit 64a6d72 (`runs/release_1_0.rst`) signed off run P12's layout, whose RTL predates the mends, and stands only as
-a record. Two own clock-tree figures stay open (clk insertion and skew, see Status).
+**The base is signed off on the mended RTL; the two ECOs are being laid out on it again.** Commit 4a96431 mends four
+RTL faults (specification, RTL freeze): the AXI outputs during a power-up reset, class 0 reads among memory reads, a
+`RELEASED_POP` read dropped by an AXI reset, and the read tracker's last entry. The base was therefore laid out again
+(run record "Runs P14 and P15: the RTL mends laid out"). Run P16, the base database, printed **SIGNOFF PASS** in its
+recorded whole sign-off run (`signoff run signoff/cla.toml -j 7 --record`, 29 groups passed, 5,629 s; figures in
+`runs/signoff.csv`, commit c5fd4c8). The two functional ECOs are built on P16 and judged by their own recorded runs
+(see Status). Release 1.0 is not declared: the release build of commit 64a6d72 (`runs/release_1_0.rst`) signed off
+run P12's layout, whose RTL predates the mends, and stands only as a record. Two own clock-tree figures stay open
+(clk insertion and skew, see Status).
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | P15 sign-off: setup +11.6 ps at SS; hold -1.9 ps (func) and -2.2 ps (shift) at FF on one input register: not met on P15, P16 carries the fix. The RTL before 4a96431 met it on P12 (setup +9.1 ps, hold +8.0 ps) | P15, `signoff run` (recorded); release build of P12 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +11.6 ps at SS; hold +7.6 ps at FF on registers, +2.8 ps on the shift-mode output `axi_rdata[2]`: met | P16, `signoff run` (recorded) |
 | write throughput | 941 lines per 1,000 cycles (bar 940) | 941, checked to the cycle (16 lines in 17 cycles) | bench `test=workload` |
 | hit to memory request | within 7 cycles | 5, checked exactly | bench `test=workload` |
 | memory response to line | within 4 cycles | 2, checked exactly | bench `test=workload` |
-| cells | about 50,000 (estimate) | 72,114 synthesized after the RTL changes of 4a96431 (72,002 at freeze, 71,912 after b8d3fac) | P15; P2, P4, P5, P6 |
+| cells | about 50,000 (estimate) | 72,096 in sign-off's count, 18 fewer than the flow's synthesis report (72,114), as on P12 (71,894 and 71,912), after the RTL changes of 4a96431 (72,002 at freeze, 71,912 after b8d3fac) | P16; P2, P4, P5, P6 |
 | outline | 3:2, 46% starting utilization | core 328.32 x 219.24 um, 46.0%, aspect 1.4975; die 332.64 x 223.56 um (74,365 um2) | P6, `signoff run` (goals pass) |
-| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 370.6 ps with the late derate (353.0 nominal) and skew 84.2 ps: not met; port registers 37.4 ps (0 of 2,231 over): met; axi_clk 279.6 ps, met | P15, `make clock-figures`; P12: 368.4 ps, 92.3 ps |
-| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.86%, VSS 2.65% at 134.17 mW (estimate: typical-only SRAM views) | P15, `signoff run` (ir); P12: 2.69%, 2.68% |
-| SLVT share | at most 35% of cells | 6.8% of 86,656 cells (routed) | P15, `make vt-mix` |
-| signal layers | M1 to M7 | routed on M2 to M7, 1,316,960 um, 0 router violations | P15, `signoff run` (routing) |
-| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs; on P11 also with `--seed 1` and `--seed 2` | P15 `signoff run` (drc 157 of 782 windows, lvs: PASS); P11 with the seeds |
-| slew | 320 ps | 303.4 ps at SS, 0 pins over: met | P15, `signoff run` (electrical); P12: 297.1 ps |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | P15 `signoff run` (mutants, coverage), and on commit 30f4e28 |
+| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 370.6 ps with the late derate (353.0 nominal) and skew 84.2 ps: not met; port registers 37.4 ps (0 of 2,232 over): met; axi_clk 279.6 ps, met | P16, `make clock-figures` and `signoff run` (clocks); P12: 368.4 ps, 92.3 ps |
+| static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.86%, VSS 2.65% at 134.17 mW (estimate: typical-only SRAM views) | P16, `signoff run` (ir); P12: 2.69%, 2.68% |
+| SLVT share | at most 35% of cells | 6.8% of 86,661 cells (routed) | P16, `make vt-mix` |
+| signal layers | M1 to M7 | routed on M2 to M7, 1,316,972 um, 0 router violations, 0 opens, 0 shorts | P16, `signoff run` (routing) |
+| DRC and LVS | the kit's deck clean; every pin on its net | PASS drc (157 of 782 windows), PASS lvs; on P11 also with `--seed 1` and `--seed 2` | P16 `signoff run`; P11 with the seeds |
+| slew | 320 ps | 303.4 ps at SS, 0 pins over: met | P16, `signoff run` (electrical); P12: 297.1 ps |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | P16 `signoff run` (mutants, coverage), and on commit 30f4e28 |
 | coverage | 90% of lines and branches | 99.8% and 99.3% | the same runs |
 | functional ECOs | at most 400 cells each, base kept, each signed off | on the mended RTL: not yet (patched into P15, 304 and 100 cells, 0 moved, builds stopped for P16). On P12, the RTL before 4a96431: ECO 1 337 cells, ECO 2 77 cells, 0 moved, both SIGNOFF PASS | P15; release build of P12 |
 
 ## Status
 
-Run P15 (the mended RTL of 4a96431, flow of 31ad770; `runs/p14_mends.rst`), built from an empty build folder on this
-host with `make base-build THREADS=8`:
-- 72,114 synthesized cells. Global route setup +16.7 ps and hold +5.2 ps with no congestion (runs P8 to P13: -5.0 ps
-  and -17.9 ps). Detailed route 0 violations. After the two routed repair rounds and held routes, 0 router violations.
-- Run P14 was the same build without the rule for early port registers: a split ingress clock gate with two loads
-  put them 57.9 ps before the mean, where sign-off allows 50. Commit 31ad770 buffers such a gate's output, and P15
-  kept P14's detailed route.
-- Own checks on P15: four-state check, floorplan check, Vt mix (6.8% SLVT of 86,656 cells) and scan flush pass, and
-  each fails on its bad input. The clock figures fail as before: clk insertion 370.6 ps against 350 and skew 84.2 ps
-  against 80 with the late derate (port spread 37.4 ps, 0 of 2,231 over 50: pass).
-- Recorded sign-off run (`signoff run signoff/cla.toml -j 6 --record`, 5,825 s): **SIGNOFF FAIL**, 27 passed, port skew 37.4 ps, IR 2.86% and 2.65%, setup +11.6 ps. Its figures were not committed to `runs/signoff.csv`. `electrical` failed on
-  port buffers (`axi_arready`, `axi_bvalid` and `axi_irq` are driven by the AXI reset gates themselves), and `slack`
-  failed on hold at FF, -1.9 ps in func and -2.2 ps in shift, on `cmp_line[443]` into
-  `u_front_end.ingress_line[443]`, which the repair's own session had read at +8 ps or more. rebuilt, bench (15 of 15),
-  coverage, mutants, equiv, gatesim, rtl, crossings, lvs, drc, power and the other timing groups passed.
-- Run P16 is P15 with the second repair round again (commits 7b91b52 and 594f21e, first round and detailed route kept): a buffer on
-  each of the three AXI outputs and a delay buffer on the listed input register. Its views are committed. A sign-off
-  run of the groups that failed on P15 (`--only slack,electrical,parasitics`, not recorded) passed them: slack 45 of
-  45 (setup +11.6 ps, hold +7.5 ps at FF, output hold +2.8 ps in shift) and electrical 13 of 13. Its whole sign-off
-  run has not been made, so P16 is not signed off. Own checks on P16: clock figures as on P15, Vt mix 6.8% and scan
-  flush pass.
-- The ECOs were patched into P15 and then stopped: ECO 1 added 304 cells and removed 319 (0 moved), ECO 2 added 100 and
-  removed 83 (0 moved), both within 400. Neither reached its routed repair, so neither has figures on the mended RTL.
+Run P16 is the base routed database of the mended RTL (4a96431), with the flow of commit 594f21e
+(`runs/p14_mends.rst`):
+- Run P14 built it from an empty build folder on this host with `make base-build THREADS=8`: 72,114 synthesized
+  cells, global route setup +16.7 ps and hold +5.2 ps with no congestion, detailed route with 0 violations. Two port
+  registers behind a split ingress clock gate came 57.9 ps before the mean, where sign-off allows 50. Commit 31ad770
+  buffers such a gate's output in the routed repair, which made run P15 from P14's detailed route.
+- P15's recorded sign-off run printed SIGNOFF FAIL with 27 groups passed: `electrical` failed on three AXI outputs
+  driven by their reset gates with no buffer, and `slack` on hold at FF (-1.9 ps in func, -2.2 ps in shift) on one
+  input register. Commits 7b91b52 and 594f21e add a buffer on each gate-driven output and a delay buffer on listed hold
+  pins to the second routed repair round, which made P16 (39 cells more). Its views are committed (ea4e7c7).
+- P16's recorded sign-off run (`signoff run signoff/cla.toml -j 7 --record`, 5,629 s): **SIGNOFF PASS**, 29 passed.
+  Setup +11.632 ps at SS, hold +7.625 ps at FF (func) and +2.822 ps on the shift-mode output `axi_rdata[2]`, port
+  skew 37.4 ps, IR 2.86% and 2.65%, 134.17 mW, slew 303.4 ps, 0 router violations. Its figures are in
+  `runs/signoff.csv` (commit c5fd4c8).
+- Own checks on P16: four-state check, floorplan check, Vt mix (6.8% SLVT of 86,661 cells) and scan flush pass, and
+  each fails on its bad input. The clock figures fail: clk insertion 370.6 ps against 350 and skew 84.2 ps against 80
+  with the late derate (port spread 37.4 ps, 0 of 2,231 over 50: pass).
 - **Weakness:** the assertion in the register file that checks that the AXI output gates open only over clear flops
   fires from a random power-up state before the reset has acted (Verilator with random initialisation, seeds 11 and
   18). No check runs the RTL from a random start with assertions on. Requiring the synchronized AXI reset to be
