@@ -4,19 +4,19 @@ Sharjah-CLA integration notes
 Sharjah-CLA is handed to chip integration as one flat hard block, ``cla``, of 332.64 x 223.56 um (core 328.32 x 219.24
 um). It takes one clock (``clk``, 1.0 GHz), forwards the AXI clock it divides from it (``axi_aclk``), and is supplied
 from VDD and VSS straps on M9. Signals use M1 to M7 and the power grid M8 and M9. The abstract obstructs every layer
-across the whole width of the block from the south edge up to y 222.071 um (run P15), 1.49 um short of the north edge,
+across the whole width of the block from the south edge up to y 222.071 um (run P16), 1.49 um short of the north edge,
 so the chip routes nothing across it. The 18 SRAM macros are inside. The ports and registers are
 specified in the Sharjah-CLA interface specification. This note gives what the chip needs to place, wire, clock, supply
 and test the block.
 
-Every figure below comes from run P15, the current base routed database, unless another run is named. P15 lays out
-the RTL of commit 4a96431, which carries the mends of the Sharjah-CLA specification (RTL freeze), with the flow of
-commit 31ad770. Run P14 built it from an empty build folder up to the detailed route, and P15 ran the routed-database
-repair and every later stage again, with a buffer added ahead of port registers that were clocked too early (run record
-"Runs P14 and P15: the RTL mends laid out"). The figures are read from the views of ``make views`` (committed as
-e9d6b92), from the final DEF and from those groups of the whole sign-off run of that database that had ended when
-these notes were written. The base before it, run P12, laid out
-the RTL of commit b8d3fac, before the mends. A figure that is still P12's says so. The project's own clock insertion
+Every figure below comes from run P16, the signed-off base routed database, unless another run is named. P16 lays
+out the RTL of commit 4a96431, which carries the mends of the Sharjah-CLA specification (RTL freeze), with the flow of
+commit 594f21e. Run P14 built it from an empty build folder up to the detailed route, run P15 ran the routed-database
+repair and every later stage again, and P16 ran the second repair round again, with a buffer on three AXI outputs and
+a delay buffer on one input register (run record "Runs P14 and P15: the RTL mends laid out"). The figures are read
+from the views of ``make views`` (committed as ea4e7c7), from the final DEF and from P16's recorded sign-off run,
+which printed SIGNOFF PASS. The base before it, run P12, laid out the RTL of commit b8d3fac, before the mends. A
+figure that is still P12's says so. The project's own clock insertion
 and skew figures miss their targets (see Known limits). Figures that go through the SRAMs rest on a typical-only SRAM
 model and are estimates, and are marked so.
 
@@ -56,7 +56,7 @@ Pin map
 -------
 
 Pins are placed by ``flow/pins.tcl`` on the routing tracks of their edge, in data-flow order, and read here from run
-P15's abstract (``build/flow/views/cla.lef``). Every pin is where it was in run P12. Positions are pin centres from the
+P16's abstract (``build/flow/views/cla.lef``). Every pin is where it was in run P12. Positions are pin centres from the
 die's lower left corner. Nothing is placed on the north edge, which the metadata macros fill.
 
 ======  =====  =====  =====================  ==========================  ==================================
@@ -114,7 +114,7 @@ Port budgets count from the mean clock arrival at the block's registers, not fro
 sign-off's ``at_mean_arrival clk``, which picks the register whose clock arrival is nearest the mean of all registers'
 arrivals, and every input and output delay on a clk port is set with that register's clock pin as its reference
 (``-reference_pin``). The tree's latency therefore cancels. A neighbour whose registers are clocked at the block's mean
-arrival has exactly the budget below. In run P15 the mean arrival is 291.7 ps at SS (see Clocks), and the register
+arrival has exactly the budget below. In run P16 the mean arrival is 291.7 ps at SS (see Clocks), and the register
 chosen for mode func is ``u_front_end.skid_line[249]`` (``-reference_pin`` in ``views/cla_func.sdc``). Mode shift
 picks ``u_register_file.released_entries[199]``.
 
@@ -138,7 +138,7 @@ Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV on cells and nets.
 but ``clk`` and ``axi_aclk`` has 4,000 ps input and output delay (40% of the 10 ns period) against the mean arrival.
 
 The Liberty views give the same interfaces as arcs from ``clk`` at the pin, with the tree's latency inside them. At the
-sign-off loads (10 fF, and 20 fF on ``mem_*``), the views of run P15 give:
+sign-off loads (10 fF, and 20 fF on ``mem_*``), the views of run P16 give:
 
 ==============================  ====================  ====================  ====================
 arc                             SS                    TT                    FF
@@ -146,9 +146,9 @@ arc                             SS                    TT                    FF
 clk to ``cmp_ready``              667.8 ps              505.6 ps              414.6 ps
 clk to ``dcp_*``, latest          574.3 ps              444.8 ps              371.0 ps
 clk to ``mem_*``, latest          668.9 ps              525.7 ps              446.0 ps
-setup, ``cmp_*`` worst            156.3 ps              120.1 ps              115.3 ps
+setup, ``cmp_*`` worst            156.5 ps              120.2 ps              115.4 ps
 setup, ``mem_*`` worst            48.9 ps               50.0 ps               51.2 ps
-hold, ``cmp_*`` worst             251.8 ps              204.1 ps              182.4 ps
+hold, ``cmp_*`` worst             245.3 ps              196.0 ps              172.2 ps
 hold, ``mem_*`` worst             237.4 ps              187.5 ps              166.9 ps
 ==============================  ====================  ====================  ====================
 
@@ -170,7 +170,7 @@ clock          source                     period      modes
 =============  =========================  ==========  ===========================================================
 
 The insertion delay of each clock as a neighbour sees it, from the Liberty views' clock tree paths and the views' clock
-report (``build/flow/views/cla_CORNER_clocks.rpt``), run P15, measured from a rising edge at the ``clk`` pin with an
+report (``build/flow/views/cla_CORNER_clocks.rpt``), run P16, measured from a rising edge at the ``clk`` pin with an
 ideal input slew:
 
 ==================================================  ========  ========  ========
@@ -189,23 +189,23 @@ register is clocked from the tree. A neighbour that matches its tree to the bloc
 the port budgets count from it.
 
 The project's own clock figures (``make clock-figures``) read the tree at SS on extracted wires with the SDC's driver
-on ``clk``. On run P15's final database and slow-corner parasitics they put the insertion delay of clk at 370.6 ps with
+on ``clk``. On run P16's final database and slow-corner parasitics they put the insertion delay of clk at 370.6 ps with
 the late derate (353.0 ps nominal) and its skew at 84.2 ps, and the insertion delay of axi_clk at 279.6 ps with 3.7 ps
 of skew. The region means run from 288.6 ps in the south-west to 311.3 ps in the south-east. The SRAM clock pins hang
 on the same tree a stage ahead of the flops and are left out of the mean, and the latest of them is at 336.9 ps. The
 same script finds every one of the 2,231 port registers within 37.4 ps of the mean (limit 50 ps).
 
-With the SDC's BUFx4_ASAP7_75t_R on ``clk`` in place of an ideal edge, sign-off's clocks check read a mean clk arrival
-of 295.8 ps at SS, 237.2 ps at TT and 206.3 ps at FF in run P12, on the RTL before 4a96431, and 276.4 ps, 198.6 ps
-and 156.1 ps on axi_clk. P15's clocks check had not ended when these notes were written, so these figures were not
-measured on P15.
+With the SDC's BUFx4_ASAP7_75t_R on ``clk`` in place of an ideal edge, sign-off's clocks check on run P16 read a mean
+clk arrival of 300.9 ps at SS, 242.1 ps at TT and 211.3 ps at FF, and 259.1 ps, 186.6 ps and 147.3 ps on axi_clk.
+Every port register lies within 37.4 ps (SS), 38.0 ps (TT) and 39.7 ps (FF) of the clk mean, against the limit of
+50 ps, and the clock slew at the registers is at most 33.3 ps at TT.
 
 Forwarded AXI clock
 -------------------
 
 ``axi_aclk`` is the AXI domain's clock, clk divided by 2. The divider flop toggles on every rising edge of clk, so both
 edges of ``axi_aclk`` follow a rising edge of clk at the clk pin, by the delays in the table above (181.3 ps for the
-rising edge at SS in run P15). At the pin, ``axi_aclk`` therefore leads the core registers' mean clk arrival by about
+rising edge at SS in run P16). At the pin, ``axi_aclk`` therefore leads the core registers' mean clk arrival by about
 110 ps at SS. Inside, the AXI registers are clocked at a mean of 249.8 ps after the clk edge at the pin (SS), about
 69 ps after ``axi_aclk`` leaves its pin.
 
@@ -257,7 +257,7 @@ The full rules, with what happens to a transfer at the first edge, are in the Sh
 Scan
 ----
 
-Full scan has 16 chains. Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``, stitched by placement. Run P15's
+Full scan has 16 chains. Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``, stitched by placement. Run P16's
 chains hold 18,123 scan flops, 1,133 in chains 0 to 10 and 1,132 in chains 11 to 15, with two lockup latches
 (DLLx1_ASAP7_75t_L) where chains 10 and 11 pass between the clk and AXI trees. The divider flop and the four reset
 synchronizer flops are not on a chain. The list of chains with their first and last flops is
@@ -280,15 +280,14 @@ each one inverts what it passes on: a bit shifted in appears at ``scan_out`` com
 chain, and a pattern generator must allow for it. ``make scan-flush`` shifts a pattern through every chain of the final
 netlist. It passes on runs P15 and P16.
 
-In run P15's sign-off, mode shift meets setup with 4.66 ns to spare at SS but misses hold at FF by 2.2 ps, on the
-same input path as mode func (``cmp_line[443]`` to ``u_front_end.ingress_line[443]``, see Known limits). The tightest
-shift output is ``axi_rdata[2]``, whose hold is met by 3.1 ps at FF, and the resets meet removal by 21.1 ps
-(``axi_aresetn``) and 24.7 ps (``rst_n``) at FF.
+In run P16's sign-off, mode shift meets setup with 4.66 ns to spare at SS and hold by 7.5 ps at FF (``mem_rsp_data[462]``
+into ``u_memory_port.rp_rsp_data[462]``). The tightest shift output is ``axi_rdata[2]``, whose hold is met by 2.8 ps
+at FF, and ``axi_aresetn`` meets removal by 21.4 ps at FF.
 
 Supplies and IR drop
 --------------------
 
-VDD and VSS are pins on M9 (run P15's abstract), each 15 vertical straps of 1.6 um from y 2.151 to 221.409 um, one
+VDD and VSS are pins on M9 (run P16's abstract), each 15 vertical straps of 1.6 um from y 2.151 to 221.409 um, one
 every 21.6 um. The first VSS strap is centred at x 7.032 um and the first VDD strap at x 17.832 um, so the two rails
 alternate 10.8 um apart. The block's static IR drop is judged with the supply fed from bumps, not along whole straps:
 each rail has a bump every 43.2 um in both directions on every second of its straps (VDD bumps centred at x 17.832 +
@@ -297,7 +296,7 @@ pad. The points are in
 ``signoff/cla_power_sources.toml``. The chip must feed the straps at least as densely.
 
 The specification allows 3% of static drop per rail, and in a hierarchy the levels' drops add, so the chip's own drop
-from the bumps inward must fit in what the block leaves. Run P15's sign-off ir check read a worst static drop of
+from the bumps inward must fit in what the block leaves. Run P16's sign-off ir check read a worst static drop of
 20.0 mV on VDD (2.8639%, at ``clkbuf_4_13_0_clk_root``, x 210.1 um, y 160.1 um) and 18.5 mV on VSS (2.6456%, at
 ``clk_sram_buffer_11`` on the north edge) at 134.17 mW (typical corner, 0.70 V). The block therefore uses 95.5% of the
 3% on VDD and 88.2% on VSS, and leaves about 0.14% (1.0 mV) on VDD and 0.35% (2.5 mV) on VSS to the levels above it.
@@ -308,7 +307,7 @@ Macro power
 -----------
 
 The SRAM views are typical-only models with power figures of their own, and the power and IR checks add the
-specification's figure for each macro on top. In run P15's sign-off power check the macros took 50.9 mW by their
+specification's figure for each macro on top. In run P16's sign-off power check the macros took 50.9 mW by their
 views, and the specification's figures below add 48 mW, so the macros account for 98.9 mW of the 134.2 mW in all
 (typical corner, with the workload's activity). Both parts are estimates.
 
@@ -352,9 +351,9 @@ views-commit-eco1`` (and ``views-commit-eco2``) writes an ECO's views and copies
 ``views/eco1`` (``views/eco2``), which its sign-off configuration compares under ``[[rebuilt]]``.
 
 Both ECOs keep the block's pins, so the pin map and the LEF pins are the base's. The two ECOs are being patched into
-run P15's database (``build/eco1`` and ``build/eco2``), and none of their figures on P15 is known yet. The figures
+run P16's database (``build/eco1`` and ``build/eco2``), and none of their figures on P16 is known yet. The figures
 below are those of the ECOs on run P12's base, the RTL before 4a96431 (run record "ECOs on run P12's base"), and have
-not been redone on P15. The timing is the project's timing script on extracted wires, and the port spread is ``make
+not been redone on P16. The timing is the project's timing script on extracted wires, and the port spread is ``make
 clock-figures`` on each ECO's views.
 
 =========  =========  ============  ============  ===========================  ============================
@@ -369,51 +368,38 @@ a base cell. ECO 1 put new wires beside three clock leaf nets, so its registers 
 later than on the base (``u_repack_engine.page[0]`` at 343.9 ps against 340.7 ps at SS). A top that matches its tree
 to ECO 1 should use ECO 1's views. On P12, ECO 1's whole sign-off run printed SIGNOFF PASS (setup +10.2 ps, hold
 +8.0 ps, port skew 47.6 ps), and so did ECO 2's (setup +6.3 ps, hold +8.0 ps, port skew 44.8 ps). No ECO has been
-signed off on P15.
+signed off on P16.
 
 Known limits
 ------------
 
-- Run P15 is not signed off. Its whole sign-off run (signoff 1.6d, ``-j 6 --record``) printed SIGNOFF FAIL with 27
-  groups passed and two failed. Hold misses at FF by 1.878 ps in mode func and 2.228 ps in
-  mode shift, on one endpoint (``cmp_line[443]`` to ``u_front_end.ingress_line[443]``). The electrical group fails on
-  ``port_buffers``, because ``axi_arready``, ``axi_bvalid`` and ``axi_irq`` are driven straight by their reset gates
-  (AND2x2 and NOR2x1 cells) with no buffer before the port. Setup is met by 11.632 ps at SS
-  (``u_memory_port.read_pointer[0]`` to ``u_memory_port.mem_req_data[187]``), and the worst slew in mode func is 303.4 ps at SS
-  and 304.7 ps at FF against 320 ps. Every other group passed, among them clocks (port registers at most 37.4 ps from the mean
-  arrival at SS, limit 50 ps) and ir. Run P16 is P15 with a buffer on each of those three outputs and a delay buffer
-  on that input register, added in the second routed repair round. A sign-off run of its slack, electrical and
-  parasitics groups alone passed them (setup +11.6 ps at SS, hold +7.5 ps at FF, output hold +2.8 ps in shift), and
-  its views are the committed ones. Its whole sign-off run has not been made, so P16 is not signed off either, and the
-  figures in these notes are P15's. P16 differs from P15 only in those four buffers and the repair round's other 35
-  cells.
 - Release 1.0 is not declared. The release build (run record "Release 1.0 record") passed the sign-off command on the
-  base, recorded and with ``--release``, but on run P12's layout, the RTL before the mends of 4a96431. Neither P15 nor
-  an ECO on it has had a release run.
-- Run P15 carries the RTL changes of commit 4a96431 (Sharjah-CLA specification, RTL freeze). Its netlist holds the AXI
+  base, recorded and with ``--release``, but on run P12's layout, the RTL before the mends of 4a96431. Run P16 has a
+  recorded sign-off run (SIGNOFF PASS) but no release run.
+- Run P16 carries the RTL changes of commit 4a96431 (Sharjah-CLA specification, RTL freeze). Its netlist holds the AXI
   handshake outputs and ``axi_irq`` low through a power-up reset and at the first ``axi_aclk`` edge after release, as
-  described under Resets. Run P12's netlist and the ECO views committed on it keep their power-up values there.
-- P15 has been built once, on one host, and not again from a clean checkout. On another host the same files have given
+  described under Resets. Run P12's netlist keeps its power-up values there.
+- P16 has been built once, on one host, and not again from a clean checkout. On another host the same files have given
   another detailed route and another layout (run record "Run P13: the base rebuilt on another host"). A top that takes
-  these views takes P15's database, which the SHA-256 sums of its final DEF (``f7e1f8b51c4f2898...``) and of its
-  netlist ``cla.v`` (``5579f1eeb50e8c24...``) identify (run record "Runs P14 and P15: the RTL mends laid out").
-- The clk tree misses its targets in run P15 (``make clock-figures``): 370.6 ps of insertion with the late derate
+  these views takes P16's database, which the SHA-256 sums of its final DEF (``31737c1e55fa3b56...``) and of its
+  netlist ``cla.v`` (``8c0647c346a337d2...``) identify (run record "Runs P14 and P15: the RTL mends laid out").
+- The clk tree misses its targets in run P16 (``make clock-figures``): 370.6 ps of insertion with the late derate
   (353.0 ps nominal) against 350 ps, and 84.2 ps of skew against 80 ps. Both stay open in ``signoff/pending``. The tree
-  was built in run P14 on the RTL of 4a96431, and P15 kept it but for two buffers in series that its routed-database
+  was built in run P14 on the RTL of 4a96431, and P15 and P16 kept it but for two buffers in series that the routed-database
   repair put below one clock gate, ahead of two early port registers. axi_clk meets its targets (279.6 ps, 3.7 ps).
 - The Liberty views have no arcs on 101 of the other 107 AXI ports, because the model can relate an arc only to one of
   its own ports and both AXI clocks start inside the block. Time them at the top with the budgets above against
   ``axi_aclk`` at its pin, or flat from ``cla.v`` and the SPEF. ``axi_aclk`` itself has its clk arc. The six gated
   outputs (``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid`` and ``axi_irq``) have a clk
-  arc in run P15's views (at SS up to 686.5 ps, on ``axi_irq``). It is the path from the stretched AXI reset through the
+  arc in run P16's views (at SS up to 623.4 ps, on ``axi_irq``). It is the path from the stretched AXI reset through the
   output gate, which the block's constraints declare false, and the model generator wrote it all the same. A top must
   declare these arcs false as well and time the six outputs like the other AXI ports.
 - The kit has one set of extraction rules, so the three SPEF files carry the same parasitics (236.2 pF summed over the nets of every corner's SPEF in run
-  P15's sign-off).
+  P16's sign-off).
 - The SRAMs have typical-only views, used at every corner with 10% derates. Timing through them, macro power and the IR
   drop that rests on it are estimates.
 - The GDS holds the SRAMs as empty cells, since the platform ships no layout of them. The chip must merge their layout,
-  and the block's DRC and LVS took them as black boxes by their LEF pins. DRC ran on 157 of the die's 782 windows in run P15's
+  and the block's DRC and LVS took them as black boxes by their LEF pins. DRC ran on 157 of the die's 782 windows in run P16's
   sign-off, and LVS traced metal and vias to
   the cells' pins without extracting devices.
 - The assertion in the register file that checks that the AXI output gates open only over clear flops fires from a
