@@ -190,7 +190,7 @@ the port budgets count from it.
 
 The project's own clock figures (``make clock-figures``) read the tree at SS on extracted wires with the SDC's driver
 on ``clk``. On run P16's final database and slow-corner parasitics they put the insertion delay of clk at 370.6 ps with
-the late derate (353.0 ps nominal) and its skew at 84.2 ps, and the insertion delay of axi_clk at 279.6 ps with 3.7 ps
+the late derate (353.0 ps nominal) and its skew at 84.2 ps, and the insertion delay of axi_clk at 279.7 ps with 3.7 ps
 of skew. The region means run from 288.6 ps in the south-west to 311.3 ps in the south-east. The SRAM clock pins hang
 on the same tree a stage ahead of the flops and are left out of the mean, and the latest of them is at 336.9 ps. The
 same script finds every one of the 2,231 port registers within 37.4 ps of the mean (limit 50 ps).
@@ -386,7 +386,7 @@ Known limits
 - The clk tree misses its targets in run P16 (``make clock-figures``): 370.6 ps of insertion with the late derate
   (353.0 ps nominal) against 350 ps, and 84.2 ps of skew against 80 ps. Both stay open in ``signoff/pending``. The tree
   was built in run P14 on the RTL of 4a96431, and P15 and P16 kept it but for two buffers in series that the routed-database
-  repair put below one clock gate, ahead of two early port registers. axi_clk meets its targets (279.6 ps, 3.7 ps).
+  repair put below one clock gate, ahead of two early port registers. axi_clk meets its targets (279.7 ps, 3.7 ps).
 - The Liberty views have no arcs on 101 of the other 107 AXI ports, because the model can relate an arc only to one of
   its own ports and both AXI clocks start inside the block. Time them at the top with the budgets above against
   ``axi_aclk`` at its pin, or flat from ``cla.v`` and the SPEF. ``axi_aclk`` itself has its clk arc. The six gated

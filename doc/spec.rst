@@ -493,7 +493,7 @@ Changes after freeze:
   filled, and further reads to the page replayed until the repack ended. The room now counts the park that FT decides
   in that cycle (Read tracker).
 
-Run P15, the current base layout, is built from the RTL with the four changes of commit 4a96431. Its synthesis gives
+Run P16, the current base layout, is built from the RTL with the four changes of commit 4a96431. Its synthesis gives
 72,114 cells, and the core outline stays as above.
 
 Throughput

@@ -47,7 +47,7 @@ run P12's layout, whose RTL predates the mends, and stands only as a record. Two
 | memory response to line | within 4 cycles | 2, checked exactly | bench `test=workload` |
 | cells | about 50,000 (estimate) | 72,096 in sign-off's count, 18 fewer than the flow's synthesis report (72,114), as on P12 (71,894 and 71,912), after the RTL changes of 4a96431 (72,002 at freeze, 71,912 after b8d3fac) | P16; P2, P4, P5, P6 |
 | outline | 3:2, 46% starting utilization | core 328.32 x 219.24 um, 46.0%, aspect 1.4975; die 332.64 x 223.56 um (74,365 um2) | P6, `signoff run` (goals pass) |
-| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 370.6 ps with the late derate (353.0 nominal) and skew 84.2 ps: not met; port registers 37.4 ps (0 of 2,232 over): met; axi_clk 279.6 ps, met | P16, `make clock-figures` and `signoff run` (clocks); P12: 368.4 ps, 92.3 ps |
+| clock tree | insertion 350 ps (420 ps axi_clk), skew 80 ps, port registers within 50 ps of the mean | clk 370.6 ps with the late derate (353.0 nominal) and skew 84.2 ps: not met; port registers 37.4 ps (0 of 2,232 over): met; axi_clk 279.7 ps, met | P16, `make clock-figures` and `signoff run` (clocks); P12: 368.4 ps, 92.3 ps |
 | static IR drop | 3% per rail, bumps every 43.2 um | VDD 2.86%, VSS 2.65% at 134.17 mW (estimate: typical-only SRAM views) | P16, `signoff run` (ir); P12: 2.69%, 2.68% |
 | SLVT share | at most 35% of cells | 6.8% of 86,661 cells (routed) | P16, `make vt-mix` |
 | signal layers | M1 to M7 | routed on M2 to M7, 1,316,972 um, 0 router violations, 0 opens, 0 shorts | P16, `signoff run` (routing) |
