@@ -181,20 +181,22 @@ Cell budget
 -----------
 
 The budget is 400 cells added or moved for each change, with the buffers of the ECO's own repair counted and every
-cell that legalization moves. On run P6's routed base (run record of the ECOs on run P6) the counts are these.
+cell that legalization moves. On run P16's routed base, the signed-off base of the mended RTL (run record "ECOs on
+run P16's base"), the counts are these. The repair column counts the cells added by the patch session's repair and by the
+two routed repair rounds.
 
 ======================  ================  ==============  ===========  ==========  =========
 change                  endpoints         patch cells     repair       removed     moved
 ======================  ================  ==============  ===========  ==========  =========
-1, borrowing rule       38                305             11           345         0
-2, early release        715               69              19           38          0
+1, borrowing rule       38                300             16           319         0
+2, early release        705               85              21           83          0
 ======================  ================  ==============  ===========  ==========  =========
 
-So ``eco_cells`` is 316 for the first change and 88 for the second. The first change rebuilds the repack layout of 32
+So ``eco_cells`` is 316 for the first change and 106 for the second. The first change rebuilds the repack layout of 32
 pairs and the six bits of ``fit_allowed`` that depend on the rule, mostly in MAJ, AND4 and AO22 cells, and removes
 the old layout. The second mends the select of the 512 return-data registers of the memory port, which loses the
-``updated`` term, and the tracker's release and counters, in some 60 new gates. Its repair also resizes 12 base cells
-that the new gates drive.
+``updated`` term, and the tracker's release and counters. Its patch session also resizes one base cell that the new gates
+drive.
 
 Results
 -------

@@ -47,3 +47,35 @@ ECO 2, early release
 
 As on P12, the first routed round of ECO 2 gave back part of the setup that its session had reached (+14.8 ps in the
 session, +10.7 ps on the new wires).
+
+Sign-off runs
+-------------
+
+The ECO's views were written and committed with ``make -f flow/Makefile.inc views-commit-eco1`` and
+``views-commit-eco2`` (commit 521da67). ECO 1's DEF has SHA-256 ``57a5636d8ffe5bf7...`` and its netlist ``views/cla.v``
+``d029edd759d59def...``; ECO 2's ``06f63be425d2ffcf...`` and ``58da204b15d2dbad...``.
+
+ECO 1's whole sign-off run (``signoff run signoff/cla_eco1.toml -j 7 --record --out build/signoff/cla_eco1``, 04:18
+to 05:47, beside ECO 2's runs) printed **SIGNOFF PASS**::
+
+   PASS  slack        45 of 45; setup/func/SS +10.883 ps (u_memory_port.read_pointer[0] to mem_req_data[187]),
+                      hold/func/FF +7.721 ps, hold/shift/FF +7.696 ps, output_hold/shift/FF +2.642 ps (axi_rdata[2])
+   PASS  clocks       port_skew/func/SS/clk 37.158 ps (at most 50), mean 301.1 ps; 0 of 2,232 port registers over
+   PASS  frozen       pins, outline, clock_tree and placement: 0 changes
+   PASS  goals        eco_cells 316 (at most 400), bench_lines_per_kcycle 941
+   PASS  faults       fit_rule caught by bench:run/test=review
+   PASS  rebuilt      6 of 6 (views/eco1)
+   PASS  electrical   slew/func/SS 303.4 ps (at most 320), port_buffers 0
+   PASS  ir           VDD 2.8634 %, VSS 2.6453 %
+   PASS  routing      0 opens of 89,933 signal nets, 0 shorts, 0 violations (5,189 s, the last group to end)
+   PASS  lock, size, structure, bench, design, coverage (99.8 % and 99.3 %), crossings, placement, equiv, gatesim,
+         lvs, mutants (30 of 30, 20 of 20), grid, rtl, power (133.88 mW), drc (157 of 782 windows), parasitics,
+         corners, exceptions, constrained, sdc, macros
+   SIGNOFF PASS cla_eco1: 31 passed; not applicable: antenna, levels, record
+
+Its figures are recorded in ``runs/signoff.csv`` under ``cla_eco1`` (commit 94367a9; 1,321,259 um of wire).
+
+ECO 2's first recorded run, started at 04:22 beside ECO 1's, was stopped by the kernel's out-of-memory killer at
+04:44 (the sign-off process at 13.4 GB, after 16 groups had passed, with the machine's free memory at 38 MB). It
+had been started with ``choom -n 800``, so that the killer would take it and not ECO 1's run. A stopped run is no
+pass. It was started again at 05:01, beside the last hour of ECO 1's run.
