@@ -352,5 +352,5 @@ the figure.
      - 88 cells added, 38 removed, 0 moved; not routed in detail (router memory)
 
 Records: `P1 <p1_first_placement.rst>`_, `P2 and P3 <p2_clean_pass.rst>`_, `P4 <p4_first_full_pass.rst>`_, `P5 and P6 <p5_second_full_pass.rst>`_,
-`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `P9 and P10 <p10_signoff.rst>`_, `P11 <p11_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_, `ECOs on P8 <eco_p8.rst>`_, `ECO 2 on P10 <eco_p10.rst>`_, `ECOs on P11 <eco_p11.rst>`_, `P12 <p12_signoff.rst>`_, `ECOs on P12 <eco_p12.rst>`_, `release 1.0 <release_1_0.rst>`_, `P13 <p13_host.rst>`_, `P14 to P16 <p14_mends.rst>`_; on P6's clock tree,
+`P6's sign-off and P7 <p7_closure.rst>`_, `P8 <p8_signoff.rst>`_, `P9 and P10 <p10_signoff.rst>`_, `P11 <p11_signoff.rst>`_, `ECOs on P6 <eco_p6.rst>`_, `ECOs on P8 <eco_p8.rst>`_, `ECO 2 on P10 <eco_p10.rst>`_, `ECOs on P11 <eco_p11.rst>`_, `P12 <p12_signoff.rst>`_, `ECOs on P12 <eco_p12.rst>`_, `release 1.0 <release_1_0.rst>`_, `P13 <p13_host.rst>`_, `P14 to P16 <p14_mends.rst>`_, `ECOs on P16 <eco_p16.rst>`_; on P6's clock tree,
 `scan chains restitched <scan_restitch.rst>`_.
