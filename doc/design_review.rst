@@ -186,7 +186,7 @@ early). A fresh review was given only the requirements and that section, and it 
      - No spare room is kept in the tree for the ECOs.
      - risk
      - Local drivers average about 6 flops against a limit of 16, so ECO flops can join an existing driver near them.
-     - ECO 1 on run P12's base: SIGNOFF PASS (port skew 47.6 ps, eco_cells 337); ECO 2 on P12: SIGNOFF PASS (eco_cells 77): passed
+     - ECO 1 on run P16's base: SIGNOFF PASS (port skew 37.2 ps, eco_cells 316); ECO 2 on P16: SIGNOFF PASS (port skew 37.4 ps, eco_cells 106): passed; on P12 both passed (eco_cells 337 and 77)
    * - CT-10
      - Clock routing rules (layers, width, spacing) are missing.
      - risk

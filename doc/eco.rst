@@ -222,20 +222,22 @@ only                                   follow the second pair of writes
 ECO 1 and 2, bench and faults  pass    each ``[[fault]]`` is caught by ``bench:run/test=review``
 =============================  ======  ======================================================================
 
-The physical ECOs ran on run P6's routed base, which is not signed off, and will be run again on the closed base.
-Both are patched, placed, repaired and globally routed. Their nets have not been routed in detail (see the detailed
-route above), so the sign-off items that read the netlist were run on the databases with the new nets globally routed
-only.
+The physical ECOs ran on run P16's routed base, the signed-off base of the mended RTL, and each was judged by its
+whole recorded sign-off run (run record "ECOs on run P16's base").
 
 ================================================  ===============  ===============
 run                                               borrowing rule   early release
 ================================================  ===============  ===============
-``equiv`` against the resynthesised netlist       pass             pass
-``rtl`` against the patched RTL                   pass             pass
-``frozen``, 345 and 38 swept gates excepted       pass             pass
-``gatesim`` on the synthesised and final netlist  pass, 20 of 20   pass, 20 of 20
+cells added, moved (``eco_cells``, at most 400)   316, 0           106, 0
+nets routed in detail, violations left            668, 0           244, 0
+own routed timing, setup at SS and hold at FF     +10.9, +8.0 ps   +10.7, +8.0 ps
 own equivalence check, and on a wrong patch       equivalent, and  equivalent, and
                                                   not equivalent   not equivalent
 scan flush of the ECO netlist                     pass             pass
-detailed route, layout and timing sign-off        not run          not run
+``frozen``, 319 and 83 swept gates excepted       pass             pass
+``equiv``, ``rtl``, ``gatesim`` (24 of 24)        pass             pass
+``slack``: setup at SS                            +10.883 ps       +10.707 ps
+``clocks``: port registers from the mean (SS)     37.2 ps          37.4 ps
+whole sign-off run                                SIGNOFF PASS,    SIGNOFF PASS,
+                                                  31 passed        31 passed
 ================================================  ===============  ===============

@@ -350,25 +350,21 @@ synthesis (which must also fail on a netlist with one gate inverted) and a scan 
 views-commit-eco1`` (and ``views-commit-eco2``) writes an ECO's views and copies its LEF, Liberty and SDC files into
 ``views/eco1`` (``views/eco2``), which its sign-off configuration compares under ``[[rebuilt]]``.
 
-Both ECOs keep the block's pins, so the pin map and the LEF pins are the base's. The two ECOs are being patched into
-run P16's database (``build/eco1`` and ``build/eco2``), and none of their figures on P16 is known yet. The figures
-below are those of the ECOs on run P12's base, the RTL before 4a96431 (run record "ECOs on run P12's base"), and have
-not been redone on P16. The timing is the project's timing script on extracted wires, and the port spread is ``make
-clock-figures`` on each ECO's views.
+Both ECOs keep the block's pins, so the pin map and the LEF pins are the base's. They are patched into run P16's
+database (run record "ECOs on run P16's base"). The timing is each ECO's whole sign-off run, and the port spread is
+its clocks check (mode func, SS).
 
-=========  =========  ============  ============  ===========================  ============================
-on P12     cells      setup at SS   hold at FF    port registers from mean     port budget reference (func)
-=========  =========  ============  ============  ===========================  ============================
-ECO 1      337 added  +10.1 ps      +8.0 ps       47.5 ps (base 44.9 ps)       see ``views/eco1/cla_func.sdc``
-ECO 2      77 added   +6.3 ps       +8.0 ps       44.8 ps                      see ``views/eco2/cla_func.sdc``
-=========  =========  ============  ============  ===========================  ============================
+=========  =========  ============  ===============================  ==========================  ============================
+on P16     cells      setup at SS   hold at FF (register, output)    port registers from mean    port budget reference (func)
+=========  =========  ============  ===============================  ==========================  ============================
+base       --         +11.6 ps      +7.6 ps, +2.8 ps (shift)         37.4 ps                     ``u_front_end.skid_line[249]``
+ECO 1      316 added  +10.9 ps      +7.7 ps, +2.6 ps (shift)         37.2 ps                     see ``views/eco1/cla_func.sdc``
+ECO 2      106 added  +10.7 ps      +8.0 ps, +3.3 ps (shift)         37.4 ps                     see ``views/eco2/cla_func.sdc``
+=========  =========  ============  ===============================  ==========================  ============================
 
-The views committed in ``views/eco1`` and ``views/eco2`` are still those of the ECOs on P12. On P12 neither ECO moved
-a base cell. ECO 1 put new wires beside three clock leaf nets, so its registers behind them were clocked up to 3 ps
-later than on the base (``u_repack_engine.page[0]`` at 343.9 ps against 340.7 ps at SS). A top that matches its tree
-to ECO 1 should use ECO 1's views. On P12, ECO 1's whole sign-off run printed SIGNOFF PASS (setup +10.2 ps, hold
-+8.0 ps, port skew 47.6 ps), and so did ECO 2's (setup +6.3 ps, hold +8.0 ps, port skew 44.8 ps). No ECO has been
-signed off on P16.
+The views committed in ``views/eco1`` and ``views/eco2`` are those of the ECOs on P16. Neither ECO moved a base cell
+or changed the clock tree (sign-off's ``frozen`` check). ECO 1's whole sign-off run printed SIGNOFF PASS, and ECO 2's
+printed SIGNOFF PASS. A top that matches its tree to an ECO should use that ECO's views.
 
 Known limits
 ------------

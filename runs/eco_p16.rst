@@ -79,3 +79,25 @@ ECO 2's first recorded run, started at 04:22 beside ECO 1's, was stopped by the 
 04:44 (the sign-off process at 13.4 GB, after 16 groups had passed, with the machine's free memory at 38 MB). It
 had been started with ``choom -n 800``, so that the killer would take it and not ECO 1's run. A stopped run is no
 pass. It was started again at 05:01, beside the last hour of ECO 1's run.
+
+ECO 2's second recorded run (``signoff run signoff/cla_eco2.toml -j 7 --record --out build/signoff/cla_eco2``, 05:01
+to 06:30, alone after 05:47) printed **SIGNOFF PASS**::
+
+   PASS  slack        45 of 45; setup/func/SS +10.707 ps (u_read_tracker.head[2] to u_memory_port.ret_data[503]),
+                      hold/func/FF +7.962 ps and hold/shift/FF +7.376 ps (cmp_line[53] to
+                      u_front_end.ingress_line[53]), output_hold/shift/FF +3.343 ps (axi_rdata[2])
+   PASS  clocks       port_skew/func/SS/clk 37.401 ps (at most 50), mean 301.2 ps; 0 of 2,232 port registers over
+   PASS  frozen       pins, outline, clock_tree and placement: 0 changes
+   PASS  goals        eco_cells 106 (at most 400), bench_lines_per_kcycle 941
+   PASS  faults       release_condition caught by bench:run/test=review
+   PASS  rebuilt      6 of 6 (views/eco2)
+   PASS  electrical   slew/func/SS 303.4 ps (at most 320), port_buffers 0
+   PASS  ir           VDD 2.864 %, VSS 2.6456 %
+   PASS  routing      0 opens of 89,959 signal nets, 0 shorts, 0 violations (5,224 s, the last group to end)
+   PASS  lock, size, structure, bench, design, coverage, crossings, placement, equiv, gatesim, lvs, mutants, grid,
+         rtl, power (134.17 mW), drc (157 of 782 windows), parasitics, corners, exceptions, constrained, sdc, macros
+   SIGNOFF PASS cla_eco2: 31 passed; not applicable: antenna, levels, record
+
+Its figures are recorded in ``runs/signoff.csv`` under ``cla_eco2`` (commit 346ca01; 1,318,388 um of wire).
+The three recorded runs judged the build folder that P16 and its ECO builds left on this host; none of them is a
+``--release`` run, and they were not made from one clean ``make signoff``.

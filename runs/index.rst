@@ -332,6 +332,24 @@ the figure.
      - 0
      - 0 router; drc and lvs pass
      - SIGNOFF PASS, 29 passed (5,629 s, figures committed in c5fd4c8); port skew 37.4 ps; IR 2.86% and 2.65%; clk 370.6 ps, 84.2 ps (own, open); views committed (ea4e7c7)
+   * - P16 ECO 1
+     - borrowing rule on P16's base (make eco1 at 63eb50e)
+     - sign-off (recorded)
+     - +10.9
+     - 0
+     - +7.7 ps at FF (output hold +2.6 ps in shift)
+     - 0
+     - 0 router (drc pass)
+     - SIGNOFF PASS, 31 passed (commit 94367a9); eco_cells 316 (0 moved); port skew 37.2 ps; own equivalence pass, scan flush pass
+   * - P16 ECO 2
+     - early release on P16's base (make eco2 at 63eb50e)
+     - sign-off (recorded)
+     - +10.7
+     - 0
+     - +8.0 ps at FF (output hold +3.3 ps in shift)
+     - 0
+     - 0 router (drc pass)
+     - SIGNOFF PASS, 31 passed (commit 346ca01); eco_cells 106 (0 moved); port skew 37.4 ps; own equivalence pass, scan flush pass
    * - P6 ECO 1
      - borrowing rule on P6's routed base (not signed off); extracted timing with the ECO's 649 nets unwired
      - incremental global route

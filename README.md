@@ -27,15 +27,17 @@ make -f flow/Makefile.inc pictures -o build/flow/6_final.def RUN=P16 COMMIT=594f
   TREE_DRIVERS='clk_root_buffer$$|clkbuf_[0-9]+_.*clk_root$$'
 ```
 
-**The base is signed off on the mended RTL; the two ECOs are being laid out on it again.** Commit 4a96431 mends four
-RTL faults (specification, RTL freeze): the AXI outputs during a power-up reset, class 0 reads among memory reads, a
+**The base and both functional ECOs pass the sign-off command on the mended RTL (SIGNOFF PASS, recorded); two own clock-tree figures stay open, so the design as a whole is not signed off.** Commit 4a96431 mends four RTL faults
+(specification, RTL freeze): the AXI outputs during a power-up reset, class 0 reads among memory reads, a
 `RELEASED_POP` read dropped by an AXI reset, and the read tracker's last entry. The base was therefore laid out again
 (run record "Runs P14 and P15: the RTL mends laid out"). Run P16, the base database, printed **SIGNOFF PASS** in its
-recorded whole sign-off run (`signoff run signoff/cla.toml -j 7 --record`, 29 groups passed, 5,629 s; figures in
-`runs/signoff.csv`, commit c5fd4c8). The two functional ECOs are built on P16 and judged by their own recorded runs
-(see Status). Release 1.0 is not declared: the release build of commit 64a6d72 (`runs/release_1_0.rst`) signed off
-run P12's layout, whose RTL predates the mends, and stands only as a record. Two own clock-tree figures stay open
-(clk insertion and skew, see Status).
+recorded whole sign-off run (`signoff run signoff/cla.toml -j 7 --record`, 29 groups passed, 5,629 s; commit
+c5fd4c8). On P16, ECO 1 (borrowing rule, 316 cells) printed **SIGNOFF PASS** (31 passed, commit 94367a9) and ECO 2
+(early release, 106 cells) printed **SIGNOFF PASS** (31 passed, setup +10.7 ps, hold +3.3 ps on the shift output `axi_rdata[2]`, port skew 37.4 ps, eco_cells 106; figures under `cla_eco2` in `runs/signoff.csv`; run record "ECOs on run P16's base"). Release 1.0 is not
+declared: the release build of commit 64a6d72 (`runs/release_1_0.rst`) signed off run P12's layout, whose RTL
+predates the mends, and stands only as a record; P16 and its ECOs have had no `--release` run, and the three
+recorded runs judged one build folder built step by step, not one clean `make signoff`. The two open own figures are
+clk insertion and skew (see Status).
 
 ## Targets and results
 
@@ -55,7 +57,7 @@ run P12's layout, whose RTL predates the mends, and stands only as a record. Two
 | slew | 320 ps | 303.4 ps at SS, 0 pins over: met | P16, `signoff run` (electrical); P12: 297.1 ps |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | P16 `signoff run` (mutants, coverage), and on commit 30f4e28 |
 | coverage | 90% of lines and branches | 99.8% and 99.3% | the same runs |
-| functional ECOs | at most 400 cells each, base kept, each signed off | on the mended RTL: not yet (patched into P15, 304 and 100 cells, 0 moved, builds stopped for P16). On P12, the RTL before 4a96431: ECO 1 337 cells, ECO 2 77 cells, 0 moved, both SIGNOFF PASS | P15; release build of P12 |
+| functional ECOs | at most 400 cells each, base kept, each signed off | ECO 1 316 cells, ECO 2 106 cells, 0 moved, pins, outline, clock tree and placement frozen; ECO 1 SIGNOFF PASS (setup +10.9 ps, port skew 37.2 ps); ECO 2 SIGNOFF PASS (setup +10.7 ps, port skew 37.4 ps) | P16 ECO 1 and ECO 2, `signoff run` (recorded) |
 
 ## Status
 
@@ -109,22 +111,20 @@ skew read 52.8 ps (against 50). Both faults are fixed in the flow (margins back 
 check that fails on the old rule). Run P8, from a clean checkout with these fixes, reached global route at -5.0 ps
 setup and -17.9 ps hold with no overflow, and was the best routed base until P10.
 
-On the RTL before 4a96431, the two functional ECOs (`doc/eco.rst`) were patched into run P12's final database (`runs/eco_p12.rst`). ECO 1 on
-P11 had failed its sign-off on two shorts and a port register 50.4 ps from the mean (`runs/eco_p11.rst`). Comparing
-its sign-off parasitics with the base's showed new ECO wires beside the clock trunk `clknet_0_clk_root` (2.4 fF),
-because the held route keeps only the default spacing to held wires while the trunk's rule doubles it. The held route
-now puts routing blockages of the extra spacing beside every wire with a rule, and releases the held nets in the way up
-to four times (commit 73f96b9). The base's own repair uses the same route, which made run P12.
+The two functional ECOs (`doc/eco.rst`) are patched into run P16's final database by `make eco1` and `make eco2`
+(run record "ECOs on run P16's base"). Both patches apply to the mended RTL unchanged. ECO 1 (borrowing rule) adds
+316 cells and moves none (at most 400), routes its 668 nets with every other wire held and 0 violations, and reads
+setup +10.9 ps and hold +8.0 ps in the project's timing script. ECO 2 (early release) adds 106 cells, moves none,
+routes 244 nets with 0 violations, and reads setup +10.7 ps and hold +8.0 ps. For both, the own equivalence check
+passes and fails on a wrong patch, and the scan flush passes. Their views are committed in `views/eco1` and
+`views/eco2` and listed under `[[rebuilt]]` in their sign-off configurations. ECO 1's whole sign-off run printed
+**SIGNOFF PASS** (`signoff run signoff/cla_eco1.toml -j 7 --record`, 31 passed, setup +10.9 ps, hold +2.6 ps on the
+shift output `axi_rdata[2]`, port skew 37.2 ps, eco_cells 316; figures under `cla_eco1` in `runs/signoff.csv`).
+ECO 2's run printed **SIGNOFF PASS** (`signoff run signoff/cla_eco2.toml -j 7 --record`, 31 passed, setup +10.7 ps, hold +3.3 ps on the shift output `axi_rdata[2]`, port skew 37.4 ps, eco_cells 106; figures under `cla_eco2` in `runs/signoff.csv`). Its first try
+was stopped by the out-of-memory killer beside ECO 1's run, and the run was made again.
 
-ECO 1 (borrowing rule) on P12 adds 337 cells and moves none (at most 400), routes with 0 violations, and reads setup
-+10.1 ps and hold +8.0 ps in the project's timing script; its port spread is 47.5 ps on its views. ECO 2 (early release)
-adds 77 cells, moves none, and reads setup +6.3 ps and hold +8.0 ps. For both, the own equivalence check passes and
-fails on a wrong patch, and the scan flush passes. Their views are committed in `views/eco1` and `views/eco2` and
-listed under `[[rebuilt]]` in their sign-off configurations. ECO 1's whole sign-off run on P12 printed
-**SIGNOFF PASS** (`signoff run signoff/cla_eco1.toml -j 7 --record`, 31 passed, setup +10.2 ps, hold +8.0 ps, port
-skew 47.6 ps, eco_cells 337; figures under `cla_eco1` in `runs/signoff.csv`). ECO 2's run on P12 printed **SIGNOFF PASS**
-too (`signoff run signoff/cla_eco2.toml -j 7 --record`, 31 passed, setup +6.3 ps, hold +8.0 ps, port skew 44.8 ps,
-eco_cells 77; figures under `cla_eco2`).
+On the RTL before 4a96431 the same ECOs were signed off on run P12 (`runs/eco_p12.rst`): ECO 1 337 cells, ECO 2 77,
+both SIGNOFF PASS.
 
 `make ci` took 15 minutes with 4 threads in a clean clone of commit d01efb3, beside a detailed route (bench 14 of 14, mutants, coverage, the early sign-off run on the placed database, the floorplan check and its faulty input), against an aim of 20 minutes.
 
